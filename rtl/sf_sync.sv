@@ -1,0 +1,19 @@
+// ============================================================================
+// sf_sync.sv
+// Two-flop level synchroniser
+// ============================================================================
+
+module sf_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
