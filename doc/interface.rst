@@ -289,11 +289,13 @@ DOWN      3      Clamps closed, slice reset asserted, pwr_sf_req low,
                  waiting for pwr_sf_ack low
 OFF       4      Slices off. Lookups and releases are answered by the top
                  with status OFF and empty holders; a fill starts a wake
-UP        5      pwr_sf_req high, waiting for pwr_sf_ack, then slice reset
+UP        5      Waiting for pwr_sf_ack low if it is high, then
+                 pwr_sf_req high, waiting for pwr_sf_ack, then slice reset
                  for 16 cycles
 SWEEP     6      Slices sweep every way invalid, clamps closed, for a fixed
-                 count of 1,040 cycles; then the clamps open and every
-                 slice's sweep-done flag is checked
+                 count of SETS x WAYS + 16 cycles (1,040 at WAYS = 4); then
+                 the clamps open and every slice's sweep-done flag is
+                 checked
 ========= ====== ===========================================================
 
 Power-down takes two commands. HOLD stops new fills. Software then confirms
@@ -305,6 +307,11 @@ isolated mask, IRQ bit 4 is set, and the top answers its requests itself
 
 After rst_sf_n the controller starts in UP, so the filter always begins empty.
 rst_sf_n is asserted by the node only while the tiles hold no streamed data.
+The reset sets the rail request opposite to the acknowledge that the
+controller sees, and the request changes only while the acknowledge equals
+it. A reset with the rail on therefore switches VDD_SF off and on once, and a
+reset during DOWN never restarts the rail before the regulator has switched
+it off.
 
 6 Registers
 ===========
@@ -323,11 +330,11 @@ Offset Name         Access Fields
 0x0C   IRQ_ENABLE   RW     [4:0]
 0x10   SNAP_STATE   R      [2:0] power state, [15:8] isolated slices
 0x14   SNAP_PLOG    R      [0] valid, [3:1] slice, [4] bank, [12:5] set,
-                           [14:13] way
+                           [15:13] way
 0x18   SNAP_LOOKUPS R      Lookups accepted
 0x1C   SNAP_FILLS   R      Fills accepted
 0x20   SNAP_RELS    R      Releases accepted
-0x24   SNAP_EVICTS  R      Victims sent on bi_
+0x24   SNAP_EVICTS  R      Victims sent on ``bi_``
 0x28   SNAP_MERGES  R      Fills that merged entries (steps 3 and 4)
 0x2C   SNAP_PERRS   R      Parity errors detected
 ====== ============ ====== ==================================================
@@ -383,9 +390,10 @@ bi_idle          out   1       1        No queue entry reserved, queued or
 sweep_done       out   1       0        The sweep after reset has finished
 ev_merge         out   1       0        A fill merged entries
 perr_valid       out   1       0        Parity error detected this cycle
-perr_info        out   11      0        {bank, set, way} of that error
-scan_en          in    1                Scan shift enable
-test_mode        in    1                Test mode
+perr_info        out   11      0        {bank, set, way} of that error;
+                                        1 + 8 + clog2(WAYS) bits
+scan_en          in    1                Scan shift enable; opens every
+                                        clock gate
 scan_in          in    1                Scan chain input
 scan_out         out   1       0        Scan chain output
 ================ ===== ======= ======== ======================================

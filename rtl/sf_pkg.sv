@@ -12,6 +12,8 @@ package sf_pkg;
   localparam int BANKS       = 2;
   localparam int SETS        = 256;
   localparam int SET_W       = 8;
+  localparam int WAY_W       = $clog2(WAYS);
+  localparam int PERR_W      = 1 + SET_W + WAY_W;   // {bank, set, way}
   localparam int BIQ_DEPTH   = 16;
   localparam int BIQ_ID_W    = 4;
   localparam int REQ_DEPTH   = 4;      // slice request queue, per port and bank
@@ -73,8 +75,8 @@ package sf_pkg;
 
   // ---------------------------------------------------------------- power and sweep
   localparam int SLICE_RST_CYCLES = 16;
-  localparam int SWEEP_CYCLES     = 1024;
-  localparam int SWEEP_BOUND      = 1040;   // the top's fixed count, an upper bound
+  localparam int SWEEP_CYCLES     = SETS * WAYS;
+  localparam int SWEEP_BOUND      = SWEEP_CYCLES + 16;   // the top's fixed count, an upper bound
   localparam int SETTLE_CYCLES    = 8;
 
 endpackage

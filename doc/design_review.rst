@@ -1,0 +1,304 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+==================================
+ANORTHITE-SF design review
+==================================
+
+1 Scope
+=======
+
+The plan was reviewed twice before design work, against the requirements
+alone, by working concrete cases through it and by recomputing its budgets.
+Every fault that a review could show is listed below with its failing case,
+its severity, the fix now in *ANORTHITE-SF specification* (or the reason
+for none) and the testbench run or check that covers it. A serious fault
+loses a holder, a response or a budget. A minor one loses a margin or a
+check. Testbench runs are named by their ``+test`` value. No run or script
+has been built yet, so every entry is planned.
+
+2 First review
+==============
+
+The faults found in the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A FILL to a full set evicts region A (holder g1). While A waits behind
+       the back-invalidation port, a LOOKUP of A reports no holder although
+       g1 still holds it.
+     - serious
+     - LOOKUPs also search the slice's back-invalidation queue, with each
+       victim's level mask.
+     - victims (planned)
+   * - 2
+     - A FILL three cycles behind a same-set FILL reads the set before the
+       first write retires and takes the same free way, so the first FILL's
+       entry is lost after its response. A FILL one cycle behind would need
+       the older result inside its own S3 cycle.
+     - serious
+     - S3 forwards from the S5 write register and a retired-write register.
+       An update directly behind takes the result from S5 into S4, and a
+       LOOKUP directly behind is ordered before the update.
+     - ordering, pipeline model (planned)
+   * - 3
+     - FILLs from both banks of a slice reach the shared update datapath in
+       one cycle. One waits a cycle in S3, so its bank loses two slots.
+     - serious
+     - An update token per slice at S0 admits one update a cycle, and the
+       other bank issues a LOOKUP.
+     - ordering, with the slot assertion (planned)
+   * - 4
+     - Uniform random FILLs evict up to two victims a cycle against half a
+       victim a cycle on the back-invalidation port. Once the queue is full,
+       each evicting FILL holds S4 for about 16 cycles and both banks stop.
+     - serious
+     - A queue entry is reserved at S0. A FILL without one waits in its
+       request queue while LOOKUPs pass, and the specification states the
+       eviction rate that the port bounds.
+     - evict (planned)
+   * - 5
+     - With two-entry request queues and a credit round trip of 3 to 4
+       cycles, one port sends at most 0.5 to 0.67 requests a cycle into one
+       bank, so four ports streaming 32 KB blocks reach only 2.0 to 2.7
+       LOOKUPs a cycle.
+     - serious
+     - Four-entry request queues per port and bank, with one spine register
+       each way.
+     - workload, stream (planned)
+   * - 6
+     - A FILL held during the drain raised the rail request about 12 ns
+       after it fell, while pwr_sf_ack was still high. The sweep ran and
+       the clamps opened on a rail that the regulator then switched off.
+     - serious
+     - A four-phase handshake. OFF is reached only after pwr_sf_ack falls,
+       and power-up starts only from OFF.
+     - power (planned)
+   * - 7
+     - A LOOKUP sent to slice 3 in the cycle that the router stopped arrived
+       after the controller read the empty flags, and the slice reset
+       dropped it without a response.
+     - serious
+     - An outstanding request count per slice, and eight settling cycles
+       before bi_idle is trusted.
+     - power (planned)
+   * - 8
+     - rst_sf_n falls within a cycle while a ready flop with synchronous
+       reset stays high, so at the next edge the master counts a transfer
+       that the reset discards.
+     - serious
+     - Each port's ready and valid are gated by the asynchronously asserted
+       reset of its domain.
+     - reset_sf, reset_h, reset_min (planned)
+   * - 9
+     - Event counters in the hclk domain receive up to 16 clk_sf events per
+       hclk cycle, and a crossing passes at most one.
+     - serious
+     - Counters and the parity log stay in clk_sf and are copied to the
+       registers by a snapshot.
+     - workload, random, counter check (planned)
+   * - 10
+     - A way whose valid bit flipped was taken as free and rewritten with
+       good parity. A flipped holder bit let a RELEASE invalidate an entry
+       that another group still held.
+     - serious
+     - A way that fails parity is locked. It is never free, hit, partner,
+       victim or written, and LOOKUPs of its set report every group.
+     - parity (planned)
+   * - 11
+     - hresetn alone could change the rail request.
+     - minor
+     - The request is a level from the clk_sf controller, carried to
+       pwr_sf_req by flops without reset.
+     - reset_h (planned)
+   * - 12
+     - The clamp release path was timed in no mode.
+     - minor
+     - func no longer holds the clamp enable, and held requests pass only
+       after the sweep_done check.
+     - sign-off timing in func (planned)
+   * - 13
+     - Scan shift could drive pwr_sf_req and switch the rail.
+     - minor
+     - test_mode holds pwr_sf_req high.
+     - scan shift simulation (planned)
+   * - 14
+     - A sweep of every way at once draws about 256 mW of macro power (64
+       macros at 4 mW), above the workload at which IR drop is signed off.
+     - minor
+     - One way per bank a cycle, 1,024 cycles at WAYS = 4.
+     - sweep-window power (planned)
+   * - 15
+     - The macro's Liberty view counts 2.69 pJ on every clock, 2.82 mW with
+       leakage whether accessed or not, against 1.45 mW by the rule at a
+       duty of 0.31. The project's adder would be negative, and IR drop
+       would be signed off at more than the specified load.
+     - serious
+     - A clock gate per macro in the wrapper, and an adder of
+       0.171 + 1.01d mW per macro.
+     - macro power against the rule, sign-off power (planned)
+   * - 16
+     - Alternating VDD_SF and VSS bumps 50 um apart give each rail one bump
+       every 71 um, and VDD straps over the slices take a third of the M8
+       and M9 metal, so the top's share of the drop is not met.
+     - serious
+     - Only VDD_SF and VSS over the slices, a bump row on the spine's centre
+       line, sign-off fed over each bump's footprint, the split at 2.5% top
+       and 0.5% slice of 1.25 times the load, and straps sized from an IR
+       run on the first floorplan.
+     - sign-off IR per rail at both levels (planned)
+   * - 17
+     - The shared update datapath and an eviction rate near the
+       back-invalidation port's capacity break the one-cycle stall.
+     - serious
+     - As rows 3 and 4.
+     - as rows 3 and 4
+   * - 18
+     - The slice's cell area was taken as a floor and the die had no margin.
+       With about 4,100 scan flops and hold buffers the cells take about
+       3,600 um2.
+     - minor
+     - A slice core of about 157 x 105 um, and the die derived from the
+       outlines.
+     - first synthesis and placement, utilization and SLVT share (planned)
+   * - 19
+     - The WAYS rule could never change WAYS, since one way is only about
+       1,000 cells a slice, and the cell ceiling of the limits was read as
+       the planned size.
+     - minor
+     - WAYS takes the value nearest 208,000 cells, with trial syntheses at 3
+       and 5 ways when the 4-way total is more than 2% off. The ceiling
+       stays at twice each level's estimate, as a guard against a runaway
+       synthesis.
+     - first synthesis at each level (planned)
+
+The spine's routing, about 1,300 wires across its west half, was checked
+and is not a fault if part of the long wiring uses M2.
+
+3 Second review
+===============
+
+The faults found in the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 20
+     - A victim accepted by the back-invalidation port is still held by its
+       groups until they invalidate. A LOOKUP in that time reports no
+       holder, and a drain that trusts empty queues can power down with
+       invalidations pending.
+     - serious
+     - A victim stays visible until bi_ack returns its id. The acknowledge
+       has no ready and is always taken, and the drain waits for every
+       acknowledge.
+     - victims, power (planned)
+   * - 21
+     - With one power-down command, a FILL that arrives after software
+       checked the tiles but before the drain begins is recorded and then
+       lost at power-off, while the tile holds the data, so later LOOKUPs
+       answer empty.
+     - serious
+     - HOLD holds new FILLs, software confirms the flush and sends SLEEP,
+       and a FILL in HOLD cancels the power-down.
+     - power (planned)
+   * - 22
+     - Software that clears a locked way erases the holders that the way
+       recorded while tiles may hold the data, so later LOOKUPs of the
+       region miss.
+     - serious
+     - No software clear. The way stays locked until the sweep after the
+       next power-up, which requires the tiles flushed.
+     - parity (planned)
+   * - 23
+     - A LOOKUP ordered before a FILL of the same region does not report
+       the filling group. A tile that had already read memory could keep
+       data that the host's snooped write then changes.
+     - serious
+     - A tile sends its memory read only after the FILL response, and the
+       home completes a snooped write before it serves later reads of the
+       region.
+     - ordering for the filter's part. The tile and home rules lie outside
+       the block and are stated in the integration notes
+   * - 24
+     - A RELEASE updated outside the FILL path reads the set before a
+       same-set FILL one cycle ahead has written it, and its write-back
+       erases the FILL's new holder.
+     - serious
+     - RELEASE takes the update token, the S4 update, the S5-to-S4 bypass
+       and the one-cycle write stall of FILL, without a queue reservation.
+     - ordering (planned)
+   * - 25
+     - With one response queue per slice, a response for a port that holds
+       rsp_ready low blocks the slice's responses to every other port, and
+       with them both banks.
+     - serious
+     - A response queue per port in each slice, sent against credits to a
+       buffer per slice and port in the top, and each port's arbiter over
+       the eight slice buffers and the top's own answers.
+     - stream, workload (planned)
+
+4 Later findings
+================
+
+The faults below were found while the specification was written. Their fixes
+are part of it, except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 26
+     - rst_sf_n asserted in DOWN, after the rail request fell and before
+       pwr_sf_ack fell, restarts the controller in UP. Raising the request
+       at once lets the sweep start on a rail that the regulator is still
+       switching off.
+     - serious
+     - rst_sf_n sets the request opposite to the acknowledge that the
+       controller sees, so the request changes only where it equalled the
+       acknowledge. UP raises a low request only after pwr_sf_ack has
+       fallen. A reset with the rail on and stable switches it off and on
+       once.
+     - reset_sf, in DOWN and UP with a slow regulator (planned)
+   * - 27
+     - pwr_sf_ack captured by flops that hresetn resets reads low to the
+       controller during hresetn while the rail is on.
+     - serious
+     - The capture flops have no reset.
+     - reset_h (planned)
+   * - 28
+     - At WAYS = 5 the sweep takes 1,280 cycles against the top's fixed
+       count of 1,040, so every slice is isolated after each wake. The
+       2-bit way fields of perr_info and SNAP_PLOG are also too narrow.
+     - serious at 5 ways, none at 4
+     - The sweep count (SETS x WAYS + 16) and the way fields are derived
+       from WAYS when WAYS changes. Open while the package fixes the count.
+     - power at the chosen WAYS (planned)
+   * - 29
+     - The drain holds LOOKUPs and FILLs wait for queue entries, so a node
+       whose acknowledgements wait for a fabric response deadlocks.
+     - serious
+     - None in the block. The integration notes require acknowledgements
+       that never wait for a fabric response.
+     - none in the block

@@ -1,0 +1,964 @@
+.. ==========================================================================
+.. specification.rst
+.. Design, floorplan and budgets of the filter
+.. ==========================================================================
+
+==================================
+ANORTHITE-SF specification
+==================================
+
+1 Design
+========
+
+ANORTHITE-SF is the snoop filter of an accelerator node. It records which
+4 KB regions the compute tiles hold from streamed fills, with one bit for
+each 128-byte sector, so that a host snoop is sent only to the holder groups
+that may hold the data. The filter may report a group that no longer holds
+the data, but it never leaves out a group that does.
+
+The design is built in ASAP7 at 1.0 GHz as two levels. The hardened slice
+``sf_slice`` is placed eight times (``u_slice_0`` to ``u_slice_7``). Each
+slice holds two banks of 256 sets, one 256x64 macro per way and bank, and a
+queue of victims waiting for back-invalidation. The top ``sf_top`` contains
+the fabric ingress and router, the response crossbar, the merge of the eight
+victim queues onto the back-invalidation port, the power controller and the
+AHB-Lite registers.
+
+The slices sit on VDD_SF, which the package regulator switches off while the
+node idles with its tiles flushed. The top sits on VDD, which stays on, and
+clamps every slice output to its idle value while VDD_SF is off. After
+power-up every set is swept invalid before the clamps open.
+
+What is visible at the ports and registers, with the field positions and
+codes, is given in *ANORTHITE-SF interface*. This document gives the
+function behind it, the structure, the floorplan and the budgets.
+
+2 Function
+==========
+
+2.1 Region map
+--------------
+
+A request names a region by its number r (physical address bits 47:12). Bits
+r[5:3] select the slice, r[6] the bank and r[14:7] the set, and the
+remaining bits form the 24-bit tag {r[35:15], r[2:0]}. The exact positions
+are those of *ANORTHITE-SF interface*, section 3.
+
+Because r[2:0] stays in the tag, the eight regions of an aligned 32 KB block
+share one set, and an entry can stand for 2, 4 or 8 of them. A stream of
+consecutive regions moves to the next slice every 32 KB and to the other bank
+every 256 KB, so streams from different ports spread over the banks.
+
+2.2 Entry format
+----------------
+
+Each entry is one 64-bit word, stored in one macro. It contains the tag, a
+valid bit, the merge level L (0 to 3), the holder-group mask, one even parity
+bit and the sector bitmap. An entry of level L compares all tag bits except
+the L lowest, so it covers the 2^L aligned regions that share the others. Its
+bitmap and holder mask are the OR over those regions. The entries of a set
+never overlap, so at most one of them covers a region. An all-zero word is a
+valid, empty entry with correct parity.
+
+2.3 Operations
+--------------
+
+Every request gets exactly one response on the port that sent it, carrying
+the request's id. Op code 3 is handled as a LOOKUP and returns 3 in the
+response's op field.
+
+A LOOKUP of region r with sectors s is answered from every source that covers
+r and whose bitmap shares a sector with s. The sources are the covering entry
+of the set and every victim in the slice's back-invalidation queue that has
+been written and not yet acknowledged. The answers are shown below.
+
+===================================== ========= ======================== =====
+Condition                             Status    Holders                  Level
+===================================== ========= ======================== =====
+A way of the set is locked            LOCKED    0xF                      Entry
+Some source matches                   HIT       OR over matching sources Entry
+No source matches                     MISS      0                        Entry
+===================================== ========= ======================== =====
+
+The level is that of the covering entry when there is one, else 0. A LOOKUP
+with no sector requested therefore misses unless its set has a locked way.
+
+A FILL of region r by group g with sectors s is applied to the set in the
+order below. The first step whose condition holds is taken. Locked ways take
+no part in any step, so "valid" and "invalid" mean unlocked ways here.
+
+==== =============================== =============================================== ======
+Step Condition                       Outcome                                         Status
+==== =============================== =============================================== ======
+1    An entry covers r               g joins its holders and s its bitmap            HIT
+2    An invalid way exists           The lowest invalid way takes r at level 0       MISS
+                                     with holders {g} and bitmap s
+3    For some L from 1 to 3, a       At the smallest such L, all those ways and r    HIT
+     valid way of level at most L    merge into the lowest of them at level L, and
+     has r's tag above the L lowest  the others become invalid
+     bits
+4    For some L from 1 to 3, two or  At the smallest such L, those ways merge into   MISS
+     more valid ways of level at     the lowest of them at level L. When several
+     most L agree above the L        groups qualify, the group that holds the
+     lowest bits                     lowest way is taken. r takes the lowest freed
+                                     way at level 0
+5    No merge is possible            The victim is the lowest-numbered way among     MISS
+                                     the valid ways of the lowest level. It is
+                                     written to the back-invalidation queue, and r
+                                     takes its way at level 0
+6    Every way of the set is locked  Nothing is written                              LOCKED
+==== =============================== =============================================== ======
+
+Holders and bitmaps are ORed in a merge, and the merged tag has its L low
+bits cleared. The response carries the holders and level of r's entry after
+the update (empty holders and level 0 for step 6).
+
+As an example, take a full set whose ways 0 to 3 hold level-0 entries of
+regions 0x00100, 0x00102, 0x00105 and 0x08100, and a FILL of region 0x00103.
+Step 3 finds 0x00102 at L = 1, so way 1 becomes a level-1 entry covering
+0x00102 and 0x00103, and the FILL answers HIT. A FILL of 0x10102, which maps
+to the same set, finds no partner for itself at any level. Regions 0x00100
+and 0x00102 agree above their two low bits, so step 4 merges them at L = 2
+into way 0, and 0x10102 takes way 1.
+
+Steps 3 and 4 never create overlapping entries. A wider entry that contained
+the merged range would contain one of the merged ways, which the
+non-overlap rule excludes, and step 3 has failed at all levels before step 4 is
+tried, so r never falls inside the range that step 4 creates.
+
+A RELEASE of region r by group g clears g in an exact (level 0) entry of r.
+The outcomes are listed below.
+
+======================================== ======== ================== ==========================
+Condition                                Status   Holders            Entry after the update
+======================================== ======== ================== ==========================
+Level-0 entry of r, other groups remain  HIT      Remaining groups   g cleared, bitmap kept
+Level-0 entry of r, no group remains     HIT      0                  Invalid (all-zero word)
+Merged entry covers r, or no entry       MISS     0                  Unchanged
+======================================== ======== ================== ==========================
+
+A RELEASE never changes a victim that is waiting in the back-invalidation
+queue.
+
+2.4 Parity
+----------
+
+Parity is checked at S3 on each word read from the macros. Forwarded words
+(section 2.5) are written with correct parity and are not checked. A way
+whose stored word fails parity is locked. It is never taken as free, as a
+hit, as a merge partner or as a victim, and it is never written, so the word
+keeps failing and the way stays locked without further state. A LOOKUP
+of its set answers LOCKED with all groups.
+
+A locked way is not cleared by software, because the holders it recorded
+would be lost while the tiles may still hold the data. It stays locked until
+the sweep after the next power-up, and a power-down requires the tiles to be
+flushed.
+
+Each slice reports at most one parity error a cycle on ``perr_valid``, that
+of bank 0 before bank 1 and of the lowest failing way. The top counts one
+error for each report, so SNAP_PERRS counts how often a locked way was read,
+not how many words failed. The first report after a snapshot is logged with
+its slice, bank, set and way.
+
+2.5 Ordering and forwarding window
+----------------------------------
+
+Requests from one port to one bank complete in the order they were
+accepted. Requests from different ports to one bank are ordered by the
+bank's arbiter, and that order is free. Responses on a port can return out
+of order across banks.
+
+An operation that enters S0 of a bank in cycle k reads the macros at the end
+of cycle k+1. A FILL or RELEASE (an update below) writes at the end of cycle
+k+5, so the three operations that enter behind it read the set as it was
+before. The table below shows how an operation that enters j cycles behind an
+update of the same set sees that update.
+
+==== ====================================================================
+j    The later operation sees the update
+==== ====================================================================
+1    FILL and RELEASE take it from the S5 write register into S4. A LOOKUP
+     does not see it and is ordered before the update
+2    From the S5 write register, forwarded into S3
+3    From the retired-write register, forwarded into S3
+4    No operation enters. The slot is left empty for the write
+5+   From the macros
+==== ====================================================================
+
+Forwarding is by way, and the newest write of a way wins. The lookup at
+j = 1 is the only case in which an operation is ordered before an update
+that entered the bank earlier. A LOOKUP from the port of that update still
+has its response queued after the update's, so the responses of one port
+and one bank stay in order.
+
+A lookup ordered before a FILL is safe because of two rules outside the
+filter. A tile sends its memory read for a region only after the FILL
+response, and the home agent completes a write that a LOOKUP has snooped
+before it serves later reads of the region. The FILL's response leaves after
+its S4 update, so a LOOKUP that the home issues after that response always
+sees the fill.
+
+2.6 Where requests meet
+-----------------------
+
+The table below lists the places where two requests, or a request and the
+filter's own activity, can meet on one address or resource, with the
+outcome. Where the outcome depends on an order that the filter does not fix,
+the table says so.
+
+==================================== ==================================================
+Case                                 Outcome
+==================================== ==================================================
+Two updates of one set, 1 to 4       Defined by section 2.5. The later update sees the
+cycles apart in one bank             earlier one
+LOOKUP directly behind an update of  The LOOKUP is ordered before the update
+the same set
+Requests to one set from different   Applied in the bank arbiter's order, which is free.
+ports                                Each response reflects the order actually taken
+FILL and RELEASE in both banks of    One of them takes the slice's update token, the
+one slice in one cycle               other bank issues a LOOKUP or waits a cycle
+LOOKUP of a victim in the queue      The victim's holders are reported until its
+                                     acknowledge arrives. The victim is searched from
+                                     the cycle after the evicting FILL's S4, and
+                                     LOOKUPs before that read the victim in the set, so
+                                     there is no gap
+FILL of a region whose victim is in  A new entry is made. LOOKUPs report the OR of the
+the queue                            entry and the victim until the acknowledge
+Same region evicted twice before an  Two queue entries, each visible until its own
+acknowledge                          acknowledge
+Acknowledge and LOOKUP of that       Free. The LOOKUP may or may not report the
+victim in one cycle                  victim's holders
+Acknowledge of an entry that is not  Ignored
+waiting for one
+FILL with the queue fully reserved   The FILL waits in its request queue. LOOKUPs
+                                     from other queues of the bank pass
+FILL while in HOLD                   The power-down is cancelled (IRQ bit 2) and the
+                                     FILL passes after the controller returns to ON
+FILL in DRAIN, DOWN or OFF           Held at its port. In OFF it starts a wake, and it
+                                     passes once SWEEP ends
+LOOKUP or RELEASE in DRAIN or DOWN   Held at its port until OFF answers it
+Any request in UP or SWEEP           Held at its port until ON
+LOOKUP or RELEASE in OFF             Answered by the top, status OFF, holders 0
+Request to an isolated slice         Answered by the top (section 6.2)
+FILL, RELEASE or LOOKUP to a set     Section 2.4. A FILL finds room among the unlocked
+with a locked way                    ways or answers LOCKED
+Request accepted before a reset      No response. Section 5.2
+==================================== ==================================================
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The units are listed below. The cell estimates are 24,000 per slice at
+WAYS = 4 and 16,000 for the top's own logic.
+
+======= =========================== ==================================================
+Level   Unit                        Content
+======= =========================== ==================================================
+top     ingress                     A two-entry skid buffer with registered ready per
+                                    fabric port, and the request credits of every
+                                    slice, bank and port
+top     router                      Broadcasts each port's request along the spine
+                                    with a valid per slice, through one spine
+                                    register
+top     response crossbar           A four-entry buffer per slice and port beside
+                                    each slice, and per port a round-robin arbiter
+                                    over the eight slice buffers and the top's own
+                                    answers, with a 40-bit output register
+top     back-invalidation merge     Round-robin over the eight slice queues onto
+                                    ``bi_data``, two beats a victim, and the
+                                    acknowledge decoder
+top     power controller            The power sequence (section 6), an outstanding
+                                    request count per slice, and the answers for
+                                    slices that are off or isolated
+top     AHB-Lite registers          Control, status and interrupt in the hclk domain
+top     counters                    Event counters and the parity log in the clk_sf
+                                    domain, copied to the registers by a snapshot
+top     clamps                      One ``sf_clamp`` per slice beside its port edge
+slice   request queues              One four-entry queue per port and bank
+slice   bank pipeline (x2)          Round-robin select, read of all ways, masked
+                                    compare with forwarding, parity check, search of
+                                    the back-invalidation queue
+slice   update datapath             One per slice, shared by the banks through the
+                                    update token. Hit update, install, merge, victim
+                                    choice and write-back for FILL and RELEASE
+slice   response queues             One queue per port, sent against the top's
+                                    credits
+slice   back-invalidation queue     16 entries of region, level, holders and bitmap,
+                                    each held until its acknowledge
+slice   sweep engine                Writes all ways invalid after the slice reset
+======= =========================== ==================================================
+
+3.2 Bank pipeline
+-----------------
+
+Each bank takes one operation a cycle through the stages below.
+
+===== ===================================================================
+Stage Work
+===== ===================================================================
+S0    Round-robin select among the bank's four request queues, update token
+      and queue reservation, macro address register
+S1    Macro access, all ways of the set read
+S2    Read data register
+S3    Masked compare, forwarding, parity check, search of the
+      back-invalidation queue, LOOKUP response
+S4    Update of FILL and RELEASE, with the bypass from S5, victim written to
+      the back-invalidation queue, update response
+S5    Write register, macro write at the end of the cycle
+===== ===================================================================
+
+A LOOKUP leaves the bank with its response at S3 and a FILL or RELEASE at
+S4. The response queue of a port takes the responses of each bank in the
+order in which their operations entered S0.
+
+3.3 Lookup latency
+------------------
+
+Latency is counted in clk_sf cycles from the edge at which a request
+transfers to the edge at which its response can transfer. The uncontended
+LOOKUP is counted below. The specified limit is 12 cycles.
+
+=========================================== =====
+Register                                    Cycle
+=========================================== =====
+Ingress register                            1
+Spine register                              2
+Slice request queue                         3
+S0 macro address register                   4
+S1 macro access                             5
+S2 read data register                       6
+S3 compare register                         7
+Slice response queue                        8
+Top response buffer, after the clamp        9
+Port arbiter and output register            10
+=========================================== =====
+
+Two cycles remain for spine registers that placement may need.
+
+3.4 Update token, reservation and write stall
+---------------------------------------------
+
+FILL and RELEASE share one update datapath per slice. An update enters S0
+only while it holds the slice's token, so at most one update a cycle enters
+the slice and no update waits in S3. When both banks offer an update, the
+token alternates between them, and the bank without it selects a LOOKUP
+from another queue instead.
+
+A FILL also needs a free entry of the back-invalidation queue, which is
+reserved for it at S0. A FILL that does not evict returns its reservation at
+S4. A RELEASE never evicts and takes no reservation. An update without the
+token or a reservation waits in its request queue, and the LOOKUPs of the
+bank's other queues pass it.
+
+An update's write takes the macros' single port for one cycle. The bank
+leaves the S0 slot four cycles after each update empty, so an update costs
+its bank exactly one slot, whether it hits, installs, merges or evicts. A
+merge writes several ways in that one cycle, because each way is its own
+macro.
+
+3.5 Flow control
+----------------
+
+The ingress sends a request to a slice only against a credit of its port and
+bank. Each request queue holds four entries, which covers the credit round
+trip through one spine register in each direction, so one port can stream
+into one bank at one request a cycle. A port whose head request has no
+credit stops, but the other ports continue.
+
+An operation is selected at S0 only when its port's response queue in the
+slice has room for its response, so a response never stalls a bank. Each
+response queue sends to the top's buffer of its slice and port against four
+credits, and each port's arbiter chooses among the eight slice buffers and
+the top's answers. A port that holds ``rsp_ready`` low therefore stops
+only its responses, and one bank's response never blocks another port.
+
+3.6 Eviction rate
+-----------------
+
+A victim leaves on ``bi_data`` in two beats, so the cluster sends at most
+half a victim a cycle. The top takes from one slice at most once in four
+cycles, so one slice sends at most a quarter of a victim a cycle. A queue
+entry is held from the FILL's S0 until the victim's acknowledge. When
+evicting FILLs arrive faster, their entries run out and the FILLs wait in
+their request queues, while the LOOKUPs of the bank's other queues
+continue. The
+sustained eviction rate is therefore the lower of half a victim a cycle and
+the rate that the node's acknowledgements allow. Per slice, that rate is 16
+divided by the mean number of cycles from a victim's FILL to its
+acknowledge. Half a victim a cycle spread evenly over the slices is one
+victim every 16 cycles per slice, so it is sustained only while that mean
+stays within 256 cycles.
+
+4 Memories and sizing
+=====================
+
+4.1 Macros
+----------
+
+Each slice holds 2 x WAYS macros ``fakeram_256x64`` of the ASAP7 platform,
+one per way and bank. A macro holds 256 words of 64 bits behind one port, is
+16.72 x 42.0 um, and has its pins on the west long edge on M4. It is
+instantiated only in the wrapper ``sf_sram``, which gives each macro its own
+clock gate, enabled in the cycles with an access. Capacity is 512 regions
+per way per slice, so 16,384 exact regions in the cluster at WAYS = 4, and
+up to eight times that when all entries are merged to level 3.
+
+4.2 WAYS rule
+-------------
+
+WAYS is the sizing parameter, 4 as planned, with 3 to 5 accepted. The cells
+are counted at WAYS = 4 at the first synthesis of both levels. When the
+total of the top and eight slices is more than 2% from 208,000 cells, trial
+syntheses at 3 and 5 ways are run as well, and WAYS takes the value whose
+total is nearest 208,000. The macro count follows at 2 x WAYS per slice. A
+way is worth about 1,000 cells per slice, so a larger miss is corrected in
+the planned size, never by padding or by removing function.
+
+The sweep length (SETS x WAYS cycles), the top's sweep count and the width of
+the way fields in ``perr_info`` and SNAP_PLOG depend on WAYS. They must be
+derived again when WAYS changes from 4.
+
+4.3 Behavioural model
+---------------------
+
+The platform's simulation model ORs write data into the stored word, so the
+project keeps a model of the macro for simulation. In that model a
+write replaces the word, a read returns the old word, and the output holds
+between accesses. The model also flips single stored bits on request from
+the testbench for the parity tests. The design never reads and writes one
+macro in the same cycle.
+
+4.4 Estimates
+-------------
+
+The platform describes the macro only by an abstract (LEF) and a Liberty
+view at one typical corner (0.7 V, 25 C), which is used unchanged at every
+corner. Figures that rest on the macro's timing or power are therefore
+estimates and are marked so where they are reported. This covers the paths to
+and from the macro pins, macro power, the IR drop that includes it, and
+the layout checks, in which the macro is a black box.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+====== ========== ======================= ==========================================
+Clock  Frequency  Shift                   Clocks
+====== ========== ======================= ==========================================
+clk_sf 1.0 GHz    100 MHz                 Slices, router, crossbar, merge, power
+                                          controller, counters
+hclk   250 MHz    100 MHz                 AHB-Lite registers, power handshake, hclk
+                                          ends of the crossings
+====== ========== ======================= ==========================================
+
+The two clocks are asynchronous. clk_sf enters on the west edge at the spine
+and is distributed along the spine to the top's registers and to each
+slice's clock pin. Each slice has its own tree, and the top's tree is
+balanced to the slices' insertion delay from their timing views. hclk clocks
+only the west end of the top. Clock gates (``sf_clock_gate``) cover the
+macros, the read data registers, the queue entries and the register banks,
+and ``scan_en`` opens all of them.
+
+5.2 Resets
+----------
+
+rst_sf_n and hresetn are asserted asynchronously and released through a
+two-flop synchroniser each. Scan flops in ASAP7 have no asynchronous reset,
+so the other registers take their reset synchronously. Each port's ready and
+valid are gated by the synchronised reset of the port's domain, so no port
+accepts or offers a transfer from the moment its reset is asserted until two
+edges after it is released. The minimum lengths and the effect of each reset
+alone are given below.
+
+=========== ========= =============== ===================================================
+Reset       Domain    Minimum length  Effect when asserted alone
+=========== ========= =============== ===================================================
+rst_sf_n    clk_sf    4 clk_sf cycles Resets every clk_sf register of the top. The power
+                                      controller restarts in UP (section 6.3), so a rail
+                                      that was on is switched off and on, the slices are
+                                      reset and swept, and the filter starts empty.
+                                      Counters and the parity log clear
+hresetn     hclk      4 hclk cycles   Resets the AHB-Lite registers and the hclk ends of
+                                      the crossings. pwr_sf_req and the controller's view
+                                      of pwr_sf_ack do not change. Fabric traffic, the
+                                      back-invalidation port and the power sequence carry
+                                      on
+slice_rst_n clk_sf    16 clk_sf       Resets one slice. Driven only by the power
+                      cycles          controller, from DOWN until 16 cycles after
+                                      pwr_sf_ack rises in UP
+=========== ========= =============== ===================================================
+
+The minimum for rst_sf_n and hresetn covers the synchronisers without reset,
+which need two edges to carry the other domain's current state, and the
+first edge at which the synchronous resets take effect. For hresetn it also
+covers a command that the clk_sf side has already taken, whose completion
+reaches the hclk side within those four cycles. The minimum for slice_rst_n
+is more than the deepest chain that it clears, the six-stage bank pipeline
+followed by the four-cycle credit loop.
+
+rst_sf_n empties the filter, so the node asserts it only while the tiles
+hold no streamed data. A request accepted before rst_sf_n is asserted gets
+no response, a victim whose first beat was taken is not completed, and
+acknowledgements are ignored during the reset. After the release, requests
+wait at their ports until the controller reaches ON, which sets IRQ bit 1 as
+after any wake. During hresetn the AHB-Lite slave ignores transfers, so
+writes have no effect and reads return zero.
+
+At power-on, hclk must run with ``pwr_sf_ack`` driven for two hclk cycles
+before rst_sf_n is released, because the controller takes its first rail
+request from the acknowledge that it sees (section 6.3).
+
+A command or snapshot whose transfer between the clocks is cut by either
+reset is carried out once or not at all, and an event that occurs while
+hresetn is asserted is not reported. No reset makes the registers report an
+event that did not occur.
+
+5.3 Clock domain crossings
+--------------------------
+
+Every crossing between clk_sf and hclk is listed below. Each is bounded by a
+maximum delay of 1.0 ns.
+
+================================ =============== =====================================
+Signal                           Direction       Scheme
+================================ =============== =====================================
+CMD command and its handshake    hclk to clk_sf  Held data with a synchronised request
+                                                 and acknowledge
+SNAP registers                   clk_sf to hclk  Held data with the snapshot's
+                                                 acknowledge
+STATUS levels                    clk_sf to hclk  Two-flop synchronisers
+IRQ events                       clk_sf to hclk  Toggle synchronisers
+Rail request level               clk_sf to hclk  Two-flop synchroniser without reset,
+                                                 driving pwr_sf_req
+pwr_sf_ack                       hclk to clk_sf  Captured in hclk without reset, then
+                                                 a two-flop synchroniser
+================================ =============== =====================================
+
+5.4 Modes
+---------
+
+The three modes are timed as below.
+
+====== ======================== ===================================================
+Mode   Clocks                   Case analysis
+====== ======================== ===================================================
+func   clk_sf 1.0 ns, hclk      test_mode = 0, scan_en = 0. The clamp enable is not
+       4.0 ns                   held, so the clamp release paths are timed
+sf_off as func                  Top: clamp enable = 1, so no slice output is timed.
+                                Slice: request valids held at 0 by the top, so the
+                                sweep and reset paths are timed
+shift  both 10 ns               test_mode = 1, scan_en = 1
+====== ======================== ===================================================
+
+6 Power intent
+==============
+
+6.1 Domains and clamps
+----------------------
+
+The two domains are listed below. There is no power switch on the die.
+
+=========== ======== ================================ ======================
+Domain      Supply   Contents                         States
+=========== ======== ================================ ======================
+Top         VDD      sf_top without the slices, with  Always on
+                     the clamps
+Slices      VDD_SF   u_slice_0 to u_slice_7           On, off (regulator)
+=========== ======== ================================ ======================
+
+VSS is common. Each slice output passes an ordinary gate in the top, beside
+the slice's port edge, which holds it at its idle value while the clamp
+enable is high. Outputs whose idle value is 0 pass an AND gate and
+``bi_idle``, whose idle value is 1, passes an OR gate. The idle values are
+those of *ANORTHITE-SF interface*, section 8. While a slice is off the top
+also holds its ``slice_rst_n`` and request valids at 0. The UPF describes
+the two domains and these clamps as they stand in the netlist.
+
+6.2 Power sequence
+------------------
+
+Power-down takes two commands, because the filter cannot see whether the
+tiles are flushed. HOLD holds new FILLs. Software then confirms that the
+tiles are flushed and sends SLEEP, which drains the slices and switches them
+off. A FILL that arrives in HOLD shows that a tile is still active, so it
+cancels the power-down. The transitions of the controller are listed below.
+
+======= ================================== ======= ===============================================
+From    Event                              To      Action
+======= ================================== ======= ===============================================
+Any     rst_sf_n                           UP      Clamps close, slice_rst_n is asserted, the
+                                                   rail request is set opposite to pwr_sf_ack
+ON      CMD HOLD                           HOLD    New FILLs are held at their ports
+HOLD    A FILL arrives                     ON      IRQ bit 2, the FILL passes
+HOLD    CMD SLEEP                          DRAIN   Nothing more is sent to the slices
+DRAIN   Every outstanding count has been   DOWN    Clamps close, slice_rst_n is asserted, the
+        zero for 8 cycles and every slice          rail request falls
+        reports bi_idle
+DOWN    pwr_sf_ack low                     OFF     IRQ bit 0. The top answers LOOKUP and
+                                                   RELEASE
+OFF     CMD WAKE, or a FILL at a port      UP      The rail request rises
+UP      pwr_sf_ack low, request low        UP      The rail request rises
+UP      pwr_sf_ack high, then 16 cycles    SWEEP   slice_rst_n is released
+SWEEP   1,040 cycles                       ON      Clamps open, sweep_done is checked, IRQ bit
+                                                   1, held requests pass
+======= ================================== ======= ===============================================
+
+A command that does not apply in the current state is ignored. SNAPSHOT
+applies in all states and does not change the power state.
+
+The outstanding count of a slice rises when the router sends it a request
+and falls when the response reaches the top. The eight settling cycles cover
+the path of ``bi_idle`` through the slice's output register, the clamp and
+the top's input register, so the flag is trusted only after the last
+response has arrived. ``bi_idle`` covers reserved entries, victims not yet
+sent and victims waiting for their acknowledge, so the drain waits until
+every victim has been acknowledged. The top keeps sending victims and
+passing acknowledgements while it drains.
+
+A slice whose ``sweep_done`` is low when SWEEP ends is isolated. Its clamps
+stay closed, its bit is set in the isolated mask and IRQ bit 4 is set. The
+top answers its requests itself: a LOOKUP with holders 0xF and status OFF,
+a FILL or RELEASE with holders 0 and status OFF. A slice stays isolated
+until rst_sf_n, also through later power cycles.
+
+6.3 Regulator handshake
+-----------------------
+
+The controller keeps its rail request as a level in clk_sf, which a
+synchroniser without reset carries to ``pwr_sf_req``. ``pwr_sf_ack`` is
+captured in hclk by flops without reset and synchronised into clk_sf. The
+handshake has four phases. The request changes only while the acknowledge
+equals it, so power-up can start only after the rail is confirmed off.
+
+rst_sf_n sets the request level opposite to the acknowledge that the
+controller sees. The level then changes only where it equalled the
+acknowledge, so the reset keeps the four-phase rule in all states. A reset
+during DOWN leaves the request low, and UP raises it only after
+``pwr_sf_ack`` has fallen, so the rail is never restarted before the
+regulator has finished switching it off. A reset during UP leaves the
+request high. With the rail on and stable, rst_sf_n switches VDD_SF off and
+on once. hresetn never changes the request. Under test_mode
+``pwr_sf_req`` is held high.
+
+6.4 Sweep
+---------
+
+The sweep engine starts when slice_rst_n is released and writes the all-zero
+word into one way of each bank a cycle. It takes SETS x WAYS cycles (1,024
+at WAYS = 4) and then raises ``sweep_done``. The clamps stay closed during
+the sweep, so the top counts a fixed 1,040 cycles, 16 more than the sweep,
+before it opens them and checks the flags. One macro per bank is written
+each cycle, a duty of 25%, so the sweep draws less macro power than the
+workload (section 8.3). All LOOKUPs after the sweep miss.
+
+6.5 Test mode
+-------------
+
+test_mode holds the clamps open and ``pwr_sf_req`` high, and it bypasses
+the reset synchronisers so that the scan chains control the resets. The ten
+scan chains are those of *ANORTHITE-SF interface*, section 7. No chain mixes
+the two domains or the two clocks.
+
+7 Floorplan
+===========
+
+The sizes below are planned from the cell estimates. Those marked planned
+are derived again from the first synthesis and placement.
+
+7.1 Slice
+---------
+
+The slice outline is derived below.
+
+====================================== ============== =========
+Item                                   Value          State
+====================================== ============== =========
+Cells with scan flops and hold buffers 3,600 um2      planned
+Macros, 8 x 16.72 x 42.0 um            5,618 um2
+Core at 56% utilization                16,460 um2     planned
+Core at 1.5:1                          157 x 105 um   planned
+Margin on each side                    1 um           planned
+Outline                                159 x 107 um   planned
+====================================== ============== =========
+
+The long south edge carries the ports and faces the spine. Bank 0's four
+macros stand in two columns at the west end and bank 1's at the east end,
+against the north edge, away from the ports. The pin edges of all macros
+face the centre, so bank 0's macros are placed in MY and bank 1's in R0, with a
+routing channel beside every pin edge. The read data registers sit at the
+pin edges, and the compares and the update datapath fill the centre between
+the banks. The request, response and back-invalidation queues run along the
+port edge below the macros. Signals use M1 to M6.
+
+7.2 Top
+-------
+
+The slices stand in two rows of four. The north row is placed in R0 with its
+ports facing south, and the south row in MX with its ports facing north.
+Columns are separated by 8 um channels that hold no logic. The die is
+derived below.
+
+====================================== ============== =========
+Item                                   Value          State
+====================================== ============== =========
+Width, 4 outlines and 3 channels       660 um         planned
+Spine height                           50 um          planned
+Height, 2 outlines and the spine       264 um         planned
+Die                                    660 x 264 um   planned
+====================================== ============== =========
+
+The spine's height is set by its routing, not by its cells. About 1,300
+horizontal wires cross the spine west of its centre (request broadcast,
+credits, responses and victims of the four western slices, and the western
+fabric ports), which is more than M4 and M6 hold in 50 um, so part of the
+long wiring uses M2. The router and crossbar sit at the spine's centre,
+each clamp, response buffer and slice interface register beside its slice,
+and the AHB-Lite block and power controller at the west end.
+
+The pins are placed as below.
+
+=============================== ==================================================
+Pins                            Place
+=============================== ==================================================
+fab0\_ to fab3\_                North edge, above slice columns 0 to 3, reaching
+                                the spine on M7 over the north row
+bi\_                            North edge, centre
+ahb\_, pwr\_, scan\_, resets,   West edge
+clocks, test_mode
+=============================== ==================================================
+
+Top signals use M1 to M7.
+
+8 Power grid and IR drop
+========================
+
+8.1 Grid
+--------
+
+In the slice, M1 and M2 carry the rails and M5 and M6 the straps, and the
+grid's pins are on M6. At the top, bumps stand on a 50 um grid, placed so
+that one row lies on the spine's centre line. VDD_SF and VSS bumps alternate
+over the slices, and VDD and VSS bumps over the spine. M9 (vertical) and M8
+(horizontal) straps interleave VDD_SF and VSS over the slice rows and VDD
+and VSS over the spine, so no metal over a slice is spent on VDD. The VDD_SF
+straps drop through V7, M7 and V6 to the slice's M6 pins, so those via
+stacks pass through the top's M7 routing, and their pitch must leave the
+fabric wires their tracks. The strap widths are sized from an IR run on the
+first floorplan. Sign-off feeds each rail at points spread over each bump's
+footprint on M9.
+
+8.2 IR budget
+-------------
+
+The static drop may reach 3% of the supply on each rail at 1.25 times the
+power of the merge-heavy workload (four operations a cycle). The drops of
+the two levels add, so the limit is shared between them. Static drop is
+linear in the load current, so each share is divided by 1.25 to give the
+limit at the workload's power, at which sign-off runs.
+
+=================================== ============= =============
+Level                               At 1.25x      At 1x
+=================================== ============= =============
+Top (bumps to slice pins)           2.5%          2.0%
+Slice (pins to cells)               0.5%          0.4%
+=================================== ============= =============
+
+8.3 Macro power
+---------------
+
+A macro is counted as 4 mW when accessed every cycle and 0.3 mW when idle,
+so 0.3 + 3.7d mW at an access duty d. The Liberty view counts 128.9 uW of
+leakage and 1.345 pJ on each edge of the clock pin, 2.69 pJ a clock cycle.
+Because the wrapper gates each macro's clock, the clock runs only in access
+cycles, and the view counts 0.129 + 2.69d mW at 1 GHz. Sign-off's macro
+power is the view's figure plus the project's adder, which is the difference
+of the two:
+
+    (0.3 + 3.7d) - (0.129 + 2.69d) = 0.171 + 1.01d mW per macro
+
+Without the clock gate the view would count 2.82 mW at any duty, more than
+the rule allows at the workload's duty. The workload's duty comes from the
+merge-heavy phase of the testbench. Its 16 banks share four operations a
+cycle, so every way is read with d = 0.25, and the writes of the updates add
+a few hundredths, so d is about 0.3. The values at d = 0.30 are shown
+below.
+
+=============================== =================== ===========
+Figure                          Per macro           64 macros
+=============================== =================== ===========
+Rule, 0.3 + 3.7d                1.41 mW             90.2 mW
+Liberty view, 0.129 + 2.69d     0.936 mW            59.9 mW
+Adder, 0.171 + 1.01d            0.474 mW            30.3 mW
+=============================== =================== ===========
+
+The adder is set from the duty measured in the workload run. The view also
+counts a small energy for each toggle of an input pin, below 0.1 pJ an
+access, which the rule leaves out. All macro power figures are estimates
+(section 4.4).
+
+9 Timing budgets
+================
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) and the fast
+corner (FF, 0.77 V, 0 C), with 5% on-chip variation and extracted
+parasitics. The clocks' uncertainties are given below.
+
+====== ===== =========== ==================== ===================
+Clock  Mode  Period      Setup uncertainty    Hold uncertainty
+====== ===== =========== ==================== ===================
+clk_sf func  1.0 ns      30 ps (3%)           8 ps
+hclk   func  4.0 ns      120 ps (3%)          8 ps
+both   shift 10 ns       300 ps (3%)          8 ps
+====== ===== =========== ==================== ===================
+
+sf_off uses the func clocks. The top's port budgets are given below, each
+with a minimum of 0 ns.
+
+=============================== ====== ============ =============
+Ports                           Clock  Input delay  Output delay
+=============================== ====== ============ =============
+fab0\_ to fab3\_                clk_sf 400 ps       400 ps
+bi\_                            clk_sf 450 ps       450 ps
+ahb\_, pwr\_                    hclk   1.8 ns       1.8 ns
+scan_in, scan_out (shift)       both   3.0 ns       3.0 ns
+=============================== ====== ============ =============
+
+The fabric budget is large because the mesh stop sits across the channel.
+The slice's port budgets are derived from the top's placed timing and are
+planned. Each crossing between the clocks has a maximum delay of 1.0 ns,
+and no timing exception is taken without a written reason.
+
+10 Verification
+===============
+
+10.1 Reference model
+--------------------
+
+A SystemVerilog reference model comes before the RTL. It models the sets of
+every bank, the back-invalidation queues with their acknowledges, the power
+controller and the counters at the level of transactions. The testbench
+drives ``sf_top`` and acts as the fabric, the node's back-invalidation agent,
+the regulator and the AHB-Lite master. Its tiles are flushed before every
+SLEEP and each rst_sf_n, so they hold nothing while the slices are off. Its
+checks are listed below.
+
+=================================== ==================================================
+Check                               Rule
+=================================== ==================================================
+No miss                             A group holds the sectors of every FILL of the
+                                    region by that group that has answered since
+                                    the group's last RELEASE of it and since the
+                                    last acknowledged victim that carried the group
+                                    for it. A LOOKUP reports every group that holds
+                                    a requested sector when the LOOKUP is accepted
+Exact outcome                       Where the updates of a set come from one port,
+                                    each response equals the model's
+Ordering                            Responses of one port and one bank in order. A
+                                    LOOKUP at j = 1 behind an update reflects the
+                                    state before it
+One response                        Every accepted request gets exactly one
+                                    response, with its id, on its own port
+Victims                             Each victim on ``bi_data`` matches the
+                                    model's eviction, with correct beats and id
+Counters                            The SNAP registers equal the model after a
+                                    snapshot
+Power                               The power states, IRQ bits and
+                                    ``pwr_sf_req`` follow section 6
+=================================== ==================================================
+
+10.2 Testbench runs
+-------------------
+
+The testbench is written from this specification and the interface by an
+engineer other than the RTL's author. Its runs are selected by
+``+test=NAME`` and are listed below.
+
+========== ========================================================================
+Run        Content
+========== ========================================================================
+workload   All four ports offer a LOOKUP every cycle, uniform random regions, over a
+           steady window of at least 2,000 cycles. Prints ``FIGURE
+           lookups_per_cycle`` (at least 3.96) and ``FIGURE
+           lookup_latency_cycles`` (the longest uncontended LOOKUP, at most 12).
+           A merge-heavy phase of four operations a cycle gives the activity for
+           power
+ordering   Same-set FILL, RELEASE and LOOKUP at spacings of 1 to 5 cycles, from
+           one port and from several. Updates in both banks of one slice at once,
+           with an assertion that no update costs its bank more than one slot
+victims    ``bi_ready`` held low with victims queued, then LOOKUPs of the victims'
+           regions, also after another group refills one. Acknowledges delayed,
+           with LOOKUPs between the second beat and the acknowledge
+evict      Eviction-heavy FILLs with ``bi_ready`` low and slow acknowledges.
+           LOOKUPs from other ports keep completing, and the eviction rate stays
+           within half a victim a cycle
+stream     Each port streams a 32 KB block into its own bank at one request a
+           cycle. One port holds ``rsp_ready`` low while the others continue
+parity     Bit flips through the macro model, then LOOKUPs, FILLs and RELEASEs to
+           the set, a set with all ways locked, the log and the counter, and the
+           lock after a power cycle
+power      HOLD, cancel by a FILL, SLEEP in mid-traffic with every request answered
+           once, FILLs during DRAIN and DOWN, LOOKUPs while off, a regulator whose
+           acknowledge falls slowly, the sweep, an isolated slice, and LOOKUPs
+           after the sweep missing
+reset_sf   rst_sf_n alone in mid-traffic at several phases and in every power
+           state, and an access in the first cycle after it ends
+reset_h    hresetn alone with the slices on and off, in each cycle of a command
+           and a snapshot crossing, and an access in the first cycle after it
+           ends. ``pwr_sf_req`` does not change
+reset_min  Each reset at its minimum length, alone and together, from a random
+           start state
+random     Constrained random operations, ports, commands and resets with every
+           check of section 10.1
+========== ========================================================================
+
+10.3 Sign-off and the project's scripts
+---------------------------------------
+
+Both levels are signed off by the installed sign-off command in all three
+modes. It covers the testbench on RTL and netlists, coverage and mutants,
+equivalence, crossings, timing, electrical rules, placement, routing,
+the power grid, static IR drop, DRC and LVS. The project's scripts
+cover the rest and are listed below.
+
+=========================== ========================================================
+Script                      Passes when
+=========================== ========================================================
+Flat timing                 The routed levels, timed together with each slice's
+                            parasitics at both corners and in all modes, show no
+                            negative setup or hold slack
+Scan shift simulation       A pattern shifted through each of the ten chains at gate
+                            level comes out after the chain's length, with
+                            ``pwr_sf_req`` high and the clamps open
+Four-state reset check      After each reset at its minimum length, no control
+                            output (readies, valids, ``pwr_sf_req``,
+                            ``ahb_hreadyout``, ``ahb_irq``) is unknown
+Gate-level power cycle      On the final netlist, with the slice outputs forced
+                            unknown while off, no top flop or port is unknown, and
+                            every LOOKUP after the sweep misses
+Clock-tree slew             At each corner and mode, the slew at every pin of the
+                            clock trees is within the constraints' limit
+Utilization and SLVT share  The slice's placed utilization is within 2 points of
+                            56%, and SLVT cells are at most 35% of each level's
+                            cells
+Sweep-window power          The power over the sweep window is below the
+                            workload's, at each level
+Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW per
+                            macro at the workload's measured duty
+=========================== ========================================================
+
+11 Results of the protocol models
+=================================
+
+Two Murphi models check the filter's protocol before the slice RTL is
+written: one of the messages and one of the bank pipeline cycle by cycle.
+They are described, with what they leave out, in the README of the
+``model`` directory. Their results and the decisions they called for will
+be entered in this section.
