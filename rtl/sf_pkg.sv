@@ -6,7 +6,7 @@
 package sf_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int WAYS        = 4;
+  localparam int WAYS        = 5;
   localparam int PORTS       = 4;
   localparam int SLICES      = 8;
   localparam int BANKS       = 2;
