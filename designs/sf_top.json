@@ -14,12 +14,15 @@
     "rtl/sf_sweep.sv",
     "rtl/sf_slice.sv",
     "rtl/sf_clamp.sv",
+    "rtl/sf_rr_arbiter.sv",
     "rtl/sf_ingress.sv",
     "rtl/sf_router.sv",
+    "rtl/sf_rsp_fifo.sv",
     "rtl/sf_rsp_xbar.sv",
     "rtl/sf_bi_merge.sv",
     "rtl/sf_power_ctrl.sv",
     "rtl/sf_counters.sv",
+    "rtl/sf_reg_bridge.sv",
     "rtl/sf_ahb_regs.sv",
     "rtl/sf_top.sv"
   ],

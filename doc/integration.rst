@@ -42,7 +42,8 @@ and released inside the block through synchronisers.
 =========== ========= ================= =====================================
 Reset       Domain    Minimum length    Condition for asserting it
 =========== ========= ================= =====================================
-rst_sf_n    clk_sf    4 clk_sf cycles   The tiles hold no streamed data
+rst_sf_n    clk_sf    16 clk_sf cycles  The tiles hold no streamed data,
+                                        and hclk runs
 hresetn     hclk      4 hclk cycles     None
 =========== ========= ================= =====================================
 

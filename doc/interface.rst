@@ -127,8 +127,8 @@ Beat   Bits    Field
 ------------------
 
 The register block is an AHB-Lite slave in the hclk domain. Only word
-transfers are decoded, ``ahb_hsize`` is read as word, and every transfer
-completes with zero wait states and an OKAY response.
+transfers are decoded (the block has no size input), and every transfer
+out of reset completes with zero wait states and an OKAY response.
 
 ============== ===== ======= =============================================
 Port           Dir   Width   Description
@@ -139,7 +139,9 @@ ahb_htrans     in    2       Transfer type; NONSEQ and SEQ are decoded
 ahb_hwrite     in    1       Write
 ahb_hwdata     in    32      Write data
 ahb_hready     in    1       Bus ready
-ahb_hreadyout  out   1       Slave ready, always high
+ahb_hreadyout  out   1       Slave ready; low while the register block
+                             is in reset, including two hclk cycles
+                             after hresetn rises
 ahb_hresp      out   1       Response, always OKAY (0)
 ahb_hrdata     out   32      Read data
 ahb_irq        out   1       Interrupt, level, high while an enabled IRQ

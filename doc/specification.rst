@@ -472,20 +472,24 @@ and ``scan_en`` opens all of them.
 
 rst_sf_n and hresetn are asserted asynchronously and released through a
 two-flop synchroniser each. Scan flops in ASAP7 have no asynchronous reset,
-so the other registers take their reset synchronously. Each port's ready and
-valid are gated by the synchronised reset of the port's domain, so no port
-accepts or offers a transfer from the moment its reset is asserted until two
-edges after it is released. The minimum lengths and the effect of each reset
+so the other registers take their reset synchronously. Each fabric port's
+ready and valid, and bi_valid, come from registers under the synchronised
+reset and are also ANDed with the reset port itself, so no port accepts or
+offers a transfer from the moment its reset is asserted until two edges
+after it is released. ``ahb_hreadyout`` is the synchronised hresetn, so an
+AHB-Lite transfer that starts in the first cycle after hresetn is released
+waits for two hclk cycles and then completes. The minimum lengths and the effect of each reset
 alone are given below.
 
 =========== ========= =============== ===================================================
 Reset       Domain    Minimum length  Effect when asserted alone
 =========== ========= =============== ===================================================
-rst_sf_n    clk_sf    4 clk_sf cycles Resets every clk_sf register of the top. The power
-                                      controller restarts in UP (section 6.3), so a rail
+rst_sf_n    clk_sf    16 clk_sf       Resets every clk_sf register of the top. The power
+                      cycles          controller restarts in UP (section 6.3), so a rail
                                       that was on is switched off and on, the slices are
                                       reset and swept, and the filter starts empty.
-                                      Counters and the parity log clear
+                                      Counters and the parity log clear. hclk must
+                                      run during the reset
 hresetn     hclk      4 hclk cycles   Resets the AHB-Lite registers and the hclk ends of
                                       the crossings. pwr_sf_req and the controller's view
                                       of pwr_sf_ack do not change. Fabric traffic, the
@@ -498,7 +502,9 @@ slice_rst_n clk_sf    16 clk_sf       Resets one slice. Driven only by the power
 
 The minimum for rst_sf_n and hresetn covers the synchronisers without reset,
 which need two edges to carry the other domain's current state, and the
-first edge at which the synchronous resets take effect. For hresetn it also
+first edge at which the synchronous resets take effect. For rst_sf_n this
+includes pwr_sf_ack, which is captured in hclk and then synchronised into
+clk_sf, so its 16 clk_sf cycles span four hclk cycles. For hresetn it also
 covers a command that the clk_sf side has already taken, whose completion
 reaches the hclk side within those four cycles. The minimum for slice_rst_n
 is more than the deepest chain that it clears, the six-stage bank pipeline
@@ -535,7 +541,8 @@ CMD command and its handshake    hclk to clk_sf  Held data with a synchronised r
 SNAP registers                   clk_sf to hclk  Held data with the snapshot's
                                                  acknowledge
 STATUS levels                    clk_sf to hclk  Two-flop synchronisers
-IRQ events                       clk_sf to hclk  Toggle synchronisers
+IRQ events                       clk_sf to hclk  Held event bits with a synchronised
+                                                 request and acknowledge
 Rail request level               clk_sf to hclk  Two-flop synchroniser without reset,
                                                  driving pwr_sf_req
 pwr_sf_ack                       hclk to clk_sf  Captured in hclk without reset, then
