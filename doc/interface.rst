@@ -369,7 +369,8 @@ Port             Dir   Width   Idle     Description
 ================ ===== ======= ======== ======================================
 clk_sf           in    1                Clock
 slice_rst_n      in    1                Synchronous reset from the power
-                                        controller
+                                        controller, registered at the
+                                        port, so it acts one cycle later
 req_valid        in    4                Request valid, one bit per port
 req_data         in    308              Four 77-bit requests, port n at
                                         [77n+76:77n]: {op, group, id,

@@ -47,8 +47,14 @@ module sf_slice
   logic clk;
   logic rst_n;
 
-  assign clk   = clk_sf;
-  assign rst_n = slice_rst_n;
+  assign clk = clk_sf;
+
+  // The reset is registered once at the port, so its input delay is kept off
+  // the tree that reaches every control register. The slice enters and leaves
+  // reset one cycle after the pin, well inside the sweep bound of the top.
+  always_ff @(posedge clk) begin
+    rst_n <= slice_rst_n;
+  end
 
   // The chain is stitched after placement, which connects scan_in
   assign scan_out = 1'b0;

@@ -188,16 +188,7 @@ module sf_update #(
     end
   end
 
-  // ---------------------------------------------------------------- choice of step
-  logic [WAYS-1:0][63:0] new_word;
-  logic [WAYS-1:0]       write_way;
-  logic [1:0]            status;
-  logic [3:0]            out_holders;
-  logic [1:0]            out_level;
-  logic                  merge;
-  logic [WAYS-1:0]       victim_way;
-  logic [23:0]           victim_tag;
-
+  // ---------------------------------------------------------------- entry words
   function automatic logic [63:0] entry(logic [23:0] entry_tag, logic [1:0] entry_level,
                                         logic [3:0] entry_holders, logic [31:0] entry_bitmap);
     entry = '0;
@@ -212,154 +203,284 @@ module sf_update #(
     clear_low = value & ~((24'd1 << bits) - 24'd1);
   endfunction
 
+  function automatic logic [WAYS-1:0] first_one(logic [WAYS-1:0] ways);
+    first_one = ways & ~(ways - 1'b1);
+  endfunction
+
+  // ---------------------------------------------------------------- candidates of each step
+  // Every step picks its ways in parallel; the step itself is chosen last.
+  logic [WAYS-1:0]  release_way;
+  logic [WAYS-1:0]  hit_way;
+  logic [WAYS-1:0]  empty_way;
+  logic [1:0]       join_level;
+  logic [WAYS-1:0]  join_members;
+  logic [WAYS-1:0]  join_first;
+  logic [1:0]       pair_level;
+  logic [WAYS-1:0]  pair_lead;
+  logic [WAYS-1:0]  pair_rest;
+  logic [WAYS-1:0]  pair_first;
+  logic [WAYS-1:0]  victim_way;
+  logic [63:0]      fresh_word;
+
   always_comb begin
-    logic            found;
-    logic [1:0]      merge_level;
-    logic [WAYS-1:0] members;
-    logic [3:0]      merge_holders;
-    logic [31:0]     merge_bitmap;
-    logic [WAYS-1:0] lead_pairs;
-    logic [1:0]      lowest_level;
+    logic [WAYS-1:0] exact;
 
-    new_word      = word;
-    write_way     = '0;
-    status        = ST_MISS;
-    out_holders   = '0;
-    out_level     = '0;
-    merge         = 1'b0;
-    victim_way    = '0;
-    found         = 1'b0;
-    merge_level   = '0;
-    members       = '0;
-    merge_holders = '0;
-    merge_bitmap  = '0;
-    lead_pairs    = '0;
-    lowest_level  = 2'd3;
+    for (int w = 0; w < WAYS; w++) begin
+      exact[w] = covers[w] && (level[w] == 2'd0);
+    end
+    release_way = first_one(exact);
+  end
 
-    if (!s4_fill) begin
-      // RELEASE: exact entries only
-      for (int w = 0; w < WAYS; w++) begin
-        if (covers[w] && (level[w] == 2'd0) && !found) begin
-          found        = 1'b1;
-          status       = ST_HIT;
-          out_holders  = holders[w] & ~group_bit;
-          new_word[w]  = (out_holders == '0) ? '0 : entry(tag[w], 2'd0, out_holders, bitmap[w]);
-          write_way[w] = 1'b1;
-        end
-      end
-    end else if (|covers) begin
-      // Step 1: covering entry
-      for (int w = 0; w < WAYS; w++) begin
-        if (covers[w] && !found) begin
-          found        = 1'b1;
-          status       = ST_HIT;
-          out_holders  = holders[w] | group_bit;
-          out_level    = level[w];
-          new_word[w]  = entry(tag[w], level[w], out_holders, bitmap[w] | s4_sectors);
-          write_way[w] = 1'b1;
-        end
-      end
-    end else if (|empty) begin
-      // Step 2: lowest invalid way
-      for (int w = 0; w < WAYS; w++) begin
-        if (empty[w] && !found) begin
-          found        = 1'b1;
-          out_holders  = group_bit;
-          new_word[w]  = entry(s4_tag, 2'd0, group_bit, s4_sectors);
-          write_way[w] = 1'b1;
-        end
-      end
-    end else if (|partner[3]) begin
-      // Step 3: the request merges into its partners
-      if (|partner[1]) begin
-        merge_level = 2'd1;
-        members     = partner[1];
-      end else if (|partner[2]) begin
-        merge_level = 2'd2;
-        members     = partner[2];
-      end else begin
-        merge_level = 2'd3;
-        members     = partner[3];
-      end
-      merge_holders = group_bit;
-      merge_bitmap  = s4_sectors;
-      for (int w = 0; w < WAYS; w++) begin
-        if (members[w]) begin
-          merge_holders = merge_holders | holders[w];
-          merge_bitmap  = merge_bitmap | bitmap[w];
-        end
-      end
-      merge       = 1'b1;
-      status      = ST_HIT;
-      out_holders = merge_holders;
-      out_level   = merge_level;
-      for (int w = 0; w < WAYS; w++) begin
-        if (members[w]) begin
-          new_word[w]  = found ? '0 : entry(clear_low(s4_tag, merge_level), merge_level,
-                                            merge_holders, merge_bitmap);
-          write_way[w] = 1'b1;
-          found        = 1'b1;
-        end
-      end
-    end else if (|pair[3]) begin
-      // Step 4: two or more ways merge and free a way for the request
-      if (|pair[1]) begin
-        merge_level = 2'd1;
-      end else if (|pair[2]) begin
-        merge_level = 2'd2;
-      end else begin
-        merge_level = 2'd3;
-      end
-      for (int i = 0; i < WAYS; i++) begin
-        if ((|pair[merge_level][i]) && !found) begin
-          found      = 1'b1;
-          lead_pairs = pair[merge_level][i];
-          members    = lead_pairs;
-          members[i] = 1'b1;
-        end
-      end
-      for (int w = 0; w < WAYS; w++) begin
-        if (members[w]) begin
-          merge_holders = merge_holders | holders[w];
-          merge_bitmap  = merge_bitmap | bitmap[w];
-        end
-      end
-      merge       = 1'b1;
-      out_holders = group_bit;
-      found       = 1'b0;
-      for (int w = 0; w < WAYS; w++) begin
-        if (members[w] && !lead_pairs[w]) begin
-          new_word[w] = entry(clear_low(tag[w], merge_level), merge_level, merge_holders, merge_bitmap);
-        end
-        if (lead_pairs[w]) begin
-          new_word[w] = found ? '0 : entry(s4_tag, 2'd0, group_bit, s4_sectors);
-          found       = 1'b1;
-        end
-        write_way[w] = members[w];
-      end
-    end else if (|used) begin
-      // Step 5: first way of the lowest level leaves
-      for (int w = 0; w < WAYS; w++) begin
-        if (used[w] && (level[w] < lowest_level)) begin
-          lowest_level = level[w];
-        end
-      end
-      for (int w = 0; w < WAYS; w++) begin
-        if (used[w] && (level[w] == lowest_level) && !found) begin
-          found        = 1'b1;
-          victim_way[w] = 1'b1;
-          out_holders  = group_bit;
-          new_word[w]  = entry(s4_tag, 2'd0, group_bit, s4_sectors);
-          write_way[w] = 1'b1;
-        end
-      end
+  assign hit_way   = first_one(covers);
+  assign empty_way = first_one(empty);
+
+  // Step 3: the request joins its partners
+  always_comb begin
+    if (|partner[1]) begin
+      join_level   = 2'd1;
+      join_members = partner[1];
+    end else if (|partner[2]) begin
+      join_level   = 2'd2;
+      join_members = partner[2];
     end else begin
-      // Step 6: every way is locked
-      status = ST_LOCKED;
+      join_level   = 2'd3;
+      join_members = partner[3];
     end
   end
 
+  assign join_first = first_one(join_members);
+
+  // Step 4: the lowest way with partners leads, and the partners free up
+  always_comb begin
+    logic [WAYS-1:0][WAYS-1:0] level_pairs;
+    logic [WAYS-1:0]           has_pair;
+
+    if (|pair[1]) begin
+      pair_level  = 2'd1;
+      level_pairs = pair[1];
+    end else if (|pair[2]) begin
+      pair_level  = 2'd2;
+      level_pairs = pair[2];
+    end else begin
+      pair_level  = 2'd3;
+      level_pairs = pair[3];
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      has_pair[i] = |level_pairs[i];
+    end
+    pair_lead = first_one(has_pair);
+    pair_rest = '0;
+    for (int i = 0; i < WAYS; i++) begin
+      if (pair_lead[i]) begin
+        pair_rest = level_pairs[i];
+      end
+    end
+  end
+
+  assign pair_first = first_one(pair_rest);
+
+  // Step 5: the first used way of the lowest level
+  always_comb begin
+    logic [WAYS-1:0] lowest;
+
+    lowest = '0;
+    for (int l = 3; l >= 0; l--) begin
+      logic [WAYS-1:0] at_level;
+
+      for (int w = 0; w < WAYS; w++) begin
+        at_level[w] = used[w] && (level[w] == 2'(l));
+      end
+      if (|at_level) begin
+        lowest = at_level;
+      end
+    end
+    victim_way = first_one(lowest);
+  end
+
+  assign fresh_word = entry(s4_tag, 2'd0, group_bit, s4_sectors);
+
+  // ---------------------------------------------------------------- merged holders and bitmaps
+  logic [3:0]  join_holders;
+  logic [31:0] join_bitmap;
+  logic [3:0]  pair_holders;
+  logic [31:0] pair_bitmap;
+
+  always_comb begin
+    join_holders = group_bit;
+    join_bitmap  = s4_sectors;
+    pair_holders = '0;
+    pair_bitmap  = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (join_members[w]) begin
+        join_holders = join_holders | holders[w];
+        join_bitmap  = join_bitmap | bitmap[w];
+      end
+      if (pair_lead[w] || pair_rest[w]) begin
+        pair_holders = pair_holders | holders[w];
+        pair_bitmap  = pair_bitmap | bitmap[w];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------- choice of step
+  typedef enum logic [2:0] {
+    STEP_RELEASE = 3'd0,
+    STEP_HIT     = 3'd1,
+    STEP_EMPTY   = 3'd2,
+    STEP_JOIN    = 3'd3,
+    STEP_PAIR    = 3'd4,
+    STEP_EVICT   = 3'd5,
+    STEP_LOCKED  = 3'd6
+  } step_t;
+
+  step_t step;
+
+  always_comb begin
+    if (!s4_fill) begin
+      step = STEP_RELEASE;
+    end else if (|covers) begin
+      step = STEP_HIT;
+    end else if (|empty) begin
+      step = STEP_EMPTY;
+    end else if (|partner[3]) begin
+      step = STEP_JOIN;
+    end else if (|pair[3]) begin
+      step = STEP_PAIR;
+    end else if (|used) begin
+      step = STEP_EVICT;
+    end else begin
+      step = STEP_LOCKED;
+    end
+  end
+
+  // ---------------------------------------------------------------- new words
+  logic [WAYS-1:0][63:0] new_word;
+  logic [WAYS-1:0]       write_way;
+  logic [1:0]            status;
+  logic [3:0]            out_holders;
+  logic [1:0]            out_level;
+  logic                  merge;
+  logic [3:0]            release_holders;
+  logic [3:0]            hit_holders;
+  logic [1:0]            hit_level;
+
+  always_comb begin
+    release_holders = '0;
+    hit_holders     = '0;
+    hit_level       = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (release_way[w]) begin
+        release_holders = holders[w] & ~group_bit;
+      end
+      if (hit_way[w]) begin
+        hit_holders = holders[w] | group_bit;
+        hit_level   = level[w];
+      end
+    end
+  end
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_new
+    logic [3:0]  way_release_holders;
+    logic [63:0] release_word;
+    logic [63:0] hit_word;
+    logic [63:0] join_word;
+    logic [63:0] pair_word;
+
+    assign way_release_holders = holders[w] & ~group_bit;
+    assign release_word = (way_release_holders == '0) ? '0
+                        : entry(tag[w], 2'd0, way_release_holders, bitmap[w]);
+    assign hit_word     = entry(tag[w], level[w], holders[w] | group_bit, bitmap[w] | s4_sectors);
+    assign join_word    = join_first[w] ? entry(clear_low(s4_tag, join_level), join_level,
+                                                join_holders, join_bitmap)
+                                        : '0;
+    assign pair_word    = pair_lead[w] ? entry(clear_low(tag[w], pair_level), pair_level,
+                                               pair_holders, pair_bitmap)
+                                       : (pair_first[w] ? fresh_word : '0);
+
+    always_comb begin
+      new_word[w]  = word[w];
+      write_way[w] = 1'b0;
+      case (step)
+        STEP_RELEASE: begin
+          write_way[w] = release_way[w];
+          if (release_way[w]) begin
+            new_word[w] = release_word;
+          end
+        end
+        STEP_HIT: begin
+          write_way[w] = hit_way[w];
+          if (hit_way[w]) begin
+            new_word[w] = hit_word;
+          end
+        end
+        STEP_EMPTY: begin
+          write_way[w] = empty_way[w];
+          if (empty_way[w]) begin
+            new_word[w] = fresh_word;
+          end
+        end
+        STEP_JOIN: begin
+          write_way[w] = join_members[w];
+          if (join_members[w]) begin
+            new_word[w] = join_word;
+          end
+        end
+        STEP_PAIR: begin
+          write_way[w] = pair_lead[w] || pair_rest[w];
+          if (pair_lead[w] || pair_rest[w]) begin
+            new_word[w] = pair_word;
+          end
+        end
+        STEP_EVICT: begin
+          write_way[w] = victim_way[w];
+          if (victim_way[w]) begin
+            new_word[w] = fresh_word;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    status      = ST_MISS;
+    out_holders = group_bit;
+    out_level   = '0;
+    merge       = 1'b0;
+    case (step)
+      STEP_RELEASE: begin
+        status      = (|release_way) ? ST_HIT : ST_MISS;
+        out_holders = release_holders;
+      end
+      STEP_HIT: begin
+        status      = ST_HIT;
+        out_holders = hit_holders;
+        out_level   = hit_level;
+      end
+      STEP_JOIN: begin
+        status      = ST_HIT;
+        out_holders = join_holders;
+        out_level   = join_level;
+        merge       = 1'b1;
+      end
+      STEP_PAIR: begin
+        merge       = 1'b1;
+      end
+      STEP_LOCKED: begin
+        status      = ST_LOCKED;
+        out_holders = '0;
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // ---------------------------------------------------------------- victim
+  // The candidate's fields are taken whatever the step, and only biq_evict
+  // waits for the step, to keep the victim word off the step choice.
+  logic [23:0] victim_tag;
+
   always_comb begin
     victim_tag     = '0;
     victim_level   = '0;
@@ -379,13 +500,8 @@ module sf_update #(
 
   assign biq_finish   = s4_valid && s4_fill;
   assign biq_entry    = s4_entry;
-  assign biq_evict    = |victim_way;
+  assign biq_evict    = (step == STEP_EVICT);
   assign merged       = s4_valid && merge;
-
-  assign rsp_valid    = s4_valid;
-  assign rsp_port     = s4_port;
-  assign rsp_slot     = s4_slot;
-  assign rsp_data     = {s4_id, s4_fill ? OP_FILL : OP_RELEASE, status, out_holders, out_level};
 
   assign s4_write_way = write_way;
 
@@ -398,9 +514,11 @@ module sf_update #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_valid <= 1'b0;
+      s5_valid  <= 1'b0;
+      rsp_valid <= 1'b0;
     end else begin
-      s5_valid <= s4_valid;
+      s5_valid  <= s4_valid;
+      rsp_valid <= s4_valid;
     end
   end
 
@@ -411,11 +529,16 @@ module sf_update #(
     .gated_clk   (s5_clk)
   );
 
+  // The response of an update is written from here, a cycle after S4, to keep
+  // the step choice off the response slots
   always_ff @(posedge s5_clk) begin
     s5_bank   <= s4_bank;
     s5_set    <= s4_set;
     s5_word   <= new_word;
     s5_locked <= locked;
+    rsp_port  <= s4_port;
+    rsp_slot  <= s4_slot;
+    rsp_data  <= {s4_id, s4_fill ? OP_FILL : OP_RELEASE, status, out_holders, out_level};
   end
 
   sf_clock_gate u_cg_ret (
@@ -432,12 +555,13 @@ module sf_update #(
 
   // ---------------------------------------------------------------- macro write data
   // Parity is added after the register to keep it off the update path. The
-  // sweep writes all-zero words, which have even parity.
+  // sweep clears the word after the parity tree, since an all-zero word has
+  // even parity.
   for (genvar w = 0; w < WAYS; w++) begin : g_write
-    logic [62:0] body;
+    logic [63:0] with_parity;
 
-    assign body          = write_zero ? '0 : {s5_word[w][63:33], s5_word[w][31:0]};
-    assign write_word[w] = {body[62:32], ^body, body[31:0]};
+    assign with_parity   = {s5_word[w][63:33], ^{s5_word[w][63:33], s5_word[w][31:0]}, s5_word[w][31:0]};
+    assign write_word[w] = write_zero ? '0 : with_parity;
   end
 
 endmodule
