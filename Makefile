@@ -1,0 +1,170 @@
+# ============================================================================
+# Makefile
+# ANORTHITE-SF synthesis, layout and sign-off
+# ============================================================================
+
+THREADS   ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD := build
+KIT   := $(FLOW_HOME)/platforms/asap7
+NLDM  := $(KIT)/lib/NLDM
+
+# ---------------------------------------------------------------- kit views
+VT_FLAVOURS := RVT LVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+             $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_LIBS      := $(call kit_libs,SS)
+SLOW_LIB_FIRST := $(firstword $(SLOW_LIBS))
+MACRO_LIBS     := $(NLDM)/fakeram_256x64.lib
+TECH_LEF       := $(KIT)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      := $(foreach f,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+MACRO_LEFS     := $(KIT)/lef/fakeram_256x64.lef
+
+include tools/tools.mk
+include tools/checks.mk
+-include model/model.mk
+-include flow/sf_top/top.mk
+
+STAMP := flow/lib/stamp.sh
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: all ci slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice final-slice \
+        gds-slice abstract-slice early-slice check-slice equiv-slice signoff-slice signoff clean-slice \
+        synth-top FORCE
+
+all: slice
+
+# ============================================================================
+# sf_slice
+# ============================================================================
+
+SLICE_FILES := $(call design_files,sf_slice)
+SYN_SLICE   := $(BUILD)/synth/sf_slice
+SLICE       := $(BUILD)/sf_slice
+SLICE_FLOW  := flow/sf_slice/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl $(LAYOUT_HOOKS)
+
+# ---------------------------------------------------------------- synthesis
+$(SYN_SLICE)/inputs.hash: $(SLICE_FILES) constraints/sf_slice/func.sdc constraints/sf_slice/budgets.sdc \
+                          tools/synth.tcl tools/tools.mk FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(SYN_SLICE)/sf_slice.v: $(SYN_SLICE)/inputs.hash
+	$(call synthesize,sf_slice,$(SYN_SLICE),$(SLICE_FILES),constraints/sf_slice/func.sdc,slice_rst_n)
+
+$(SYN_SLICE)/reference.v: $(SYN_SLICE)/inputs.hash
+	$(call reference,sf_slice,$@,$(SLICE_FILES),scan_out)
+
+synth-slice: $(SYN_SLICE)/sf_slice.v
+
+# ---------------------------------------------------------------- layout stages
+# Each stage restarts from the one before it and is redone only when the
+# content of its script, the settings or the stage before it changes.
+$(SLICE)/stamps/2_floorplan.hash: $(SLICE_FLOW) flow/sf_slice/floorplan.tcl $(SYN_SLICE)/sf_slice.v FORCE
+$(SLICE)/stamps/3_pdn.hash:       $(SLICE_FLOW) flow/sf_slice/pdn.tcl $(SLICE)/2_floorplan.odb FORCE
+$(SLICE)/stamps/4_place.hash:     $(SLICE_FLOW) flow/sf_slice/place.tcl $(SLICE)/3_pdn.odb FORCE
+$(SLICE)/stamps/5_cts.hash:       $(SLICE_FLOW) flow/sf_slice/clock.tcl $(SLICE)/4_place.odb FORCE
+$(SLICE)/stamps/6_route.hash:     $(SLICE_FLOW) flow/sf_slice/route.tcl $(SLICE)/5_cts.odb FORCE
+$(SLICE)/stamps/7_final.hash:     $(SLICE_FLOW) flow/sf_slice/finish.tcl $(SLICE)/6_route.odb FORCE
+$(SLICE)/stamps/%.hash:
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/stamps/2_floorplan.hash
+	$(call layout,flow/sf_slice/floorplan.tcl,$(SLICE)/2_floorplan.log)
+$(SLICE)/3_pdn.odb: $(SLICE)/stamps/3_pdn.hash
+	$(call layout,flow/sf_slice/pdn.tcl,$(SLICE)/3_pdn.log)
+$(SLICE)/4_place.odb: $(SLICE)/stamps/4_place.hash
+	$(call layout,flow/sf_slice/place.tcl,$(SLICE)/4_place.log)
+$(SLICE)/5_cts.odb: $(SLICE)/stamps/5_cts.hash
+	$(call layout,flow/sf_slice/clock.tcl,$(SLICE)/5_cts.log)
+$(SLICE)/6_route.odb: $(SLICE)/stamps/6_route.hash
+	$(call layout,flow/sf_slice/route.tcl,$(SLICE)/6_route.log)
+$(SLICE)/7_final.odb: $(SLICE)/stamps/7_final.hash
+	$(call layout,flow/sf_slice/finish.tcl,$(SLICE)/7_final.log)
+
+$(SLICE)/4_place.def $(SLICE)/4_place.v: $(SLICE)/4_place.odb
+$(SLICE)/7_final.def $(SLICE)/7_final.v: $(SLICE)/7_final.odb
+
+# ---------------------------------------------------------------- GDS and abstract
+$(SLICE)/7_final.gds: $(SLICE)/7_final.def flow/lib/def2gds.py
+	klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd def_file=$< -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
+	  -rd out=$@ -r flow/lib/def2gds.py > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
+
+$(SLICE)/abstract/sf_slice.lef: $(SLICE)/7_final.odb flow/sf_slice/abstract.tcl
+	$(call layout,flow/sf_slice/abstract.tcl,$(SLICE)/abstract.log)
+	SF_CORNER=fast $(call layout,flow/sf_slice/abstract.tcl,$(SLICE)/abstract_fast.log)
+
+synth-slice:     $(SYN_SLICE)/sf_slice.v
+floorplan-slice: $(SLICE)/3_pdn.odb
+place-slice:     $(SLICE)/4_place.odb
+cts-slice:       $(SLICE)/5_cts.odb
+route-slice:     $(SLICE)/6_route.odb
+final-slice:     $(SLICE)/7_final.odb
+gds-slice:       $(SLICE)/7_final.gds
+abstract-slice:  $(SLICE)/abstract/sf_slice.lef
+slice:           gds-slice abstract-slice
+
+$(SLICE)/%.png: $(SLICE)/%.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  openroad -no_init -no_splash -exit -threads 1 flow/lib/picture.tcl > $(SLICE)/picture.log 2>&1
+
+picture-slice: $(SLICE)/4_place.png
+
+# ---------------------------------------------------------------- checks
+check-slice: $(SLICE)/4_place.def
+	openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl 2>&1 | tee $(SLICE)/check.log | grep -E '^(check|FAIL)'
+	! grep -q '^FAIL' $(SLICE)/check.log
+
+early-slice: $(SLICE)/4_place.def
+	signoff run signoff/sf_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_slice.early
+
+equiv-slice: $(SLICE)/4_place.v $(SYN_SLICE)/reference.v
+	$(call prove,$(SLICE)/equiv,sf_slice,$(SYN_SLICE)/reference.v,$(SLICE)/4_place.v,clk_sf,scan_out)
+
+signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef
+	signoff run signoff/sf_slice.toml -j $(THREADS) --out $(BUILD)/signoff/sf_slice
+
+clean-slice:
+	rm -rf $(SYN_SLICE) $(SLICE)
+
+# ============================================================================
+# sf_top synthesis
+# ============================================================================
+
+# The slices stay instances of the hardened block, timed by its slow view.
+TOP_FILES := $(call design_files,sf_top)
+SYN_TOP   := $(BUILD)/synth/sf_top
+SLICE_LIB := $(SLICE)/abstract/sf_slice_slow.lib
+
+$(SYN_TOP)/inputs.hash: $(TOP_FILES) $(wildcard constraints/sf_top/*.sdc) $(SLICE_LIB) \
+                        tools/synth.tcl tools/tools.mk FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(SYN_TOP)/sf_top.v: $(SYN_TOP)/inputs.hash
+	$(call synthesize,sf_top,$(SYN_TOP),$(TOP_FILES),constraints/sf_top/func.sdc,rst_sf_n hresetn,sf_slice,$(SLICE_LIB))
+
+synth-top: $(SYN_TOP)/sf_top.v
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_sf_slice
+	signoff run signoff/sf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_sf_top
+	$(MAKE) place-slice
+	$(MAKE) check-slice
+	$(MAKE) equiv-slice
+	$(MAKE) early-slice
+	$(MAKE) place-top check-top early-top
+
+signoff: signoff-slice
+
+FORCE:

@@ -1,0 +1,50 @@
+# ============================================================================
+# interfaces.sdc
+# sf_top port budgets in the functional modes
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set on_sf   [at_mean_arrival clk_sf]
+set on_hclk [at_mean_arrival hclk]
+
+# ---------------------------------------------------------------- fabric ports
+set fab_inputs  [get_ports {fab*_req_valid fab*_req_data[*] fab*_rsp_ready}]
+set fab_outputs [get_ports {fab*_req_ready fab*_rsp_valid fab*_rsp_data[*]}]
+set_input_delay  {*}$on_sf -max 400 $fab_inputs
+set_input_delay  {*}$on_sf -min 0   $fab_inputs
+set_output_delay {*}$on_sf -max 400 $fab_outputs
+set_output_delay {*}$on_sf -min 0   $fab_outputs
+
+# ---------------------------------------------------------------- back-invalidation port
+set bi_inputs  [get_ports {bi_ready bi_ack_valid bi_ack_id[*]}]
+set bi_outputs [get_ports {bi_valid bi_data[*]}]
+set_input_delay  {*}$on_sf -max 450 $bi_inputs
+set_input_delay  {*}$on_sf -min 0   $bi_inputs
+set_output_delay {*}$on_sf -max 450 $bi_outputs
+set_output_delay {*}$on_sf -min 0   $bi_outputs
+
+# ---------------------------------------------------------------- AHB-Lite
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq}]
+set_input_delay  {*}$on_hclk -max 1800 $ahb_inputs
+set_input_delay  {*}$on_hclk -min 0    $ahb_inputs
+set_output_delay {*}$on_hclk -max 1800 $ahb_outputs
+set_output_delay {*}$on_hclk -min 0    $ahb_outputs
+
+# ---------------------------------------------------------------- power handshake
+set_input_delay  {*}$on_hclk -max 1800 [get_ports pwr_sf_ack]
+set_input_delay  {*}$on_hclk -min 0    [get_ports pwr_sf_ack]
+set_output_delay {*}$on_hclk -max 1800 [get_ports pwr_sf_req]
+set_output_delay {*}$on_hclk -min 0    [get_ports pwr_sf_req]
+
+# ---------------------------------------------------------------- scan ports
+# Chains 0 to 8 run on clk_sf and chain 9 on hclk. In the functional modes
+# their ports get the budget of the fabric ports and of the AHB-Lite port.
+set_input_delay  {*}$on_sf   -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_input_delay  {*}$on_sf   -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set_output_delay {*}$on_sf   -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$on_sf   -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay  {*}$on_hclk -max 1800 [get_ports {scan_in[9]}]
+set_input_delay  {*}$on_hclk -min 0    [get_ports {scan_in[9]}]
+set_output_delay {*}$on_hclk -max 1800 [get_ports {scan_out[9]}]
+set_output_delay {*}$on_hclk -min 0    [get_ports {scan_out[9]}]

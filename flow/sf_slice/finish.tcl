@@ -1,0 +1,29 @@
+# ============================================================================
+# finish.tcl
+# sf_slice fill, final views and GDS
+# ============================================================================
+
+source flow/sf_slice/setup.tcl
+load_stage 6_route 1
+
+# ---------------------------------------------------------------- fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ---------------------------------------------------------------- views
+# The database and DEF are written before extraction, which would drop the
+# router's patches.
+save_stage 7_final 1
+write_verilog $build_dir/7_final.v
+write_verilog -include_pwr_gnd $build_dir/7_final.pg.v
+write_sdc $build_dir/7_final.sdc
+
+run_hook after_finish
+
+# ---------------------------------------------------------------- report
+# Timing of the final stage reads the extracted wires.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/7_final.spef
+read_spef $build_dir/7_final.spef
+report_stage 7_final

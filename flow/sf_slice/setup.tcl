@@ -1,0 +1,117 @@
+# ============================================================================
+# setup.tcl
+# sf_slice layout settings by stage
+# ============================================================================
+
+set design    sf_slice
+set build_dir build/sf_slice
+set kit_dir   $::env(FLOW_HOME)/platforms/asap7
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+
+# ---------------------------------------------------------------- views
+set tech_lef   $kit_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [list \
+    $kit_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $kit_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $kit_dir/lef/fakeram_256x64.lef]
+
+set cell_gds   [list \
+    $kit_dir/gds/asap7sc7p5t_28_R_220121a.gds \
+    $kit_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $kit_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+
+set corners {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+set vt_flavours {RVT LVT SLVT}
+set macro_libs [list $kit_dir/lib/NLDM/fakeram_256x64.lib]
+
+# ---------------------------------------------------------------- synthesis
+set netlist   build/synth/sf_slice/sf_slice.v
+set sdc_file  constraints/sf_slice/func.sdc
+
+# Cells that the flow must not add, as in synthesis.
+set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF*}
+
+# ---------------------------------------------------------------- floorplan
+# Utilization counts macros, as the outline is derived: cells after scan,
+# hold buffers and the tree are taken as 1.15 times the synthesized area.
+set target_utilization 0.56
+set aspect_ratio       1.5
+set cell_area_growth   1.15
+set core_margin        1.08
+set site_name          asap7sc7p5t
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# Macros of one bank stand in two columns, with every pin edge facing the
+# centre. The channel between the columns and the band beside the inner
+# column are kept free of rows by the halo, so no short rows are left.
+set macro_pattern      {fakeram_256x64}
+set bank_of_macro      {g_bank\\?\[(\d)}
+set macro_column_gap   8.0
+set macro_halo_x       4.0
+set macro_halo_y       1.08
+set macros_per_column  2
+
+# Stacked macros keep 20 M4 pitches apart, so the lowest pin of the upper
+# macro clears the obstruction of the one below.
+set macro_stack_gap    0.96
+
+# Ports face the spine on the south edge.
+set port_edge          bottom
+set port_layer         M5
+set clock_port         clk_sf
+
+# ---------------------------------------------------------------- power grid
+set grid_pin_layer     M6
+set rail_width         0.018
+set rail_pitch         0.54
+set strap5_width       0.12
+set strap5_spacing     0.072
+set strap5_pitch       5.4
+set strap6_width       0.288
+set strap6_spacing     0.096
+set strap6_pitch       5.4
+
+# ---------------------------------------------------------------- scan
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set sync_first_stage   {*.meta}
+set scan_row_bin       2.16
+
+# ---------------------------------------------------------------- placement
+set place_density      0.62
+set port_buffer        BUFx2_ASAP7_75t_R
+set tie_low            {TIELOx1_ASAP7_75t_R L}
+set tie_high           {TIEHIx1_ASAP7_75t_R H}
+set setup_margin       0
+set hold_margin        10
+
+# ---------------------------------------------------------------- clock tree
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_wire_layer   M5
+set max_clock_slew     60
+
+# Small leaf clusters keep the slew at the flops within the limit at the
+# slow corner, which the kit's default clusters miss by about 30 ps.
+set clock_cluster_size     12
+set clock_cluster_diameter 25
+
+# ---------------------------------------------------------------- routing
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set layer_adjustment   {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
+set diode_cell         {}
+set fill_cells         {}
+foreach flavour {R L SL} {
+    foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${kind}_ASAP7_75t_$flavour
+    }
+}

@@ -1,0 +1,55 @@
+# ============================================================================
+# sf_slice.toml
+# Sign-off configuration of the hardened slice
+# ============================================================================
+
+include = "signoff/sf_slice.limits.toml"
+design  = "designs/sf_slice.json"
+
+[files]
+synth = "build/synth/sf_slice/sf_slice.v"
+def   = "build/sf_slice/7_final.def"
+gds   = "build/sf_slice/7_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/sf_slice/func.sdc"]
+
+[[mode]]
+name = "sf_off"
+sdc  = ["constraints/sf_slice/sf_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sf_slice/shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+# The slice's own budgets against the top, as the constraints set them.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "sf_off"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.3]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into one chain after the floorplan"
