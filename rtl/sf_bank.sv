@@ -17,16 +17,16 @@ module sf_bank #(
   input  logic [sf_pkg::PORTS-1:0][QUEUE_W-1:0]         head_data,
   output logic [sf_pkg::PORTS-1:0]                      pop,
 
-  // Issue conditions
+  // Dispatch conditions
   input  logic [sf_pkg::PORTS-1:0]                      rsp_space,
   input  logic                                          update_token,
   output logic                                          want_update,
   input  logic                                          biq_space,
   input  logic [sf_pkg::BIQ_ID_W-1:0]                   biq_entry,
-  output logic                                          issue,
-  output logic [1:0]                                    issue_port,
-  output logic                                          issue_fill,
-  input  logic [RSP_PTR_W-1:0]                          issue_slot,
+  output logic                                          dispatch,
+  output logic [1:0]                                    dispatch_port,
+  output logic                                          dispatch_fill,
+  input  logic [RSP_PTR_W-1:0]                          dispatch_slot,
 
   // Sweep
   input  logic                                          sweep_active,
@@ -114,38 +114,38 @@ module sf_bank #(
   assign open        = !sweep_active && !bubble;
   assign want_update = open && |(ready & head_update);
   assign eligible    = open ? (ready & (~head_update | {PORTS{update_token}})) : '0;
-  assign issue       = |eligible;
+  assign dispatch       = |eligible;
 
   // Round robin from the port after the last grant
   always_comb begin
     logic found;
 
     found      = 1'b0;
-    issue_port = '0;
+    dispatch_port = '0;
     for (int i = 1; i <= PORTS; i++) begin
       logic [1:0] port;
 
       port = 2'(int'(last_port) + i);
       if (eligible[port] && !found) begin
         found      = 1'b1;
-        issue_port = port;
+        dispatch_port = port;
       end
     end
   end
 
   always_comb begin
     pop = '0;
-    pop[issue_port] = issue;
+    pop[dispatch_port] = dispatch;
   end
 
-  assign chosen     = head_data[issue_port];
-  assign issue_fill = (chosen[Q_OP_LSB +: 2] == OP_FILL);
+  assign chosen     = head_data[dispatch_port];
+  assign dispatch_fill = (chosen[Q_OP_LSB +: 2] == OP_FILL);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_port <= 2'(PORTS - 1);
-    end else if (issue) begin
-      last_port <= issue_port;
+    end else if (dispatch) begin
+      last_port <= dispatch_port;
     end
   end
 
@@ -166,7 +166,7 @@ module sf_bank #(
       sram_access <= s4_write_way;
       sram_write  <= s4_write_way;
     end else begin
-      sram_access <= {WAYS{issue}};
+      sram_access <= {WAYS{dispatch}};
       sram_write  <= '0;
     end
   end
@@ -201,13 +201,13 @@ module sf_bank #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= issue;
+      s1_valid <= dispatch;
     end
   end
 
   sf_clock_gate u_cg_s1 (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (dispatch),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
@@ -216,8 +216,8 @@ module sf_bank #(
     s1_op      <= chosen[Q_OP_LSB +: 2];
     s1_group   <= chosen[Q_GRP_LSB +: 2];
     s1_id      <= chosen[Q_ID_LSB +: 8];
-    s1_port    <= issue_port;
-    s1_slot    <= issue_slot;
+    s1_port    <= dispatch_port;
+    s1_slot    <= dispatch_slot;
     s1_entry   <= biq_entry;
     s1_tag     <= {chosen[Q_TAG_LSB +: 21], chosen[Q_LOW_LSB +: 3]};
     s1_set     <= chosen[Q_SET_LSB +: SET_W];

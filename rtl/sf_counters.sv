@@ -74,8 +74,14 @@ module sf_counters
     end
   end
 
+  // Taken only with its valid, so a slice's unknown outputs while it is off
+  // never reach a top register
   always_ff @(posedge clk) begin
-    perr_info_seen <= perr_info;
+    for (int s = 0; s < SLICES; s++) begin
+      if (perr_valid[s]) begin
+        perr_info_seen[s] <= perr_info[s];
+      end
+    end
   end
 
   // ---------------------------------------------------------------- counts

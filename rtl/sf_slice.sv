@@ -110,16 +110,16 @@ module sf_slice
   end
 
   // ==========================================================================
-  // Issue control
+  // Dispatch control
   // ==========================================================================
 
   logic [BANKS-1:0]                want_update;
   logic [BANKS-1:0]                update_token;
   logic                            token_last;
-  logic [BANKS-1:0]                issue;
-  logic [BANKS-1:0][1:0]           issue_port;
-  logic [BANKS-1:0]                issue_fill;
-  logic [BANKS-1:0][RSP_PTR_W-1:0] issue_slot;
+  logic [BANKS-1:0]                dispatch;
+  logic [BANKS-1:0][1:0]           dispatch_port;
+  logic [BANKS-1:0]                dispatch_fill;
+  logic [BANKS-1:0][RSP_PTR_W-1:0] dispatch_slot;
   logic                            biq_space;
   logic [BIQ_ID_W-1:0]             biq_free_entry;
 
@@ -166,12 +166,12 @@ module sf_slice
 
     always_comb begin
       alloc_by[b] = '0;
-      alloc_by[b][issue_port[b]] = issue[b];
+      alloc_by[b][dispatch_port[b]] = dispatch[b];
     end
 
     // The bank whose turn it is takes the tail, the other bank the next slot
-    assign behind        = !first && alloc_by[1 - b][issue_port[b]];
-    assign issue_slot[b] = rsp_tail[issue_port[b]] + RSP_PTR_W'(behind);
+    assign behind        = !first && alloc_by[1 - b][dispatch_port[b]];
+    assign dispatch_slot[b] = rsp_tail[dispatch_port[b]] + RSP_PTR_W'(behind);
   end
 
   for (genvar n = 0; n < PORTS; n++) begin : g_alloc
@@ -238,10 +238,10 @@ module sf_slice
       .want_update    (want_update[b]),
       .biq_space      (biq_space),
       .biq_entry      (biq_free_entry),
-      .issue          (issue[b]),
-      .issue_port     (issue_port[b]),
-      .issue_fill     (issue_fill[b]),
-      .issue_slot     (issue_slot[b]),
+      .dispatch          (dispatch[b]),
+      .dispatch_port     (dispatch_port[b]),
+      .dispatch_fill     (dispatch_fill[b]),
+      .dispatch_slot     (dispatch_slot[b]),
       .sweep_active   (sweep_active),
       .sweep_set      (sweep_set),
       .sweep_way      (sweep_way),
@@ -354,7 +354,7 @@ module sf_slice
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .reserve        (|(issue & issue_fill)),
+    .reserve        (|(dispatch & dispatch_fill)),
     .space          (biq_space),
     .free_entry     (biq_free_entry),
     .finish         (biq_finish),
