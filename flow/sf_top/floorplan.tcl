@@ -1,0 +1,216 @@
+# ============================================================================
+# floorplan.tcl
+# sf_top die, slice rows, spine, taps and regions
+# ============================================================================
+
+source flow/sf_top/setup.tcl
+
+read_top_views
+read_verilog $netlist
+link_design $design
+constrain
+run_hook after_load
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ---------------------------------------------------------------- slices
+set slices [slice_insts]
+if {[llength $slices] != 8} {
+    error "floorplan: expected eight $slice_master instances, found [llength $slices]"
+}
+set slice_width  [um [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [um [[[lindex $slices 0] getMaster] getHeight]]
+
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} break
+}
+set row_height [um [$site getHeight]]
+
+proc snap {value step} {
+    return [expr {round(double($value) / $step) * $step}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil(double($value) / $step - 1e-9) * $step}]
+}
+
+# ---------------------------------------------------------------- spine
+# The slices of columns 0 and 1 form the western half. Each of their signal
+# nets runs along the spine to the router, the crossbar or the power
+# controller, and nets that reach several slices (the request broadcast)
+# count once.
+set crossing [dict create]
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    if {$index % 4 > 1} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[[$iterm getMTerm] getName] in {clk_sf scan_en}} continue
+        dict set crossing [$net getName] 1
+    }
+}
+set demand [dict size $crossing]
+
+set tracks_per_um 0.0
+foreach name $spine_layers {
+    set tracks_per_um [expr {$tracks_per_um + 1.0 / [um [[$tech findLayer $name] getPitchY]]}]
+}
+set spine_height [expr {max($spine_min, $demand / ($spine_track_use * $tracks_per_um))}]
+set spine_height [snap_up $spine_height [expr {2 * $row_height}]]
+
+puts [format "floorplan: %d nets cross the spine west of centre, %.1f tracks/um on %s, spine %.2f um" \
+    $demand $tracks_per_um [join $spine_layers +] $spine_height]
+
+# ---------------------------------------------------------------- die
+set channel [snap $channel_width $place_step]
+set edge_x  [snap $edge_margin $place_step]
+set edge_y  [snap $edge_margin $row_height]
+
+set die_width  [snap_up [expr {2 * $edge_x + 4 * $slice_width + 3 * $channel}] $place_step]
+set die_height [snap_up [expr {2 * $edge_y + 2 * $slice_height + $spine_height}] $row_height]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $kit_dir/openRoad/make_tracks.tcl
+
+set spine_y0 [expr {$edge_y + $slice_height}]
+set spine_y1 [expr {$spine_y0 + $spine_height}]
+
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, channel %.3f um, spine %.3f to %.3f um" \
+    $die_width $die_height $slice_width $slice_height $channel $spine_y0 $spine_y1]
+
+# ---------------------------------------------------------------- slices placed
+# Slices 0 to 3 form the north row in R0, ports facing south, and slices 4
+# to 7 the south row, mirrored, ports facing north. Slice n and slice n+4
+# share column n.
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [snap [expr {$edge_x + $column * ($slice_width + $channel)}] $place_step]
+}
+
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    set x [lindex $column_x [expr {$index % 4}]]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_y1] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $edge_y] -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------- rows and taps
+# Only the spine has rows. The channels between slices and the margins at the
+# die's edge hold no logic.
+set row_gap [expr {$row_gap_rows * $row_height}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] < $spine_y0 + $row_gap - 1e-6 || [um [$box yMax]] > $spine_y1 - $row_gap + 1e-6} {
+        odb::dbRow_destroy $row
+    }
+}
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# ---------------------------------------------------------------- scan flops
+# Every flop becomes its scan twin before the regions take their members.
+swap_scan_flops $scan_flop_map $scan_enable_port
+
+# ---------------------------------------------------------------- interface regions
+# A slice's clamp gates and interface registers are the cells on its own
+# signal nets, and they stay in the band of the spine beside its port edge.
+# Cells on nets that reach several slices belong to the router and stay free.
+# Behind an input pin the walk goes on through inverters and buffers to the
+# register that drives it, since the slice's own input paths take much of the
+# cycle and that register's inputs come from the centre with the whole cycle.
+proc owning_slice {net} {
+    set owner ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::slice_master} continue
+        if {$owner ne "" && $owner ne $inst} {
+            return ""
+        }
+        set owner $inst
+    }
+    return $owner
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The cells from a slice input's driver back to its register, at most three
+# inverters or buffers deep; none if the chain ends elsewhere.
+proc input_register {cell} {
+    set chain {}
+    for {set depth 0} {$cell ne "" && $depth < 4} {incr depth} {
+        set master [$cell getMaster]
+        if {[$master isBlock]} {
+            return {}
+        }
+        lappend chain $cell
+        if {[$master findMTerm CLK] ne "NULL"} {
+            return $chain
+        }
+        set inputs {}
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return {}
+        }
+        set cell [driver_of [lindex $inputs 0]]
+    }
+    return {}
+}
+
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    set x0 [lindex $column_x [expr {$index % 4}]]
+    set x1 [expr {$x0 + $slice_width}]
+    if {$index < 4} {
+        set y1 $spine_y1
+        set y0 [expr {$y1 - $interface_depth}]
+    } else {
+        set y0 $spine_y0
+        set y1 [expr {$y0 + $interface_depth}]
+    }
+
+    set name   "interface_[$inst getName]"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+
+    set members 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[owning_slice $net] ne $inst} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] isBlock] || [$cell getGroup] ne "NULL"} continue
+            $group addInst $cell
+            incr members
+        }
+        if {[$iterm isInputSignal]} {
+            foreach cell [input_register [driver_of $net]] {
+                if {[$cell getGroup] eq "NULL"} {
+                    $group addInst $cell
+                    incr members
+                }
+            }
+        }
+    }
+    puts [format "floorplan: %-24s %4d cells, x %.1f to %.1f, y %.1f to %.1f" $name $members $x0 $x1 $y0 $y1]
+}
+
+run_hook after_floorplan
+save_stage 2_floorplan

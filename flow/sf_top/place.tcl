@@ -1,0 +1,207 @@
+# ============================================================================
+# place.tcl
+# sf_top pins, placement, scan stitching and repair
+# ============================================================================
+
+source flow/sf_top/setup.tcl
+load_top_stage 3_pdn
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc port_names {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL" && [string match $pattern [$bterm getName]]} {
+            lappend names [$bterm getName]
+        }
+    }
+    return $names
+}
+
+# ---------------------------------------------------------------- floorplan as placed
+set die_width [um [[$block getDieArea] xMax]]
+set centre_x  [expr {$die_width / 2.0}]
+lassign [spine_band] spine_y0 spine_y1
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2.0}]
+
+set north_columns {}
+foreach inst [slice_insts] {
+    if {[$inst getOrient] ne "MX"} {
+        set box [$inst getBBox]
+        lappend north_columns [list [um [$box xMin]] [um [$box xMax]]]
+    }
+}
+set north_columns [lsort -real -index 0 $north_columns]
+
+# ---------------------------------------------------------------- pins
+# Each fabric port enters on the north edge above its own slice column and
+# reaches the spine on M7 over the north row. The back-invalidation port
+# takes the middle of the edge, between columns 1 and 2.
+for {set port 0} {$port < 4} {incr port} {
+    lassign [lindex $north_columns $port] x0 x1
+    set x0 [expr {$x0 + $pin_column_inset}]
+    set x1 [expr {$x1 - $pin_column_inset}]
+    if {$port == 1} {
+        set x1 [expr {min($x1, $centre_x - $bi_pin_half_width - $pin_column_inset)}]
+    }
+    if {$port == 2} {
+        set x0 [expr {max($x0, $centre_x + $bi_pin_half_width + $pin_column_inset)}]
+    }
+    set_io_pin_constraint -pin_names [port_names "fab${port}_*"] \
+        -region [format "top:%.3f-%.3f" $x0 $x1]
+}
+set_io_pin_constraint -pin_names [port_names "bi_*"] \
+    -region [format "top:%.3f-%.3f" [expr {$centre_x - $bi_pin_half_width}] [expr {$centre_x + $bi_pin_half_width}]]
+
+# Both clocks enter on the west edge at the spine's centre line, 4 um apart.
+set pitch_h [um [[$tech findLayer $pin_layer_h] getPitchY]]
+foreach clock $clock_ports offset {0.0 4.0} {
+    set y [expr {round(($spine_mid + $offset) / $pitch_h) * $pitch_h}]
+    place_pin -pin_name $clock -layer $pin_layer_h -location [list 0 $y] -force_to_die_boundary
+}
+
+# The rest of the west edge's ports stay within the spine, since the slices
+# block M1 to M6 above and below it.
+set west_ports {}
+foreach pattern $west_port_patterns {
+    set west_ports [concat $west_ports [port_names $pattern]]
+}
+set_io_pin_constraint -pin_names $west_ports \
+    -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]]
+
+place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------- long nets
+# The slices' scan ports run the length of the spine to the west edge, up to
+# 700 um, so they are kept on the upper layers, where repeated wire is
+# fastest. The router's own hook applies the layer range.
+set long_nets {}
+foreach pattern $west_scan_ports {
+    foreach name [port_names $pattern] {
+        set net [[$block findBTerm $name] getNet]
+        if {$net ne "NULL"} {
+            lappend long_nets [$net getName]
+        }
+    }
+}
+run_hook top_long_nets
+
+# ---------------------------------------------------------------- first placement
+global_placement -skip_io -density $place_density
+
+# ---------------------------------------------------------------- scan chains
+# One chain a clock, each stitched in snake order over the first placement.
+# Both ends of a chain belong at the west edge, beside its ports, so the
+# band height is chosen near the setting such that the lowest band used is
+# even (run west to east) and the highest odd (run back east to west).
+proc snake_band {flops preferred step} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set ys [lmap inst $flops { expr {[lindex [$inst getLocation] 1] / double($units)} }]
+    set low  [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    foreach offset {0 1 -1 2 -2 3 -3 4 -4} {
+        set height [expr {$preferred + $offset * $step}]
+        if {int($low / $height) % 2 == 0 && int($high / $height) % 2 == 1} {
+            return $height
+        }
+    }
+    return $preferred
+}
+
+foreach {clock ports} $scan_chains {
+    set flops {}
+    set names [lmap cell [all_registers -cells -clock $clock] { get_full_name $cell }]
+    foreach name [lsort -unique $names] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] findMTerm SI] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    set order [scan_order $flops [snake_band $flops $scan_row_bin 0.27]]
+    set order [keep_sync_pairs $order $sync_first_stage]
+    stitch_scan_chain $order {*}$ports
+}
+
+# ---------------------------------------------------------------- timed placement
+global_placement -skip_io -incremental -timing_driven -density $place_density
+run_hook after_global_place
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement
+
+# ---------------------------------------------------------------- spine figures
+# Utilization of the spine counts cells over the rows that hold them, since
+# the core also holds the slices.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set file [open $build_dir/reports/4_place.spine.txt w]
+puts $file [format "%-24s %.3f" die_width_um $die_width]
+puts $file [format "%-24s %.3f" die_height_um [um [[$block getDieArea] yMax]]]
+puts $file [format "%-24s %.3f" spine_height_um [expr {$spine_y1 - $spine_y0}]]
+puts $file [format "%-24s %.1f" spine_row_area_um2 $row_area]
+puts $file [format "%-24s %.1f" spine_cell_area_um2 $cell_area]
+puts $file [format "%-24s %.1f" spine_utilization_pct [expr {100.0 * $cell_area / $row_area}]]
+foreach clock {clk_sf hclk} {
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 \
+        -to [all_registers -data_pins -clock $clock] -corner slow]
+    if {[llength $paths]} {
+        puts $file [format "%-24s %.1f" wns_to_${clock}_registers_ps [get_property [lindex $paths 0] slack]]
+    }
+}
+close $file
+
+# Worst slack at each group of slice pins, which the slice's port budgets
+# are derived from.
+set file [open $build_dir/reports/4_place.slice_ports.txt w]
+puts $file [format "%-10s %-14s %10s %10s" slice pins setup_ps hold_ps]
+foreach inst [slice_insts] {
+    set groups {}
+    foreach iterm [$inst getITerms] {
+        set term [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $term eq "clk_sf"} continue
+        dict lappend groups [regsub {\[\d+\]$} $term ""] "[$inst getName]/$term"
+    }
+    dict for {group pins} $groups {
+        set direction [get_property [get_pins [lindex $pins 0]] direction]
+        set slacks {}
+        foreach delay {max min} {
+            if {$direction eq "input"} {
+                set paths [find_timing_paths -path_delay $delay -to [get_pins $pins] -sort_by_slack -group_path_count 1 -corner [expr {$delay eq "max" ? "slow" : "fast"}]]
+            } else {
+                set paths [find_timing_paths -path_delay $delay -from [get_pins $pins] -sort_by_slack -group_path_count 1 -corner [expr {$delay eq "max" ? "slow" : "fast"}]]
+            }
+            lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+        }
+        puts $file [format "%-10s %-14s %10s %10s" [$inst getName] $group {*}$slacks]
+    }
+}
+close $file
+
+run_hook top_congestion
+
+run_hook after_place
+save_stage 4_place 1
+report_stage 4_place
