@@ -139,9 +139,9 @@ ahb_htrans     in    2       Transfer type; NONSEQ and SEQ are decoded
 ahb_hwrite     in    1       Write
 ahb_hwdata     in    32      Write data
 ahb_hready     in    1       Bus ready
-ahb_hreadyout  out   1       Slave ready; low while the register block
-                             is in reset, including two hclk cycles
-                             after hresetn rises
+ahb_hreadyout  out   1       Slave ready, registered; low from the
+                             first hclk edge in reset until three hclk
+                             edges after hresetn rises
 ahb_hresp      out   1       Response, always OKAY (0)
 ahb_hrdata     out   32      Read data
 ahb_irq        out   1       Interrupt, level, high while an enabled IRQ
@@ -342,8 +342,10 @@ Offset Name         Access Fields
 ====== ============ ====== ==================================================
 
 SNAPSHOT copies the counters, state and parity log into the SNAP registers;
-STATUS.busy falls when the copy is complete. The counters are 32 bits and
-wrap. The parity log is cleared by the snapshot that reads it.
+STATUS.busy falls when the copy is complete. The SNAP registers are held in
+hclk and are loaded when any command completes, so between commands they
+keep the last snapshot, and hresetn clears them to zero. The counters are 32
+bits and wrap. The parity log is cleared by the snapshot that reads it.
 
 7 Test
 ======

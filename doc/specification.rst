@@ -476,9 +476,11 @@ so the other registers take their reset synchronously. Each fabric port's
 ready and valid, and bi_valid, come from registers under the synchronised
 reset and are also ANDed with the reset port itself, so no port accepts or
 offers a transfer from the moment its reset is asserted until two edges
-after it is released. ``ahb_hreadyout`` is the synchronised hresetn, so an
-AHB-Lite transfer that starts in the first cycle after hresetn is released
-waits for two hclk cycles and then completes. The minimum lengths and the effect of each reset
+after it is released. ``ahb_hreadyout`` is a register that follows the
+synchronised hresetn, so an AHB-Lite transfer that starts in the first cycle
+after hresetn is released waits for three hclk cycles and then completes.
+hresetn resets the AHB-Lite bus as a whole, so the master drives IDLE while
+it is asserted and no transfer starts in its first cycle. The minimum lengths and the effect of each reset
 alone are given below.
 
 =========== ========= =============== ===================================================

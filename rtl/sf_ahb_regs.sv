@@ -75,6 +75,17 @@ module sf_ahb_regs
   logic        cmd_ack_sync;
   logic        busy;
   logic        event_seen;
+  logic        busy_seen;
+  logic        snap_load;
+  logic [2:0]         copy_state;
+  logic [SLICES-1:0]  copy_isolated;
+  logic [PERR_W+3:0]  copy_plog;
+  logic [31:0]        copy_lookups;
+  logic [31:0]        copy_fills;
+  logic [31:0]        copy_releases;
+  logic [31:0]        copy_evicts;
+  logic [31:0]        copy_merges;
+  logic [31:0]        copy_perrs;
   logic        event_rise;
   logic        on_sync;
   logic        off_sync;
@@ -84,11 +95,13 @@ module sf_ahb_regs
   logic        write_cmd;
   logic        write_irq_status;
   logic        write_irq_enable;
-  logic        snap_ready;
 
   // Wait states until the block leaves reset, so a transfer in the first
-  // cycles after hresetn is held rather than lost
-  assign hreadyout = rst_n;
+  // cycles after hresetn is held rather than lost. A register drives the
+  // port, so the reset's asynchronous assertion has no path to it.
+  always_ff @(posedge hclk) begin
+    hreadyout <= rst_n;
+  end
   assign hresp     = 1'b0;
 
   // ---------------------------------------------------------------- address phase
@@ -195,11 +208,45 @@ module sf_ahb_regs
     pwr_ack_held <= pwr_sf_ack;
   end
 
-  // ---------------------------------------------------------------- read data
-  // Snapshot registers change only while a command is in flight, so they are
-  // read as zero until its acknowledge has returned.
-  assign snap_ready = ~busy;
+  // ---------------------------------------------------------------- snapshot copy
+  // The clk_sf snapshot changes only while a command is in flight, so it is
+  // copied into hclk once the command's handshake has closed. Read data then
+  // comes from hclk registers alone.
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      busy_seen <= 1'b0;
+    end else begin
+      busy_seen <= busy;
+    end
+  end
 
+  assign snap_load = busy_seen & ~busy;
+
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      copy_state    <= '0;
+      copy_isolated <= '0;
+      copy_plog     <= '0;
+      copy_lookups  <= '0;
+      copy_fills    <= '0;
+      copy_releases <= '0;
+      copy_evicts   <= '0;
+      copy_merges   <= '0;
+      copy_perrs    <= '0;
+    end else if (snap_load) begin
+      copy_state    <= snap_state;
+      copy_isolated <= snap_isolated;
+      copy_plog     <= snap_plog;
+      copy_lookups  <= snap_lookups;
+      copy_fills    <= snap_fills;
+      copy_releases <= snap_releases;
+      copy_evicts   <= snap_evicts;
+      copy_merges   <= snap_merges;
+      copy_perrs    <= snap_perrs;
+    end
+  end
+
+  // ---------------------------------------------------------------- read data
   always_comb begin
     hrdata = '0;
     if (data_phase && !data_write) begin
@@ -207,14 +254,14 @@ module sf_ahb_regs
         A_STATUS:     hrdata = {29'd0, off_sync, on_sync, busy};
         A_IRQ_STATUS: hrdata = {27'd0, irq_status};
         A_IRQ_ENABLE: hrdata = {27'd0, irq_enable};
-        A_SNAP_STATE: hrdata = {16'd0, snap_isolated, 5'd0, snap_state} & {32{snap_ready}};
-        A_SNAP_PLOG:  hrdata = 32'(snap_plog) & {32{snap_ready}};
-        A_LOOKUPS:    hrdata = snap_lookups & {32{snap_ready}};
-        A_FILLS:      hrdata = snap_fills & {32{snap_ready}};
-        A_RELEASES:   hrdata = snap_releases & {32{snap_ready}};
-        A_EVICTS:     hrdata = snap_evicts & {32{snap_ready}};
-        A_MERGES:     hrdata = snap_merges & {32{snap_ready}};
-        A_PERRS:      hrdata = snap_perrs & {32{snap_ready}};
+        A_SNAP_STATE: hrdata = {16'd0, copy_isolated, 5'd0, copy_state};
+        A_SNAP_PLOG:  hrdata = 32'(copy_plog);
+        A_LOOKUPS:    hrdata = copy_lookups;
+        A_FILLS:      hrdata = copy_fills;
+        A_RELEASES:   hrdata = copy_releases;
+        A_EVICTS:     hrdata = copy_evicts;
+        A_MERGES:     hrdata = copy_merges;
+        A_PERRS:      hrdata = copy_perrs;
         default:      hrdata = '0;
       endcase
     end
