@@ -295,7 +295,7 @@ UP        5      Waiting for pwr_sf_ack low if it is high, then
                  pwr_sf_req high, waiting for pwr_sf_ack, then slice reset
                  for 16 cycles
 SWEEP     6      Slices sweep every way invalid, clamps closed, for a fixed
-                 count of SETS x WAYS + 16 cycles (1,040 at WAYS = 4); then
+                 count of SETS x WAYS + 16 cycles (1,296 at WAYS = 5); then
                  the clamps open and every slice's sweep-done flag is
                  checked
 ========= ====== ===========================================================
@@ -408,4 +408,5 @@ each queue holding four. A response is sent only against a credit of its
 port, four after reset. ``bi_take`` is a one-cycle pulse; after it the
 slice presents its next unsent victim from the second following cycle, and
 the top waits four cycles between takes from one slice. The sweep writes one
-way of each bank a cycle, 1,024 cycles in all, and raises ``sweep_done``.
+way of each bank a cycle, SETS x WAYS cycles in all (1,280 at WAYS = 5), and
+raises ``sweep_done``.

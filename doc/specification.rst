@@ -404,7 +404,7 @@ one per way and bank. A macro holds 256 words of 64 bits behind one port, is
 16.72 x 42.0 um, and has its pins on the west long edge on M4. It is
 instantiated only in the wrapper ``sf_sram``, which gives each macro its own
 clock gate, enabled in the cycles with an access. Capacity is 512 regions
-per way per slice, so 16,384 exact regions in the cluster at WAYS = 4, and
+per way per slice, so 20,480 exact regions in the cluster at WAYS = 5, and
 up to eight times that when all entries are merged to level 3.
 
 4.2 WAYS rule
@@ -418,9 +418,14 @@ total is nearest 208,000. The macro count follows at 2 x WAYS per slice. A
 way is worth about 1,000 cells per slice, so a larger miss is corrected in
 the planned size, never by padding or by removing function.
 
+The first synthesis counted 20,745 slice cells at 4 ways and 13,448 for the
+top, 179,408 in all, which is 13.7% below 208,000. The trial syntheses gave
+163,312 cells at 3 ways and 190,848 at 5, so WAYS is 5 and each slice holds
+ten macros. The counts are recorded in the runs. One way costs about 1,700
+cells per slice, because the merge stage compares every pair of ways.
+
 The sweep length (SETS x WAYS cycles), the top's sweep count and the width of
-the way fields in ``perr_info`` and SNAP_PLOG depend on WAYS. They must be
-derived again when WAYS changes from 4.
+the way fields in ``perr_info`` and SNAP_PLOG follow WAYS.
 
 4.3 Behavioural model
 ---------------------
@@ -616,7 +621,7 @@ DOWN    pwr_sf_ack low                     OFF     IRQ bit 0. The top answers LO
 OFF     CMD WAKE, or a FILL at a port      UP      The rail request rises
 UP      pwr_sf_ack low, request low        UP      The rail request rises
 UP      pwr_sf_ack high, then 16 cycles    SWEEP   slice_rst_n is released
-SWEEP   1,040 cycles                       ON      Clamps open, sweep_done is checked, IRQ bit
+SWEEP   1,296 cycles                       ON      Clamps open, sweep_done is checked, IRQ bit
                                                    1, held requests pass
 ======= ================================== ======= ===============================================
 
@@ -661,9 +666,9 @@ on once. hresetn never changes the request. Under test_mode
 ---------
 
 The sweep engine starts when slice_rst_n is released and writes the all-zero
-word into one way of each bank a cycle. It takes SETS x WAYS cycles (1,024
-at WAYS = 4) and then raises ``sweep_done``. The clamps stay closed during
-the sweep, so the top counts a fixed 1,040 cycles, 16 more than the sweep,
+word into one way of each bank a cycle. It takes SETS x WAYS cycles (1,280
+at WAYS = 5) and then raises ``sweep_done``. The clamps stay closed during
+the sweep, so the top counts a fixed 1,296 cycles, 16 more than the sweep,
 before it opens them and checks the flags. One macro per bank is written
 each cycle, a duty of 25%, so the sweep draws less macro power than the
 workload (section 8.3). All LOOKUPs after the sweep miss.
@@ -679,56 +684,63 @@ the two domains or the two clocks.
 7 Floorplan
 ===========
 
-The sizes below are planned from the cell estimates. Those marked planned
-are derived again from the first synthesis and placement.
+The sizes below are derived from the first synthesis at WAYS = 5 and were
+kept through the first placement of both levels.
 
 7.1 Slice
 ---------
 
-The slice outline is derived below.
+The slice outline is derived below. Cells are taken at 1.15 times their
+synthesized area to leave room for scan flops, hold buffers and the clock
+tree, and the macros count in the utilization.
 
-====================================== ============== =========
-Item                                   Value          State
-====================================== ============== =========
-Cells with scan flops and hold buffers 3,600 um2      planned
-Macros, 8 x 16.72 x 42.0 um            5,618 um2
-Core at 56% utilization                16,460 um2     planned
-Core at 1.5:1                          157 x 105 um   planned
-Margin on each side                    1 um           planned
-Outline                                159 x 107 um   planned
-====================================== ============== =========
+====================================== =============== =========
+Item                                   Value           State
+====================================== =============== =========
+Synthesized cell area                  3,608 um2       measured
+Cells with scan, tree and hold         4,149 um2       planned
+Macros, 10 x 16.72 x 42.0 um           7,022 um2
+Core at 56% utilization                19,950 um2
+Core at 1.49:1                         172.6 x 115.6 um
+Margin on each side                    1.08 um
+Outline                                174.5 x 117.7 um
+====================================== =============== =========
 
-The long south edge carries the ports and faces the spine. Bank 0's four
-macros stand in two columns at the west end and bank 1's at the east end,
+The long south edge carries the ports and faces the spine. Each bank's five
+macros stand in three columns (two, two and one) at its end of the slice,
 against the north edge, away from the ports. The pin edges of all macros
-face the centre, so bank 0's macros are placed in MY and bank 1's in R0, with a
-routing channel beside every pin edge. The read data registers sit at the
-pin edges, and the compares and the update datapath fill the centre between
-the banks. The request, response and back-invalidation queues run along the
-port edge below the macros. Signals use M1 to M6.
+face the centre, so bank 0's macros are placed in MY and bank 1's in R0, with
+a routing channel beside every pin edge. The single macro of each bank stands
+next to the centre, so cells fill the space below it. The read data
+registers sit at the pin edges, and the compares and the update datapath
+fill the centre between the banks. The request, response and
+back-invalidation queues run along the port edge below the macros. Signals
+use M1 to M6.
 
 7.2 Top
 -------
 
 The slices stand in two rows of four. The north row is placed in R0 with its
 ports facing south, and the south row in MX with its ports facing north.
-Columns are separated by 8 um channels that hold no logic. The die is
-derived below.
+Columns are separated by channels that hold no logic. The die is derived
+below.
 
-====================================== ============== =========
-Item                                   Value          State
-====================================== ============== =========
-Width, 4 outlines and 3 channels       660 um         planned
-Spine height                           50 um          planned
-Height, 2 outlines and the spine       264 um         planned
-Die                                    660 x 264 um   planned
-====================================== ============== =========
+====================================== =============== =========
+Item                                   Value           State
+====================================== =============== =========
+Channel, 19 placement sites            8.21 um
+Width, 4 outlines, 3 channels, edges   727.1 um
+Nets crossing west of the centre       1,065
+Spine at 70% of the M4 and M6 tracks   42.1 um
+Height, 2 outlines, spine, edges       281.9 um
+Die                                    727.1 x 281.9 um
+====================================== =============== =========
 
-The spine's height is set by its routing, not by its cells. About 1,300
-horizontal wires cross the spine west of its centre (request broadcast,
-credits, responses and victims of the four western slices, and the western
-fabric ports), which is more than M4 and M6 hold in 50 um, so part of the
-long wiring uses M2. The router and crossbar sit at the spine's centre,
+The spine's height is set by its routing, not by its cells. The 1,065 nets
+of the four western slices cross the spine west of its centre (request
+broadcast counted once, credits, responses, victims and the western fabric
+ports). M4 and M6 give 36.5 tracks per um of spine height, and the spine is
+sized so that these nets take 70% of them. The router and crossbar sit at the spine's centre,
 each clamp, response buffer and slice interface register beside its slice,
 and the AHB-Lite block and power controller at the west end.
 
@@ -801,11 +813,11 @@ a few hundredths, so d is about 0.3. The values at d = 0.30 are shown
 below.
 
 =============================== =================== ===========
-Figure                          Per macro           64 macros
+Figure                          Per macro           80 macros
 =============================== =================== ===========
-Rule, 0.3 + 3.7d                1.41 mW             90.2 mW
-Liberty view, 0.129 + 2.69d     0.936 mW            59.9 mW
-Adder, 0.171 + 1.01d            0.474 mW            30.3 mW
+Rule, 0.3 + 3.7d                1.41 mW             112.8 mW
+Liberty view, 0.129 + 2.69d     0.936 mW            74.9 mW
+Adder, 0.171 + 1.01d            0.474 mW            37.9 mW
 =============================== =================== ===========
 
 The adder is set from the duty measured in the workload run. The view also
