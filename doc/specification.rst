@@ -694,17 +694,17 @@ The slice outline is derived below. Cells are taken at 1.15 times their
 synthesized area to leave room for scan flops, hold buffers and the clock
 tree, and the macros count in the utilization.
 
-====================================== =============== =========
-Item                                   Value           State
-====================================== =============== =========
-Synthesized cell area                  3,608 um2       measured
-Cells with scan, tree and hold         4,149 um2       planned
+====================================== ================= =========
+Item                                   Value             State
+====================================== ================= =========
+Synthesized cell area                  3,608 um2         measured
+Cells with scan, tree and hold         4,149 um2         planned
 Macros, 10 x 16.72 x 42.0 um           7,022 um2
 Core at 56% utilization                19,950 um2
 Core at 1.49:1                         172.6 x 115.6 um
 Margin on each side                    1.08 um
 Outline                                174.5 x 117.7 um
-====================================== =============== =========
+====================================== ================= =========
 
 The long south edge carries the ports and faces the spine. Each bank's five
 macros stand in three columns (two, two and one) at its end of the slice,
@@ -725,16 +725,16 @@ ports facing south, and the south row in MX with its ports facing north.
 Columns are separated by channels that hold no logic. The die is derived
 below.
 
-====================================== =============== =========
-Item                                   Value           State
-====================================== =============== =========
+====================================== ================= =========
+Item                                   Value             State
+====================================== ================= =========
 Channel, 19 placement sites            8.21 um
 Width, 4 outlines, 3 channels, edges   727.1 um
 Nets crossing west of the centre       1,065
 Spine at 70% of the M4 and M6 tracks   42.1 um
 Height, 2 outlines, spine, edges       281.9 um
 Die                                    727.1 x 281.9 um
-====================================== =============== =========
+====================================== ================= =========
 
 The spine's height is set by its routing, not by its cells. The 1,065 nets
 of the four western slices cross the spine west of its centre (request
