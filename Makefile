@@ -4,6 +4,7 @@
 # ============================================================================
 
 THREADS   ?= 4
+.DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -35,7 +36,7 @@ include tools/checks.mk
 STAMP := flow/lib/stamp.sh
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all ci slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice final-slice \
+.PHONY: all ci slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice \
         gds-slice abstract-slice early-slice check-slice equiv-slice signoff-slice signoff clean-slice \
         synth-top FORCE
 
@@ -71,7 +72,8 @@ $(SLICE)/stamps/3_pdn.hash:       $(SLICE_FLOW) flow/sf_slice/pdn.tcl $(SLICE)/2
 $(SLICE)/stamps/4_place.hash:     $(SLICE_FLOW) flow/sf_slice/place.tcl $(SLICE)/3_pdn.odb FORCE
 $(SLICE)/stamps/5_cts.hash:       $(SLICE_FLOW) flow/sf_slice/clock.tcl $(SLICE)/4_place.odb FORCE
 $(SLICE)/stamps/6_route.hash:     $(SLICE_FLOW) flow/sf_slice/route.tcl $(SLICE)/5_cts.odb FORCE
-$(SLICE)/stamps/7_final.hash:     $(SLICE_FLOW) flow/sf_slice/finish.tcl $(SLICE)/6_route.odb FORCE
+$(SLICE)/stamps/6_eco.hash:       $(SLICE_FLOW) flow/sf_slice/eco.tcl $(SLICE)/6_route.odb FORCE
+$(SLICE)/stamps/7_final.hash:     $(SLICE_FLOW) flow/sf_slice/finish.tcl $(SLICE)/6_eco.odb FORCE
 $(SLICE)/stamps/%.hash:
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -85,6 +87,8 @@ $(SLICE)/5_cts.odb: $(SLICE)/stamps/5_cts.hash
 	$(call layout,flow/sf_slice/clock.tcl,$(SLICE)/5_cts.log)
 $(SLICE)/6_route.odb: $(SLICE)/stamps/6_route.hash
 	$(call layout,flow/sf_slice/route.tcl,$(SLICE)/6_route.log)
+$(SLICE)/6_eco.odb: $(SLICE)/stamps/6_eco.hash
+	$(call layout,flow/sf_slice/eco.tcl,$(SLICE)/6_eco.log)
 $(SLICE)/7_final.odb: $(SLICE)/stamps/7_final.hash
 	$(call layout,flow/sf_slice/finish.tcl,$(SLICE)/7_final.log)
 
@@ -99,6 +103,7 @@ $(SLICE)/7_final.gds: $(SLICE)/7_final.def flow/lib/def2gds.py
 
 $(SLICE)/abstract/sf_slice.lef: $(SLICE)/7_final.odb flow/sf_slice/abstract.tcl
 	$(call layout,flow/sf_slice/abstract.tcl,$(SLICE)/abstract.log)
+	SF_CORNER=typical $(call layout,flow/sf_slice/abstract.tcl,$(SLICE)/abstract_typical.log)
 	SF_CORNER=fast $(call layout,flow/sf_slice/abstract.tcl,$(SLICE)/abstract_fast.log)
 
 synth-slice:     $(SYN_SLICE)/sf_slice.v
@@ -106,6 +111,7 @@ floorplan-slice: $(SLICE)/3_pdn.odb
 place-slice:     $(SLICE)/4_place.odb
 cts-slice:       $(SLICE)/5_cts.odb
 route-slice:     $(SLICE)/6_route.odb
+eco-slice:       $(SLICE)/6_eco.odb
 final-slice:     $(SLICE)/7_final.odb
 gds-slice:       $(SLICE)/7_final.gds
 abstract-slice:  $(SLICE)/abstract/sf_slice.lef
@@ -143,7 +149,10 @@ TOP_FILES := $(call design_files,sf_top)
 SYN_TOP   := $(BUILD)/synth/sf_top
 SLICE_LIB := $(SLICE)/abstract/sf_slice_slow.lib
 
-$(SYN_TOP)/inputs.hash: $(TOP_FILES) $(wildcard constraints/sf_top/*.sdc) $(SLICE_LIB) \
+# Synthesis reads the functional constraints only.
+TOP_SYNTH_SDC := $(foreach f,func clocks interfaces crossings resets,constraints/sf_top/$(f).sdc)
+
+$(SYN_TOP)/inputs.hash: $(TOP_FILES) $(TOP_SYNTH_SDC) $(SLICE_LIB) \
                         tools/synth.tcl tools/tools.mk FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 

@@ -243,6 +243,15 @@ home agent completes a write that a LOOKUP has snooped before it serves later
 reads of the region. Together these rules make a lookup that is ordered
 before a fill safe.
 
+The node keeps three further rules, which the protocol model showed to be
+needed. A group that receives a back-invalidation of a region while its
+FILL of that region is outstanding acknowledges at once and must not use the
+data of that FILL's response; it may fill again. A group sends nothing more
+for a region until the response to its last request for it has arrived, and
+it sends RELEASE only after it has dropped the region. A FILL answered
+LOCKED is not recorded, and its data may be used only because every lookup
+of that set reports every group until the next power cycle.
+
 4.3 RELEASE
 -----------
 
@@ -301,7 +310,9 @@ SWEEP     6      Slices sweep every way invalid, clamps closed, for a fixed
 ========= ====== ===========================================================
 
 Power-down takes two commands. HOLD stops new fills. Software then confirms
-that the tiles are flushed and sends SLEEP. A fill that arrives while in HOLD
+that the tiles are flushed, meaning that no group holds streamed data and
+every FILL that has passed the top has been answered and its data dropped,
+and sends SLEEP. A fill that arrives while in HOLD
 cancels the power-down (IRQ bit 2), and the controller returns to ON. A slice
 whose sweep-done flag is low after SWEEP is isolated: its bit is set in the
 isolated mask, IRQ bit 4 is set, and the top answers its requests itself

@@ -978,8 +978,44 @@ Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW
 11 Results of the protocol models
 =================================
 
-Two Murphi models check the filter's protocol before the slice RTL is
-written: one of the messages and one of the bank pipeline cycle by cycle.
-They are described, with what they leave out, in the README of the
-``model`` directory. Their results and the decisions they called for will
-be entered in this section.
+Two Murphi models check the filter's protocol: one of the messages, with the
+tiles, the back-invalidation handshake and the power sequence, and one of
+the bank pipeline cycle by cycle against the same operations applied one at
+a time. They are described, with what they leave out, in the README of the
+``model`` directory, and ``make model`` runs them. The last results are
+listed below.
+
+============ ============== ========= ========================================
+Model        States         Time (s)  Result
+============ ============== ========= ========================================
+protocol     18,172,398     194       No error: never miss, data only after
+                                      the response, no overlap, no deadlock
+pipeline     19,764,128     167       No error: every answer, victim and set
+                                      image equals the reference
+============ ============== ========= ========================================
+
+The models called for the rules below, which the interface specification
+now states (sections 4.2 and 5). Each rule was removed in turn, and the
+model failed as shown, so each trace is also a testbench case.
+
+============================== ============== ===================================
+Rule                           Failure        Case
+============================== ============== ===================================
+A group that is invalidated    never miss     A FILL's response is delayed while
+while its FILL of a covered                   another group's fills evict the
+region is outstanding drops                   region; the group acknowledges the
+that FILL's data                              victim, then uses the late data
+Victims stay visible until     never miss     bi\_ takes a victim before its
+acknowledged                                  holder has invalidated
+SLEEP only with every FILL     never miss     A FILL applied before HOLD is
+answered and its data dropped                 answered during DRAIN
+S5 to S4 bypass                reference      A FILL directly behind a FILL of
+                                              another region of the same set
+Forwarding from S5 and from    reference      A LOOKUP two or three cycles
+the retired write into S3                     behind a FILL of the same set
+Write stall                    port conflict  A LOOKUP four cycles behind a FILL
+============================== ============== ===================================
+
+Holding the acknowledge until the group's FILL is answered, instead of the
+first rule, deadlocks when the queue is full with that region's victim and
+the group's next FILL waits for a queue entry.
