@@ -36,13 +36,14 @@ endef
 
 # ---------------------------------------------------------------- equivalence
 # The placed netlist against the RTL, with scan held off and the scan output
-# taken off both sides. eqcheck refuses inputs in its own folder and paths
+# taken off both sides. In the netlist the port becomes a plain wire, since
+# its buffer stays. eqcheck refuses inputs in its own folder and paths
 # through links, so it runs one folder above its inputs, in the real path.
 # $(call prove,WORK_DIR,TOP,REFERENCE,NETLIST,CLOCK,SCAN_OUT)
 define prove
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(3) $(3).boxes $(1)/in/
-	sed -e '/^ *$(6),$$/d' -e '/^ *output $(6);/d' -e '/^ *assign $(6) = /d' $(4) > $(1)/in/netlist.v
+	sed -e '/^ *$(6),$$/d' -e 's/^ *output $(6);/ wire $(6);/' $(4) > $(1)/in/netlist.v
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/$(notdir $(3))', 'in/$(notdir $(3)).boxes']" \
