@@ -19,4 +19,11 @@ Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow D
 sl-syn1  sf_slice  ee51b8a synthesis    0         0         -         -        -            10,488 (cells and macros)
 sl-pl1   sf_slice  ee51b8a placement    0         0         -5.5      -        -            19,950 core, 56.8% used
 sl-rt1   sf_slice  ee51b8a route        0         0         10.0      -        0            19,950 core, 59.7% used
+sl-syn2  sf_slice  87dd558 synthesis    0         0         -         -        -            10,472 (cells and macros)
+sl-ck2   sf_slice  87dd558 clock tree   0         0         10.0      -        -            19,919 core, 58.9% used
+sl-rt2   sf_slice  87dd558 sign-off     0         0         9.0       -        0            19,919 core, 59.3% used
+tp-pl1   sf_top    87dd558 placement    -123.8    -0.345    9.8       -        -            204,943 die, 12.5% spine
+tp-ir1   sf_top    7f9945b placement    0         0         -         -        -            204,943 die, 12.9% spine
+tp-rt1   sf_top    7f9945b route        -51.1     -0.170    10.4      0        14,426       204,943 die, 16.6% spine
+tp-rt2   sf_top    7f9945b final        0         0         10.0      0        0            204,943 die, 13.8% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

@@ -53,3 +53,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into one chain after the floorplan"
+
+# ---------------------------------------------------------------- power
+# The slice's activity is that of the top's workload run over its merge-heavy
+# window. Each macro adds what its Liberty view leaves out of the macro power
+# in the specification, 0.171 + 1.01 d mW at an access duty d. The duty is
+# taken as 0.3 until the testbench measures it.
+[power]
+workload = "test=workload"
+from_ns  = "merge_start_ns"
+to_ns    = "merge_end_ns"
+macro_mw.fakeram_256x64 = 0.474

@@ -111,8 +111,10 @@ proc report_stage {stage} {
     }
     close $out
 
-    report_checks -path_delay max -group_path_count 20 -format end -corner slow > $build_dir/reports/$stage.setup_end.txt
-    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -corner slow > $build_dir/reports/$stage.setup_paths.txt
-    report_checks -path_delay min -group_path_count 5 -digits 1 -corner fast > $build_dir/reports/$stage.hold_paths.txt
+    set late  [lindex $::corners 0]
+    set early [lindex $::corners end]
+    report_checks -path_delay max -group_path_count 20 -format end -corner $late > $build_dir/reports/$stage.setup_end.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 -corner $late > $build_dir/reports/$stage.setup_paths.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 -corner $early > $build_dir/reports/$stage.hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/$stage.limits.txt
 }

@@ -9,12 +9,17 @@ import pya
 
 # ---------------------------------------------------------------- read the DEF
 # Cells come in as empty placeholders, which the drawn layouts then fill by
-# name. The macros have no drawn layout and stay empty.
+# name. The macros have no drawn layout and stay empty. The DEF is read in
+# the database unit of the drawn cells, because reading them later resets the
+# unit without scaling what is already there.
+cell_layout = pya.Layout()
+cell_layout.read(gds.split()[0])
+
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 2
-options.lefdef_config.dbu = 0.001
+options.lefdef_config.dbu = cell_layout.dbu
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 

@@ -125,18 +125,27 @@ verdict port_layers [expr {![llength $high_layer]}] "ports above the top signal 
 
 # ---------------------------------------------------------------- routing layers
 verdict routing_layers [expr {$top_level <= 6}] "signals end on [lindex [split $signal_layers -] 1]"
+# The wires are read from the DEF's NETS section, because the database
+# gives no access to a wire's shapes from Tcl.
 set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+set in_nets 0
+set net_is_high 0
+set def_in [open $def_file r]
+while {[gets $def_in line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {[regexp {^END NETS} $line]} break
+    if {!$in_nets} continue
+    if {[regexp {^\s*- } $line]} {
+        set net_is_high 0
+    }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+M(\d+)} $line] {
+        if {$layer > $top_level && !$net_is_high} {
+            set net_is_high 1
             incr high_wires
-            break
         }
     }
 }
+close $def_in
 verdict routed_layers [expr {$high_wires == 0}] "$high_wires signal nets with wires above the top layer"
 
 # ---------------------------------------------------------------- scan chain

@@ -6,6 +6,24 @@
 source flow/sf_slice/setup.tcl
 load_stage 4_place
 
+# ---------------------------------------------------------------- macro clock gates
+# Each macro's clock gate is moved onto the macro's clock pin and legalised
+# into the band of rows beside it. Placement leaves the gate by its enable
+# logic, and 30 um or more of wire to the pin takes the slew at the macro's
+# clock pin past the limit.
+set block [ord::get_db_block]
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ni $macro_pattern} continue
+    set clock_pin [$macro findITerm $macro_clock_pin]
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$clock_pin getBBox]
+            [$iterm getInst] setLocation [$box xMin] [$box yMin]
+        }
+    }
+}
+detailed_placement
+
 # ---------------------------------------------------------------- tree
 # Clock wires are estimated on M5, where the tree is routed, rather than by
 # the kit's mean figure. Each macro's clock gate is a sink of the register

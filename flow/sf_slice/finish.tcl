@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/sf_slice/setup.tcl
-load_stage 6_route 1
+load_stage 6_eco 1
 
 # ---------------------------------------------------------------- fill
 filler_placement $fill_cells

@@ -64,7 +64,10 @@ set core_y1 [expr {double([$core yMax]) / $units}]
 # ---------------------------------------------------------------- macros
 # Bank 0 stands at the west end and bank 1 at the east end, against the
 # north edge, away from the ports. The macro's pins are on its west edge in
-# R0, so bank 0 is mirrored (MY) to face east and bank 1 stays in R0.
+# R0, so bank 0 is mirrored to face east and bank 1 is not. The clock pin is
+# the top pin of that edge, so the upper macro of each column is also turned
+# over (R180 in bank 0, MX in bank 1), and both clock pins of a column face
+# the band of rows between its two macros, where their clock gates stand.
 set banks {}
 foreach inst $macros {
     if {![regexp $bank_of_macro [$inst getName] -> bank]} {
@@ -84,22 +87,29 @@ foreach bank [lsort [dict keys $banks]] {
     set macro_height [expr {double([$master getHeight]) / $units}]
 
     # The pins sit on the tracks of their layer when the macro's origin lies
-    # on a multiple of that layer's pitch.
+    # on a multiple of that layer's pitch. A macro turned over puts its pins
+    # at the height less their own offset, so it moves down by the remainder.
     set pin_box   [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
     set track_y   [[$block findTrackGrid [$pin_box getTechLayer]] getGridY]
     set pitch     [expr {double([lindex $track_y 1] - [lindex $track_y 0]) / $units}]
+    set pin_y     [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $units}]
+    set flip_shift [expr {fmod(fmod(2 * $pin_y - $macro_height, $pitch) + $pitch, $pitch)}]
+    set flip_shift [expr {$flip_shift > 1e-6 ? $pitch - $flip_shift : 0.0}]
     set top_y [expr {floor(($core_y1 - $macro_height) / $pitch + 1e-6) * $pitch}]
 
     foreach name $names index [lrange {0 1 2 3 4 5 6 7} 0 [expr {[llength $names] - 1}]] {
         set column [expr {$index / $macros_per_column}]
         set level  [expr {$index % $macros_per_column}]
         set y [expr {$top_y - $level * ($macro_height + $macro_stack_gap)}]
+        if {$level == 0} {
+            set y [expr {$y - $flip_shift}]
+        }
         if {$bank == 0} {
             set x [expr {$core_x0 + $column * ($macro_width + $macro_column_gap)}]
-            set orient MY
+            set orient [expr {$level == 0 ? "R180" : "MY"}]
         } else {
             set x [expr {$core_x1 - ($column + 1) * $macro_width - $column * $macro_column_gap}]
-            set orient R0
+            set orient [expr {$level == 0 ? "MX" : "R0"}]
         }
         set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

@@ -25,6 +25,7 @@ set cell_gds   [list \
 
 set corners {slow fast}
 set corner_tag(slow) SS
+set corner_tag(typical) TT
 set corner_tag(fast) FF
 set vt_flavours {RVT LVT SLVT}
 set macro_libs [list $kit_dir/lib/NLDM/fakeram_256x64.lib]
@@ -51,15 +52,17 @@ set tap_distance       25
 # centre. The channel between the columns and the band beside the inner
 # column are kept free of rows by the halo, so no short rows are left.
 set macro_pattern      {fakeram_256x64}
+set macro_clock_pin    clk
 set bank_of_macro      {g_bank\\?\[(\d)}
 set macro_column_gap   8.0
 set macro_halo_x       4.0
 set macro_halo_y       1.08
 set macros_per_column  2
 
-# Stacked macros keep 20 M4 pitches apart, so the lowest pin of the upper
-# macro clears the obstruction of the one below.
-set macro_stack_gap    0.96
+# Stacked macros stand 80 M4 pitches apart. Beyond both halos this leaves a
+# band of at least five rows, which holds the macros' clock gates beside
+# their clock pins.
+set macro_stack_gap    3.84
 
 # Ports face the spine on the south edge.
 set port_edge          bottom
