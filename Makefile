@@ -36,7 +36,7 @@ include tools/checks.mk
 STAMP := flow/lib/stamp.sh
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all ci slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice \
+.PHONY: all ci ci-signoff-top ci-signoff-slice check-slice-negative ci-early-top slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice \
         gds-slice abstract-slice early-slice check-slice equiv-slice signoff-slice signoff clean-slice \
         synth-top FORCE
 
@@ -165,14 +165,36 @@ synth-top: $(SYN_TOP)/sf_top.v
 # Continuous integration
 # ============================================================================
 
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI := $(BUILD)/ci
+
 ci:
-	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_sf_slice
-	signoff run signoff/sf_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci_sf_top
-	$(MAKE) place-slice
-	$(MAKE) check-slice
-	$(MAKE) equiv-slice
-	$(MAKE) early-slice
-	$(MAKE) place-top check-top early-top
+	bash .ci/steps.sh
+
+ci-signoff-top:
+	signoff run signoff/sf_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/signoff_top
+
+ci-signoff-slice:
+	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench --out $(CI)/signoff_slice
+
+# The floorplan check must fail on a placement with one macro turned away
+check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py
+	mkdir -p $(CI)
+	python3 tests/cases/floorplan/turn_macro.py $< $(CI)/turned_macro.def
+	CHECK_DEF=$(CI)/turned_macro.def openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl \
+	  > $(CI)/check_negative.log 2>&1 || true
+	grep -q '^FAIL  macro_orientation' $(CI)/check_negative.log
+
+# CI builds no slice views, so the top is synthesized with the slices as
+# black boxes and its constraints are judged on that netlist.
+$(CI)/synth_top/sf_top.v: $(TOP_FILES) $(TOP_SYNTH_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,sf_top,$(CI)/synth_top,$(TOP_FILES),constraints/sf_top/func.sdc,rst_sf_n hresetn,sf_slice,)
+
+ci-early-top: $(CI)/synth_top/sf_top.v
+	signoff run signoff/sf_top.toml -j $(THREADS) --early $< --out $(CI)/early_top
 
 signoff: signoff-slice
 

@@ -41,7 +41,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/sf_ref_model.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": ["fakeram_256x64", "sf_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/sf_top/setup.tcl", "sdc": ["constraints/sf_top/func.sdc"]},
   "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},

@@ -25,5 +25,5 @@ sl-rt2   sf_slice  87dd558 sign-off     0         0         9.0       -        0
 tp-pl1   sf_top    87dd558 placement    -123.8    -0.345    9.8       -        -            204,943 die, 12.5% spine
 tp-ir1   sf_top    7f9945b placement    0         0         -         -        -            204,943 die, 12.9% spine
 tp-rt1   sf_top    7f9945b route        -51.1     -0.170    10.4      0        14,426       204,943 die, 16.6% spine
-tp-rt2   sf_top    7f9945b final        0         0         10.0      0        0            204,943 die, 13.8% spine
+tp-rt2   sf_top    7f9945b final        0         0         8.7       0        0            204,943 die, 13.8% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

@@ -1,6 +1,6 @@
 # ============================================================================
 # crossings.sdc
-# sf_top bounds on clock crossings and asynchronous inputs
+# sf_top bounds on clock crossings
 # ============================================================================
 
 # ---------------------------------------------------------------- hclk and clk_sf
@@ -11,10 +11,3 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_sf]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_sf] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_sf] -to [get_clocks hclk]
-
-# ---------------------------------------------------------------- resets
-# Both resets are asserted asynchronously and released through their
-# synchronisers. They also gate the port readies and valids directly, so the
-# assertion path gets the same one-period bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_sf_n hresetn}]
-set_false_path -hold -from [get_ports {rst_sf_n hresetn}]

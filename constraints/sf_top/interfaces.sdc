@@ -38,13 +38,13 @@ set_output_delay {*}$on_hclk -max 1800 [get_ports pwr_sf_req]
 set_output_delay {*}$on_hclk -min 0    [get_ports pwr_sf_req]
 
 # ---------------------------------------------------------------- scan ports
-# Chains 0 to 8 run on clk_sf and chain 9 on hclk. In the functional modes
-# their ports get the budget of the fabric ports and of the AHB-Lite port.
-set_input_delay  {*}$on_sf   -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_input_delay  {*}$on_sf   -min 0    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set_output_delay {*}$on_sf   -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$on_sf   -min 0    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_input_delay  {*}$on_hclk -max 1800 [get_ports {scan_in[9]}]
-set_input_delay  {*}$on_hclk -min 0    [get_ports {scan_in[9]}]
-set_output_delay {*}$on_hclk -max 1800 [get_ports {scan_out[9]}]
-set_output_delay {*}$on_hclk -min 0    [get_ports {scan_out[9]}]
+# Scan enable is held at 0 in these modes, so the chains' ports carry nothing
+# that is sampled and have no budget here. Their paths are bounded to one
+# clk_sf period like asynchronous pins, so the long wires to the eastern
+# slices stay repeated. They have no hold check until shift.
+set scan_ports_in  [get_ports {scan_in[*]}]
+set scan_ports_out [get_ports {scan_out[*]}]
+set_max_delay 1000 -ignore_clock_latency -from $scan_ports_in
+set_false_path -hold -from $scan_ports_in
+set_max_delay 1000 -ignore_clock_latency -to $scan_ports_out
+set_false_path -hold -to $scan_ports_out

@@ -21,3 +21,4 @@ set_load 10 [all_outputs]
 # ---------------------------------------------------------------- ports and crossings
 source constraints/sf_top/interfaces.sdc
 source constraints/sf_top/crossings.sdc
+source constraints/sf_top/resets.sdc

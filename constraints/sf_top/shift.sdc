@@ -31,18 +31,35 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ---------------------------------------------------------------- ports
-# Every port gets the shift budget, against clk_sf unless it belongs to the
-# hclk side, whose delays then replace the first ones.
+# Every port gets the shift budget, against hclk if it belongs to the hclk
+# side and against clk_sf otherwise. The resets are timed as ordinary inputs
+# here, since test mode hands them straight to their registers. A delay
+# counted from a reference pin can't be replaced later, so each port is
+# named once.
 source /opt/signoff/sdc.tcl
 set on_sf   [at_mean_arrival clk_sf]
 set on_hclk [at_mean_arrival hclk]
-set hclk_inputs  [get_ports {hresetn ahb_* pwr_sf_ack scan_in[9]}]
+set hclk_inputs  [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hwdata[*] ahb_hready pwr_sf_ack scan_in[9]}]
 set hclk_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq pwr_sf_req scan_out[9]}]
+set hclk_names   [lmap port [concat $hclk_inputs $hclk_outputs] { get_full_name $port }]
 
-set_input_delay  {*}$on_sf   -max 3000 [all_inputs -no_clocks]
-set_input_delay  {*}$on_sf   -min 0    [all_inputs -no_clocks]
-set_output_delay {*}$on_sf   -max 3000 [all_outputs]
-set_output_delay {*}$on_sf   -min 0    [all_outputs]
+set sf_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $hclk_names} {
+        lappend sf_inputs $port
+    }
+}
+set sf_outputs {}
+foreach port [all_outputs] {
+    if {[get_full_name $port] ni $hclk_names} {
+        lappend sf_outputs $port
+    }
+}
+
+set_input_delay  {*}$on_sf   -max 3000 $sf_inputs
+set_input_delay  {*}$on_sf   -min 0    $sf_inputs
+set_output_delay {*}$on_sf   -max 3000 $sf_outputs
+set_output_delay {*}$on_sf   -min 0    $sf_outputs
 set_input_delay  {*}$on_hclk -max 3000 $hclk_inputs
 set_input_delay  {*}$on_hclk -min 0    $hclk_inputs
 set_output_delay {*}$on_hclk -max 3000 $hclk_outputs

@@ -158,11 +158,17 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            incr high_wires
-            break
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set highest 0
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+            set highest [expr {max($highest, [$layer getRoutingLevel])}]
         }
+    }
+    if {$highest > $top_level} {
+        incr high_wires
     }
 }
 verdict routing_layers [expr {$high_wires == 0}] "$high_wires signal nets with wires above [lindex [split $signal_layers -] 1]"

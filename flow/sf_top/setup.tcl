@@ -33,10 +33,11 @@ set corner_tag(slow) SS
 set corner_tag(fast) FF
 set vt_flavours {RVT LVT SLVT}
 
-# The slice's views come from its own flow, one Liberty file a corner.
+# The slice's views come from its own flow, one Liberty file a corner. Its
+# LEF is read from the copy with windows over the port pins (slice_lef.py).
 set slice_master sf_slice
 set slice_dir  [setting SF_SLICE_VIEWS build/sf_slice/abstract]
-set macro_lefs [list $slice_dir/sf_slice.lef]
+set macro_lefs [list [setting SF_SLICE_LEF $build_dir/views/sf_slice.lef]]
 set macro_libs {}
 set slice_lib(slow) $slice_dir/sf_slice_slow.lib
 set slice_lib(fast) $slice_dir/sf_slice_fast.lib
@@ -86,13 +87,17 @@ set strap6_pitch       10.8
 set strap6_offset      2.0
 
 # The upper grid is drawn by band: M7 takes it down to the slices' M6 pins,
-# M8 and M9 carry it from the bumps.
+# M8 and M9 carry it from the bumps. An IR run on the first grid put most of
+# the drop in the lateral flow along M8 and M9, so both are denser than M7.
+# M8 stays within its 2 um width limit, and the M9 pair divides the bump
+# pitch by an odd number, so one power strap in every bump pitch still lies
+# midway between bump columns and bridges the spine.
 set strap7_width       0.288
 set strap7_pair        10.8
-set strap8_width       1.6
-set strap8_pair        10.0
-set strap9_width       1.6
-set strap9_pair        10.0
+set strap8_width       2.0
+set strap8_pair        6.25
+set strap9_width       1.75
+set strap9_pair        [expr {50.0 / 9}]
 set band_gap           1.0
 
 set bump_pitch         50.0
@@ -127,12 +132,36 @@ set signal_layers      M1-M7
 set clock_layers       M2-M7
 set place_density      0.55
 set setup_margin       0
+set port_buffer        BUFx4_ASAP7_75t_R
 set tie_low            {TIELOx1_ASAP7_75t_R L}
 set tie_high           {TIEHIx1_ASAP7_75t_R H}
 
-# The kit's wire values stop at M7. M8 and M9 take the extraction rules'
-# resistance, so that the grid's drop can be analysed.
-set grid_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+# ---------------------------------------------------------------- clock tree
+# clk_sf enters on the west edge and runs the length of the spine, so the
+# tree is estimated on M5, where it is routed, not by the kit's mean figure.
+# The tree is balanced to the insertion delay that each slice's view states
+# at its clock pin.
+set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer      BUFx12f_ASAP7_75t_R
+set clock_wire_layer       M5
+set max_clock_slew         60
+set clock_cluster_size     12
+set clock_cluster_diameter 25
+set hold_margin            10
+
+# ---------------------------------------------------------------- routing
+# M2 takes part of the spine's long wiring beside M4 and M6.
+set layer_adjustment   {M2 0.3 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set fill_cells         {}
+foreach flavour {R L SL} {
+    foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${kind}_ASAP7_75t_$flavour
+    }
+}
+
+# The kit's wire values stop at M7. M8 and M9 take M7's sheet resistance
+# (0.401 ohm a square at their 0.04 um width), as sign-off does.
+set grid_layer_resistance {M8 1.0e-2 M9 1.0e-2}
 
 # ---------------------------------------------------------------- loading
 # The slice's Liberty differs by corner, so it is read beside the kit's

@@ -7,10 +7,17 @@ SYN_TOP      ?= $(BUILD)/synth/sf_top
 TOP          := $(BUILD)/sf_top
 SLICE_VIEWS  := $(BUILD)/sf_slice/abstract
 TOP_FLOW     := flow/sf_top/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl tools/top_hooks.tcl $(LAYOUT_HOOKS)
+SLICE_LEF    := $(TOP)/views/sf_slice.lef
 TOP_INPUTS   := $(SYN_TOP)/sf_top.v constraints/sf_top/func.sdc \
-                $(SLICE_VIEWS)/sf_slice.lef $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib
+                $(SLICE_LEF) $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib
 
-.PHONY: floorplan-top place-top sources-top picture-top check-top early-top clean-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top sources-top picture-top \
+        check-top early-top signoff-top clean-top
+
+# ---------------------------------------------------------------- slice view
+$(SLICE_LEF): $(SLICE_VIEWS)/sf_slice.lef flow/sf_top/slice_lef.py
+	@mkdir -p $(dir $@)
+	python3 flow/sf_top/slice_lef.py $< $@
 
 # ---------------------------------------------------------------- layout stages
 # As for the slice, each stage is redone only when its script, the settings
@@ -18,6 +25,10 @@ TOP_INPUTS   := $(SYN_TOP)/sf_top.v constraints/sf_top/func.sdc \
 $(TOP)/stamps/2_floorplan.hash: $(TOP_FLOW) flow/sf_top/floorplan.tcl $(TOP_INPUTS) FORCE
 $(TOP)/stamps/3_pdn.hash:       $(TOP_FLOW) flow/sf_top/pdn.tcl $(TOP)/2_floorplan.odb FORCE
 $(TOP)/stamps/4_place.hash:     $(TOP_FLOW) flow/sf_top/place.tcl $(TOP)/3_pdn.odb FORCE
+$(TOP)/stamps/5_cts.hash:       $(TOP_FLOW) flow/sf_top/clock.tcl $(TOP)/4_place.odb FORCE
+$(TOP)/stamps/6_route.hash:     $(TOP_FLOW) flow/sf_top/route.tcl $(TOP)/5_cts.odb FORCE
+$(TOP)/stamps/6_eco.hash:       $(TOP_FLOW) flow/sf_top/eco.tcl constraints/sf_top/shift.sdc $(TOP)/6_route.odb FORCE
+$(TOP)/stamps/7_final.hash:     $(TOP_FLOW) flow/sf_top/finish.tcl $(TOP)/6_eco.odb FORCE
 $(TOP)/stamps/%.hash:
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -29,10 +40,38 @@ $(TOP)/3_pdn.odb: $(TOP)/stamps/3_pdn.hash
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place.hash
 	$(call layout,flow/sf_top/place.tcl,$(TOP)/4_place.log)
 
+$(TOP)/5_cts.odb: $(TOP)/stamps/5_cts.hash
+	$(call layout,flow/sf_top/clock.tcl,$(TOP)/5_cts.log)
+$(TOP)/6_route.odb: $(TOP)/stamps/6_route.hash
+	$(call layout,flow/sf_top/route.tcl,$(TOP)/6_route.log)
+$(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.hash
+	SF_TOP_ECO_OUT=6_eco_func $(call layout,flow/sf_top/eco.tcl,$(TOP)/6_eco_func.log)
+	SF_TOP_ECO_IN=6_eco_func SF_TOP_SDC=constraints/sf_top/shift.sdc $(call layout,flow/sf_top/eco.tcl,$(TOP)/6_eco.log)
+$(TOP)/7_final.odb: $(TOP)/stamps/7_final.hash
+	$(call layout,flow/sf_top/finish.tcl,$(TOP)/7_final.log)
+
 $(TOP)/4_place.def $(TOP)/4_place.v: $(TOP)/4_place.odb
+$(TOP)/7_final.def $(TOP)/7_final.v: $(TOP)/7_final.odb
 
 floorplan-top: $(TOP)/3_pdn.odb
 place-top:     $(TOP)/4_place.odb
+cts-top:       $(TOP)/5_cts.odb
+route-top:     $(TOP)/6_route.odb
+eco-top:       $(TOP)/6_eco.odb
+final-top:     $(TOP)/7_final.odb
+
+# ---------------------------------------------------------------- GDS
+# The top's cells are merged first, with each slice left as an empty cell,
+# and the slice's own GDS then fills it.
+$(TOP)/7_final.gds: $(TOP)/7_final.def $(BUILD)/sf_slice/7_final.gds flow/lib/def2gds.py flow/sf_top/merge_slices.py
+	klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)" \
+	  -rd def_file=$< -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
+	  -rd out=$(TOP)/7_final.cells.gds -r flow/lib/def2gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	klayout -zz -rd top_gds=$(TOP)/7_final.cells.gds -rd slice_gds=$(BUILD)/sf_slice/7_final.gds -rd slice_lef=$(SLICE_LEF) -rd out=$@ \
+	  -r flow/sf_top/merge_slices.py >> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	grep -E '^(def2gds|merge_slices):' $(TOP)/gds.log
+
+gds-top: $(TOP)/7_final.gds
 
 # ---------------------------------------------------------------- sign-off feed points
 # The feed points under the bumps are committed with their generator, so a
@@ -41,12 +80,12 @@ sources-top: $(TOP)/3_pdn.odb flow/sf_top/bump_sources.tcl
 	$(call layout,flow/sf_top/bump_sources.tcl,$(TOP)/bump_sources.log)
 
 # ---------------------------------------------------------------- picture
-$(TOP)/4_place.png: $(TOP)/4_place.def flow/sf_top/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(SLICE_VIEWS)/sf_slice.lef" QT_QPA_PLATFORM=offscreen \
+$(TOP)/%.png: $(TOP)/%.def flow/sf_top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -threads 1 flow/sf_top/picture.tcl > $(TOP)/picture.log 2>&1 \
 	  || { tail -20 $(TOP)/picture.log; exit 1; }
 
-picture-top: $(TOP)/4_place.png
+picture-top: $(TOP)/7_final.png
 
 # ---------------------------------------------------------------- checks
 check-top: $(TOP)/4_place.def
@@ -55,6 +94,9 @@ check-top: $(TOP)/4_place.def
 
 early-top: $(TOP)/4_place.def
 	signoff run signoff/sf_top.toml --early $< --out $(BUILD)/signoff/sf_top.early
+
+signoff-top: $(TOP)/7_final.gds
+	signoff run signoff/sf_top.toml -j $(THREADS) --out $(BUILD)/signoff/sf_top
 
 clean-top:
 	rm -rf $(TOP)

@@ -1,0 +1,40 @@
+# ============================================================================
+# clock.tcl
+# sf_top clock trees and repair after them
+# ============================================================================
+
+source flow/sf_top/setup.tcl
+load_top_stage 4_place
+
+# ---------------------------------------------------------------- trees
+# One tree a clock from its west-edge port. Each slice's clock pin is a sink
+# of the clk_sf tree with the insertion delay of the slice's view.
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_transition $max_clock_slew -clock_path [all_clocks]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter
+set_propagated_clock [all_clocks]
+repair_clock_nets
+run_hook after_clock_tree
+
+# ---------------------------------------------------------------- constraints again
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+constrain
+set_grid_rc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ---------------------------------------------------------------- repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+run_hook after_clock
+save_stage 5_cts 1
+report_stage 5_cts
+report_clock_skew > $build_dir/reports/5_cts.skew.txt
+

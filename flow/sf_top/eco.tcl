@@ -1,0 +1,146 @@
+# ============================================================================
+# eco.tcl
+# sf_top repair on extracted wires after routing
+# ============================================================================
+
+source flow/sf_top/setup.tcl
+
+# The ECO runs once in each mode that needs repair: first under the
+# functional constraints, then under shift's, where the scan ports keep
+# their hold checks. Each run starts from the one before it.
+set eco_in  [setting SF_TOP_ECO_IN 6_route]
+set eco_out [setting SF_TOP_ECO_OUT 6_eco]
+load_top_stage $eco_in 1
+
+# ---------------------------------------------------------------- net records
+# A net is routed again when any of its pins was added, removed, moved or
+# resized, so its connections are recorded before and after the repair.
+proc net_records {} {
+    set records [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set records [$net getName] [lsort $pins]
+    }
+    return $records
+}
+
+proc report_eco {label} {
+    foreach corner $::corners {
+        puts [format "eco: %-7s %-5s setup %8.1f ps  hold %8.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    puts [format "eco: %-7s limits: slew %d, capacitance %d, fanout %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [sta::max_fanout_violation_count]]
+}
+
+# ---------------------------------------------------------------- extracted timing
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_eco before
+
+# ---------------------------------------------------------------- repair
+set before [net_records]
+set masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# A port that switches must meet a buffer or an inverter first, so that its
+# load and drive are the ones that its budget assumes. Placement leaves a few
+# ports wired straight to logic (a clamp gate, a slice pin, a scan flop), and
+# these get their buffer here.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set plain 0
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match TIE* $master]} {
+            set plain 0
+            break
+        }
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            set plain 1
+        }
+    }
+    if {$plain} {
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+        incr port_buffers
+    }
+}
+puts "eco: $port_buffers port buffers"
+
+# Setup repair runs only where setup fails, since on a met clock it trades
+# the slack in hand for area and reopens thousands of routed nets.
+global_route -start_incremental
+set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
+if {$functional} {
+    repair_design
+    foreach corner $corners {
+        if {[worst_slack -max -corner $corner] < $setup_margin} {
+            repair_timing -setup -setup_margin $setup_margin
+            break
+        }
+    }
+}
+
+# The shift pass repairs the hold of paths from the ports alone, since only
+# the ports' checks differ in shift. Any other change there would spend
+# functional setup slack, which its session cannot see, and with scan enable
+# left free it also times functional paths against the shift budgets.
+if {!$functional} {
+    set_false_path -hold -from [all_registers]
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left as they were stay where they are, so that only
+# new and resized cells move and few routed nets are opened.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set after [net_records]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+
+# ---------------------------------------------------------------- route again
+global_route -end_incremental
+if {$changed} {
+    set top_layer [lindex [split $signal_layers -] 1]
+    set bottom_layer [lindex [split $signal_layers -] 0]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $build_dir/reports/$eco_out.drc.rpt -verbose 0
+}
+
+run_hook after_eco
+save_stage $eco_out
+
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_eco after
+report_stage $eco_out
