@@ -34,10 +34,24 @@
   "reset": {"port": "rst_sf_n", "active": "low", "sync": false},
   "bench": {
     "top": "sf_tb",
-    "files": ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv", "tb/sf_tb.sv"],
+    "files": ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv", "tb/sf_ref_model.sv", "tb/sf_tb.sv"],
     "inc": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=victims",
+      "+test=evict",
+      "+test=stream",
+      "+test=parity",
+      "+test=power",
+      "+test=reset_sf",
+      "+test=reset_h",
+      "+test=reset_min",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/sf_ref_model.sv",
