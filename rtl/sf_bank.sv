@@ -334,9 +334,6 @@ module sf_bank #(
   logic [WAYS-1:0][63:0] word;
   logic [WAYS-1:0]       locked;
   logic [WAYS-1:0]       parity_fail;
-  logic                  forwarded;
-
-  assign forwarded = s3_from_s5 || s3_from_ret;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_select
     assign parity_fail[w] = ^read_word[w];
@@ -424,7 +421,9 @@ module sf_bank #(
     end
   end
 
-  assign perr_valid = s3_valid && !forwarded && (|parity_fail);
+  // A locked way is never written, so its macro word is current even when the
+  // set is forwarded, and every read of it is reported
+  assign perr_valid = s3_valid && (|parity_fail);
   assign perr_set   = s3_set;
 
 endmodule
