@@ -199,3 +199,13 @@ ci-early-top: $(CI)/synth_top/sf_top.v
 signoff: signoff-slice
 
 FORCE:
+
+# ============================================================================
+# Pictures for the documents
+# ============================================================================
+
+# Committed with their generator, flow/lib/gds_picture.py
+runs/%.png: $(BUILD)/%/7_final.gds flow/lib/gds_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py -rd gds=$< -rd png=$@ -rd width=900
+
+pictures: runs/sf_top.png runs/sf_slice.png
