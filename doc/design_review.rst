@@ -16,8 +16,9 @@ Every fault that a review could show is listed below with its failing case,
 its severity, the fix now in *ANORTHITE-SF specification* (or the reason
 for none) and the testbench run or check that covers it. A serious fault
 loses a holder, a response or a budget. A minor one loses a margin or a
-check. Testbench runs are named by their ``+test`` value. No run or script
-has been built yet, so every entry is planned.
+check. Testbench runs are named by their ``+test`` value. Every testbench
+run named below exists and passes at the RTL freeze. An entry marked planned
+has not run yet, and an entry marked open has run and not passed.
 
 2 First review
 ==============
@@ -40,7 +41,7 @@ The faults found in the first review are listed below.
      - serious
      - LOOKUPs also search the slice's back-invalidation queue, with each
        victim's level mask.
-     - victims (planned)
+     - victims
    * - 2
      - A FILL three cycles behind a same-set FILL reads the set before the
        first write retires and takes the same free way, so the first FILL's
@@ -50,14 +51,14 @@ The faults found in the first review are listed below.
      - S3 forwards from the S5 write register and a retired-write register.
        An update directly behind takes the result from S5 into S4, and a
        LOOKUP directly behind is ordered before the update.
-     - ordering, pipeline model (planned)
+     - ordering, pipeline model
    * - 3
      - FILLs from both banks of a slice reach the shared update datapath in
        one cycle. One waits a cycle in S3, so its bank loses two slots.
      - serious
      - An update token per slice at S0 admits one update a cycle, and the
        other bank issues a LOOKUP.
-     - ordering, with the slot assertion (planned)
+     - ordering, with the slot assertion
    * - 4
      - Uniform random FILLs evict up to two victims a cycle against half a
        victim a cycle on the back-invalidation port. Once the queue is full,
@@ -66,7 +67,7 @@ The faults found in the first review are listed below.
      - A queue entry is reserved at S0. A FILL without one waits in its
        request queue while LOOKUPs pass, and the specification states the
        eviction rate that the port bounds.
-     - evict (planned)
+     - evict
    * - 5
      - With two-entry request queues and a credit round trip of 3 to 4
        cycles, one port sends at most 0.5 to 0.67 requests a cycle into one
@@ -75,7 +76,7 @@ The faults found in the first review are listed below.
      - serious
      - Four-entry request queues per port and bank, with one spine register
        each way.
-     - workload, stream (planned)
+     - workload, stream
    * - 6
      - A FILL held during the drain raised the rail request about 12 ns
        after it fell, while pwr_sf_ack was still high. The sweep ran and
@@ -83,7 +84,7 @@ The faults found in the first review are listed below.
      - serious
      - A four-phase handshake. OFF is reached only after pwr_sf_ack falls,
        and power-up starts only from OFF.
-     - power (planned)
+     - power
    * - 7
      - A LOOKUP sent to slice 3 in the cycle that the router stopped arrived
        after the controller read the empty flags, and the slice reset
@@ -91,7 +92,7 @@ The faults found in the first review are listed below.
      - serious
      - An outstanding request count per slice, and eight settling cycles
        before bi_idle is trusted.
-     - power (planned)
+     - power
    * - 8
      - rst_sf_n falls within a cycle while a ready flop with synchronous
        reset stays high, so at the next edge the master counts a transfer
@@ -99,14 +100,14 @@ The faults found in the first review are listed below.
      - serious
      - Each port's ready and valid are gated by the asynchronously asserted
        reset of its domain.
-     - reset_sf, reset_h, reset_min (planned)
+     - reset_sf, reset_h, reset_min
    * - 9
      - Event counters in the hclk domain receive up to 16 clk_sf events per
        hclk cycle, and a crossing passes at most one.
      - serious
      - Counters and the parity log stay in clk_sf and are copied to the
        registers by a snapshot.
-     - workload, random, counter check (planned)
+     - workload, random, counter check
    * - 10
      - A way whose valid bit flipped was taken as free and rewritten with
        good parity. A flipped holder bit let a RELEASE invalidate an entry
@@ -114,19 +115,19 @@ The faults found in the first review are listed below.
      - serious
      - A way that fails parity is locked. It is never free, hit, partner,
        victim or written, and LOOKUPs of its set report every group.
-     - parity (planned)
+     - parity
    * - 11
      - hresetn alone could change the rail request.
      - minor
      - The request is a level from the clk_sf controller, carried to
        pwr_sf_req by flops without reset.
-     - reset_h (planned)
+     - reset_h
    * - 12
      - The clamp release path was timed in no mode.
      - minor
      - func no longer holds the clamp enable, and held requests pass only
        after the sweep_done check.
-     - sign-off timing in func (planned)
+     - sign-off timing in func, whole runs of both levels
    * - 13
      - Scan shift could drive pwr_sf_req and switch the rail.
      - minor
@@ -156,7 +157,7 @@ The faults found in the first review are listed below.
        line, sign-off fed over each bump's footprint, the split at 2.5% top
        and 0.5% slice of 1.25 times the load, and straps sized from an IR
        run on the first floorplan.
-     - sign-off IR per rail at both levels (planned)
+     - sign-off IR per rail at both levels (open until the whole runs read it)
    * - 17
      - The shared update datapath and an eviction rate near the
        back-invalidation port's capacity break the one-cycle stall.
@@ -170,7 +171,7 @@ The faults found in the first review are listed below.
      - minor
      - A slice core of about 157 x 105 um, and the die derived from the
        outlines.
-     - first synthesis and placement, utilization and SLVT share (planned)
+     - first synthesis and placement, utilization and SLVT share of the slice
    * - 19
      - The WAYS rule could never change WAYS, since one way is only about
        1,000 cells a slice, and the cell ceiling of the limits was read as
@@ -180,7 +181,7 @@ The faults found in the first review are listed below.
        and 5 ways when the 4-way total is more than 2% off. The ceiling
        stays at twice each level's estimate, as a guard against a runaway
        synthesis.
-     - first synthesis at each level (planned)
+     - first synthesis at each level, recorded in the runs
 
 The spine's routing, about 1,300 wires across its west half, was checked
 and is not a fault if part of the long wiring uses M2.
@@ -208,7 +209,7 @@ The faults found in the second review are listed below.
      - A victim stays visible until bi_ack returns its id. The acknowledge
        has no ready and is always taken, and the drain waits for every
        acknowledge.
-     - victims, power (planned)
+     - victims, power
    * - 21
      - With one power-down command, a FILL that arrives after software
        checked the tiles but before the drain begins is recorded and then
@@ -217,7 +218,7 @@ The faults found in the second review are listed below.
      - serious
      - HOLD holds new FILLs, software confirms the flush and sends SLEEP,
        and a FILL in HOLD cancels the power-down.
-     - power (planned)
+     - power
    * - 22
      - Software that clears a locked way erases the holders that the way
        recorded while tiles may hold the data, so later LOOKUPs of the
@@ -225,7 +226,7 @@ The faults found in the second review are listed below.
      - serious
      - No software clear. The way stays locked until the sweep after the
        next power-up, which requires the tiles flushed.
-     - parity (planned)
+     - parity
    * - 23
      - A LOOKUP ordered before a FILL of the same region does not report
        the filling group. A tile that had already read memory could keep
@@ -243,7 +244,7 @@ The faults found in the second review are listed below.
      - serious
      - RELEASE takes the update token, the S4 update, the S5-to-S4 bypass
        and the one-cycle write stall of FILL, without a queue reservation.
-     - ordering (planned)
+     - ordering
    * - 25
      - With one response queue per slice, a response for a port that holds
        rsp_ready low blocks the slice's responses to every other port, and
@@ -252,7 +253,7 @@ The faults found in the second review are listed below.
      - A response queue per port in each slice, sent against credits to a
        buffer per slice and port in the top, and each port's arbiter over
        the eight slice buffers and the top's own answers.
-     - stream, workload (planned)
+     - stream, workload
 
 4 Later findings
 ================
@@ -280,21 +281,21 @@ are part of it, except where the table says otherwise.
        acknowledge. UP raises a low request only after pwr_sf_ack has
        fallen. A reset with the rail on and stable switches it off and on
        once.
-     - reset_sf, in DOWN and UP with a slow regulator (planned)
+     - reset_sf, in DOWN and UP with a slow regulator
    * - 27
      - pwr_sf_ack captured by flops that hresetn resets reads low to the
        controller during hresetn while the rail is on.
      - serious
      - The capture flops have no reset.
-     - reset_h (planned)
+     - reset_h
    * - 28
      - At WAYS = 5 the sweep takes 1,280 cycles against the top's fixed
        count of 1,040, so every slice is isolated after each wake. The
        2-bit way fields of perr_info and SNAP_PLOG are also too narrow.
      - serious at 5 ways, none at 4
-     - The sweep count (SETS x WAYS + 16) and the way fields are derived
-       from WAYS when WAYS changes. Open while the package fixes the count.
-     - power at the chosen WAYS (planned)
+     - The sweep count (SETS x WAYS + 16, 1,296 cycles) and the way fields
+       are derived from WAYS in the package.
+     - power, at WAYS = 5
    * - 29
      - The drain holds LOOKUPs and FILLs wait for queue entries, so a node
        whose acknowledgements wait for a fabric response deadlocks.
@@ -302,3 +303,21 @@ are part of it, except where the table says otherwise.
      - None in the block. The integration notes require acknowledgements
        that never wait for a fabric response.
      - none in the block
+   * - 30
+     - A group's FILL of region X is applied but its response is delayed.
+       Another group's fills evict X, the first group acknowledges the
+       victim because it holds nothing yet, and then uses the late data, so
+       lookups of X miss.
+     - serious
+     - A group that is invalidated while its FILL of a covered region is
+       outstanding drops that FILL's data (interface specification,
+       section 4.2). Holding the acknowledge instead deadlocks on a full
+       queue.
+     - protocol model, with and without the rule
+   * - 31
+     - A FILL applied before HOLD is answered during DRAIN, so the rail goes
+       off while its group holds data.
+     - serious
+     - SLEEP requires every FILL that passed the top to be answered and its
+       data dropped (interface specification, section 5).
+     - protocol model, with and without the rule
