@@ -41,9 +41,10 @@ step slice-early            make early-slice
 # Top synthesis with the slices as black boxes, and its early sign-off
 step top-early              make ci-early-top
 
-# Project checks on the RTL, and their bad inputs
+# Project checks on the RTL, and the bad inputs of those that need no layout
 step checks-rtl             make checks-rtl
-step checks-negative        make checks-negative
+step checks-negative        make check-reset-negative check-power-cycle-negative check-scan-case \
+                                 check-scan-negative check-macro-power-negative check-sweep-power-negative
 
 echo
 if [ "$failed" -gt 0 ]; then
