@@ -329,7 +329,8 @@ it off.
 6 Registers
 ===========
 
-Registers are 32 bits wide. Fields not listed read as zero.
+Registers are 32 bits wide. Fields not listed read as zero, and every
+register resets to zero on hresetn.
 
 ====== ============ ====== ==================================================
 Offset Name         Access Fields
@@ -406,7 +407,7 @@ bi_idle          out   1       1        No queue entry reserved, queued or
 sweep_done       out   1       0        The sweep after reset has finished
 ev_merge         out   1       0        A fill merged entries
 perr_valid       out   1       0        Parity error detected this cycle
-perr_info        out   11      0        {bank, set, way} of that error;
+perr_info        out   12      0        {bank, set, way} of that error;
                                         1 + 8 + clog2(WAYS) bits
 scan_en          in    1                Scan shift enable; opens every
                                         clock gate

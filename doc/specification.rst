@@ -344,9 +344,9 @@ Two cycles remain for spine registers that placement may need.
 
 FILL and RELEASE share one update datapath per slice. An update enters S0
 only while it holds the slice's token, so at most one update a cycle enters
-the slice and no update waits in S3. When both banks offer an update, the
-token alternates between them, and the bank without it selects a LOOKUP
-from another queue instead.
+the slice and no update waits in S3. After each grant the other bank has
+priority for the token, so when both banks offer updates they take it in
+turn, and the bank without it selects a LOOKUP from another queue instead.
 
 A FILL also needs a free entry of the back-invalidation queue, which is
 reserved for it at S0. A FILL that does not evict returns its reservation at

@@ -189,7 +189,7 @@ package sf_ref_model;
     bit [31:0]  count_merges;
     bit [31:0]  count_perrs;
     bit         plog_valid;
-    bit [10:0]  plog_info;
+    bit [PERR_W-1:0] plog_info;
     bit [2:0]   plog_slice;
 
     // Power windows, set by the bench. Updates taken in while the rail is
@@ -402,7 +402,7 @@ package sf_ref_model;
           if (!plog_valid) begin
             plog_valid = 1;
             plog_slice = set_index[11:9];
-            plog_info = {set_index[8], set_index[7:0], w[1:0]};
+            plog_info = {set_index[8], set_index[7:0], w[WAY_W-1:0]};
           end
           return;
         end

@@ -192,6 +192,7 @@ module sf_tb;
   realtime   ahb_free_at;
   longint    hclk_edges;
   longint    ahb_release_edge;
+  longint    ahb_reset_edge;
   logic      last_hreadyout;
   logic      last_hresp;
 
@@ -226,9 +227,11 @@ module sf_tb;
   int        stream_index    [PORTS];
   int        stream_count    [PORTS];
 
-  // Last answer per port
+  // Last answer per port, and the slices that answered
   longint    last_latency    [PORTS];
   response_t last_response   [PORTS];
+  bit        slice_watch     [PORTS];
+  int        slice_order     [PORTS][$];
 
   // Back-invalidation node
   int        bi_ready_mode;
@@ -536,7 +539,10 @@ module sf_tb;
                    status_name(rsp.status), rsp.holders, rsp.level);
         end
         key = port * 256 + rsp.id;
-        if (model.pending.exists(key)) last_latency[port] = cycle - model.pending[key].accept_cycle;
+        if (model.pending.exists(key)) begin
+          last_latency[port] = cycle - model.pending[key].accept_cycle;
+          if (slice_watch[port]) slice_order[port].push_back(model.pending[key].set_index >> 9);
+        end
         last_response[port] = rsp;
         problem = model.respond(port, rsp, cycle);
         if (problem != "") fail(problem);
@@ -730,16 +736,24 @@ module sf_tb;
     watchdog();
   end
 
-  // Zero wait states, except from hresetn until three edges after its
-  // release, while the slave's registers leave their reset
+  // Zero wait states, except from the first edge in hresetn until three
+  // edges after its release, while the slave's registers leave their reset
   always @(hclk_sample) begin
     hclk_edges++;
     last_hreadyout = ahb_hreadyout;
     last_hresp = ahb_hresp;
-    if (hresetn !== 1'b1) ahb_release_edge = hclk_edges;
+    if (hresetn !== 1'b1) begin
+      if (ahb_release_edge != hclk_edges - 1) ahb_reset_edge = hclk_edges;
+      ahb_release_edge = hclk_edges;
+    end
     if (checks_on && hresetn === 1'b1 && hclk_edges > ahb_release_edge + 3) begin
       if (ahb_hreadyout !== 1'b1) fail("ahb_hreadyout low outside reset");
       if ($isunknown(ahb_irq)) fail("ahb_irq unknown");
+    end
+    // hresetn low from time zero has no assertion edge to count from
+    if (checks_on && ahb_reset_edge > 0 && hclk_edges > ahb_reset_edge &&
+        hclk_edges <= ahb_release_edge + 3) begin
+      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout not low in hresetn");
     end
   end
 
@@ -871,8 +885,8 @@ module sf_tb;
     expect_register(REG_SNAP_MERGES, model.count_merges);
     expect_register(REG_SNAP_PERRS, model.count_perrs);
     if (model.plog_valid) begin
-      expect_register(REG_SNAP_PLOG, {17'd0, model.plog_info[1:0], model.plog_info[9:2],
-                                      model.plog_info[10], model.plog_slice, 1'b1});
+      expect_register(REG_SNAP_PLOG, {16'd0, model.plog_info[WAY_W-1:0], model.plog_info[WAY_W +: SET_W],
+                                      model.plog_info[PERR_W-1], model.plog_slice, 1'b1});
     end else begin
       expect_register(REG_SNAP_PLOG, 0, 32'h0000_0001);
     end
@@ -1072,6 +1086,11 @@ module sf_tb;
     hresetn = 1'b1;
     ahb_transfer(1'b1, REG_IRQ_ENABLE, value, ignored, 1'b1);
     expect_register(REG_IRQ_ENABLE, value, 32'h1F);
+
+    // No command was in flight, so every SNAP register reads zero
+    for (bit [7:0] address = REG_SNAP_STATE; address <= REG_SNAP_PERRS; address += 4) begin
+      expect_register(address, 0);
+    end
   endtask
 
   // Both resets from the start of the run. From a random start the clocks
@@ -1318,18 +1337,22 @@ module sf_tb;
     wait_idle();
   endtask
 
-  // Both banks of slice 5 saturated with lookups and updates. Each update
-  // may cost its bank one slot beside its own, and no more.
-  task automatic slot_cost();
+  // Both banks of one slice saturated with lookups and updates. Each update
+  // may cost its bank one slot beside its own, and no more. The update token
+  // alternates between the banks, so each takes at least 40% of the updates.
+  task automatic slot_cost(int slice);
     int window;
     longint lookups_start [2];
     longint updates_start [2];
+    longint updates [2];
     for (int bank = 0; bank < BANKS; bank++) begin
-      for (int set = 0; set < 16; set++) send(bank, build(OP_FILL, 0, make_region(5, bank, set, 21'h0_0ACE, 0), 32'h1));
+      for (int set = 0; set < 16; set++) begin
+        send(bank, build(OP_FILL, 0, make_region(slice, bank, set, 21'h0_0ACE, 0), 32'h1));
+      end
     end
     wait_idle();
     for (int port = 0; port < PORTS; port++) begin
-      gen_slice[port] = 5;
+      gen_slice[port] = slice;
       gen_bank[port] = port;
     end
     gen_mode[0] = GEN_UPDATES;
@@ -1339,20 +1362,24 @@ module sf_tb;
     cycles(100);
     window = 600;
     for (int bank = 0; bank < BANKS; bank++) begin
-      lookups_start[bank] = bank_lookups[10 + bank];
-      updates_start[bank] = bank_updates[10 + bank];
+      lookups_start[bank] = bank_lookups[2 * slice + bank];
+      updates_start[bank] = bank_updates[2 * slice + bank];
     end
     cycles(window);
     for (int bank = 0; bank < BANKS; bank++) begin
       longint lookups;
-      longint updates;
-      lookups = bank_lookups[10 + bank] - lookups_start[bank];
-      updates = bank_updates[10 + bank] - updates_start[bank];
-      $display("NOTE slice 5 bank %0d: %0d lookups and %0d updates in %0d cycles", bank, lookups, updates, window);
-      if (lookups + 2 * updates < 0.95 * window) begin
-        fail($sformatf("slice 5 bank %0d lost slots: %0d lookups and %0d updates in %0d cycles",
-                       bank, lookups, updates, window));
+      lookups = bank_lookups[2 * slice + bank] - lookups_start[bank];
+      updates[bank] = bank_updates[2 * slice + bank] - updates_start[bank];
+      $display("NOTE slice %0d bank %0d: %0d lookups and %0d updates in %0d cycles",
+               slice, bank, lookups, updates[bank], window);
+      if (lookups + 2 * updates[bank] < 0.95 * window) begin
+        fail($sformatf("slice %0d bank %0d lost slots: %0d lookups and %0d updates in %0d cycles",
+                       slice, bank, lookups, updates[bank], window));
       end
+    end
+    if (updates[0] + updates[1] < window / 4 || updates[0] < 0.4 * (updates[0] + updates[1]) ||
+        updates[1] < 0.4 * (updates[0] + updates[1])) begin
+      fail($sformatf("slice %0d banks took %0d and %0d updates under contention", slice, updates[0], updates[1]));
     end
     wait_idle();
   endtask
@@ -1373,7 +1400,8 @@ module sf_tb;
       if (round % 4 == 3) wait_idle();
     end
     wait_idle();
-    slot_cost();
+    slot_cost(5);
+    slot_cost(0);
     check_counters("ordering");
   endtask
 
@@ -1418,6 +1446,26 @@ module sf_tb;
     lookup_all_ports(victim_regions[0], 32'h8000_0000);
     wait_idle(8000, 0);
 
+    // Slice 3 queues at least ten victims. Regions that share only the low
+    // bits of a queued victim, in its own set, the other bank, the next set
+    // and far away, do not report it.
+    for (int set = 90; set < 92; set++) begin
+      for (int b = 0; b < WAYS + 3; b++) begin
+        send(1, build(OP_FILL, b[1:0], region_in(3, set & 1, set, b, b), 32'h1 << (3 * b)));
+      end
+    end
+    wait_idle(8000, 0);
+    foreach (model.victims[slice, i]) begin
+      bit [35:0] region;
+      if (model.victims[slice][i].acked) continue;
+      region = model.victims[slice][i].region;
+      send(0, build(OP_LOOKUP, 0, region ^ (36'd1 << 20), 32'hFFFF_FFFF));
+      send(1, build(OP_LOOKUP, 0, region ^ (36'd1 << 6), 32'hFFFF_FFFF));
+      send(2, build(OP_LOOKUP, 0, region ^ (36'd1 << 7), 32'hFFFF_FFFF));
+      send(3, build(OP_LOOKUP, 0, region ^ (36'd1 << 33), 32'hFFFF_FFFF));
+    end
+    wait_idle(8000, 0);
+
     // bi_ takes the victims, their acknowledges stay back
     bi_ready_mode = READY_RANDOM;
     bi_ready_pct = 40;
@@ -1441,7 +1489,65 @@ module sf_tb;
     foreach (victim_regions[i]) lookup_all_ports(victim_regions[i]);
     wait_idle();
     ack_hold = 0;
+    pair_merges(0);
+    victim_levels(0);
     check_counters("victims");
+  endtask
+
+  // Step 4 merges of pairs at neighbouring ways and one way apart, with one
+  // sector held by only one member. A lookup of that sector alone must hit.
+  task automatic pair_merges(int slice);
+    int pairs [11][3] = '{'{0, 1, 0}, '{0, 1, 1}, '{1, 2, 0}, '{1, 2, 1}, '{2, 3, 0}, '{2, 3, 1},
+                          '{3, 4, 0}, '{3, 4, 1}, '{0, 2, 0}, '{1, 3, 0}, '{2, 4, 1}};
+    foreach (pairs[variant]) begin
+      int bank;
+      int set;
+      int block;
+      bit [35:0] pair [2];
+      bank = variant & 1;
+      set = 8'hD0 + variant;
+      pair[0] = region_in(slice, bank, set, 0, 0);
+      pair[1] = region_in(slice, bank, set, 0, 1);
+      block = 1;
+      for (int way = 0; way < WAYS; way++) begin
+        if (way == pairs[variant][0] || way == pairs[variant][1]) begin
+          int member;
+          member = (way == pairs[variant][1]);
+          send(0, build(OP_FILL, way[1:0], pair[member],
+                        (member == pairs[variant][2]) ? 32'h0040_0000 : 32'h0000_0001));
+        end else begin
+          send(0, build(OP_FILL, way[1:0], region_in(slice, bank, set, block, 0), 32'h0000_0100 << way));
+          block++;
+        end
+      end
+      send(0, build(OP_FILL, 2'd3, region_in(slice, bank, set, 9, 0), 32'h8000_0000));
+      wait_idle();
+      lookup_all_ports(pair[0], 32'h0040_0000);
+      lookup_all_ports(pair[1], 32'h0040_0000);
+      wait_idle();
+    end
+  endtask
+
+  // A full set whose ways all have one level, and a fill that can merge
+  // nowhere, for each level. The victim is way 0.
+  task automatic victim_levels(int slice);
+    for (int level = 0; level <= 3; level++) begin
+      int bank;
+      int set;
+      bank = level & 1;
+      set = 8'hE0 + level;
+      for (int way = 0; way < WAYS; way++) begin
+        send(level, build(OP_FILL, way[1:0], region_in(slice, bank, set, way, 0), 32'h1 << (4 * way)));
+      end
+      for (int step = 1; step <= level; step++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          send(level, build(OP_FILL, 2'(way + step), region_in(slice, bank, set, way, 1 << (step - 1)),
+                            32'h2 << (4 * way + step)));
+        end
+      end
+      send(level, build(OP_FILL, 2'd3, region_in(slice, bank, set, WAYS, 0), 32'hFFFF_0000));
+      wait_idle();
+    end
   endtask
 
   // ==========================================================================
@@ -1589,7 +1695,66 @@ module sf_tb;
     end
     rsp_ready_mode[3] = READY_HIGH;
     wait_idle();
+    response_rotation();
     check_counters("stream");
+  endtask
+
+  // Every port holds rsp_ready low while four slices fill its response
+  // buffers, four answers each, behind two answers of a fifth slice that
+  // fill the port's output stage. The port's round-robin arbiter must then
+  // take every slice that still has answers waiting before it takes one
+  // slice again.
+  task automatic response_rotation();
+    for (int port = 0; port < PORTS; port++) begin
+      rsp_ready_mode[port] = READY_LOW;
+      slice_watch[port] = 1;
+      slice_order[port].delete();
+      for (int i = 0; i < 2; i++) begin
+        send(port, build(OP_LOOKUP, 0, make_region((port + 4) % SLICES, i, 7, 21'h0_0123, 0), 32'h1));
+      end
+    end
+    cycles(40);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int round = 0; round < 4; round++) begin
+        for (int k = 0; k < 4; k++) begin
+          send(port, build(OP_LOOKUP, 0, make_region((port + 3 * k) % SLICES, round & 1, rand_below(256),
+                                                     rand32()[20:0], rand32()[2:0]), 32'hFFFF_FFFF));
+        end
+      end
+    end
+    cycles(120);
+    foreach (rsp_ready_mode[port]) rsp_ready_mode[port] = READY_HIGH;
+    wait_idle();
+    for (int port = 0; port < PORTS; port++) begin
+      string order;
+      bit in_turn;
+      int count;
+      slice_watch[port] = 0;
+      order = "";
+      foreach (slice_order[port][i]) order = {order, $sformatf(" %0d", slice_order[port][i])};
+      count = slice_order[port].size();
+      in_turn = count == 18;
+
+      // Between two answers of a slice, every slice answered later
+      for (int i = 0; i < count && in_turn; i++) begin
+        int next;
+        if (slice_order[port][i] == (port + 4) % SLICES) continue;
+        next = -1;
+        for (int j = i + 1; j < count && next < 0; j++) begin
+          if (slice_order[port][j] == slice_order[port][i]) next = j;
+        end
+        if (next < 0) continue;
+        for (int later = next + 1; later < count; later++) begin
+          bit between;
+          between = slice_order[port][later] == slice_order[port][i];
+          for (int j = i + 1; j < next; j++) begin
+            if (slice_order[port][j] == slice_order[port][later]) between = 1;
+          end
+          if (!between) in_turn = 0;
+        end
+      end
+      if (!in_turn) fail($sformatf("port %0d answered its slices out of turn:%s", port, order));
+    end
   endtask
 
   // ==========================================================================
@@ -1656,6 +1821,17 @@ module sf_tb;
     ahb_write(REG_IRQ_STATUS, 32'h08);
     repeat (2) @(posedge hclk);
     if (ahb_irq !== 1'b0) fail("ahb_irq still high after IRQ_STATUS was cleared");
+
+    // The log gives slice, bank, set and way exactly, also in the low slices
+    // and at the highest way. Each error is logged alone.
+    begin
+      int spots [4][4] = '{'{0, 0, 8'h34, WAYS - 1}, '{1, 1, 8'hC2, 0}, '{3, 0, 8'h5A, 2}, '{0, 1, 8'h01, 3}};
+      foreach (spots[i]) begin
+        flip_bit(spots[i][0], spots[i][1], spots[i][3], spots[i][2], 13 + 11 * i);
+        single(i, build(OP_LOOKUP, 0, region_in(spots[i][0], spots[i][1], spots[i][2], 0, 0), 32'h1));
+        check_counters($sformatf("parity log %0d", i));
+      end
+    end
 
     // Every way locked: a fill answers LOCKED and writes nothing
     for (int way = 0; way < WAYS; way++) begin
@@ -1956,13 +2132,21 @@ module sf_tb;
     build_block_pool(4, 3);
     ahb_write(REG_IRQ_ENABLE, 32'h1F);
 
-    // Slices on, traffic running
+    // Slices on, traffic running, counts in the SNAP registers
     set_generators(GEN_MIXED, 50);
     cycles(150);
+    wait_not_busy();
+    command(CMD_SNAPSHOT);
+    wait_not_busy();
+    model.snapshot_taken();
+    expect_register(REG_SNAP_STATE, STATE_ON, 32'h7);
     watch_req = 1;
     watch_value = 1'b1;
     pulse_ahb_reset(0.3, 6, 32'h0A);
     cycles(50);
+    command(CMD_SNAPSHOT);
+    wait_not_busy();
+    model.snapshot_taken();
     pulse_ahb_reset(0.6, 4, 32'h15);
     wait_idle();
     expect_register(REG_STATUS, 32'h2, 32'h7);
@@ -2034,6 +2218,9 @@ module sf_tb;
     // hresetn alone
     set_generators(GEN_MIXED, 50);
     cycles(100);
+    command(CMD_SNAPSHOT);
+    wait_not_busy();
+    model.snapshot_taken();
     watch_req = 1;
     watch_value = 1'b1;
     pulse_ahb_reset(0.55, 4, 32'h03);
@@ -2152,6 +2339,7 @@ module sf_tb;
     ahb_free_at = -1.0;
     hclk_edges = 0;
     ahb_release_edge = 0;
+    ahb_reset_edge = 0;
     bi_ready_mode = READY_HIGH;
     bi_ready_pct = 50;
     ack_hold = 0;
