@@ -96,9 +96,11 @@ $(SLICE)/4_place.def $(SLICE)/4_place.v: $(SLICE)/4_place.odb
 $(SLICE)/7_final.def $(SLICE)/7_final.v: $(SLICE)/7_final.odb
 
 # ---------------------------------------------------------------- GDS and abstract
-$(SLICE)/7_final.gds: $(SLICE)/7_final.def flow/lib/def2gds.py
+# The GDS follows the database, since the DEF written beside it has no rule
+# of its own and make would not see it change within one call.
+$(SLICE)/7_final.gds: $(SLICE)/7_final.odb flow/lib/def2gds.py
 	klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
-	  -rd def_file=$< -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
+	  -rd def_file=$(SLICE)/7_final.def -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
 	  -rd out=$@ -r flow/lib/def2gds.py > $(SLICE)/gds.log 2>&1 || { tail -20 $(SLICE)/gds.log; exit 1; }
 
 $(SLICE)/abstract/sf_slice.lef: $(SLICE)/7_final.odb flow/sf_slice/abstract.tcl

@@ -26,4 +26,7 @@ tp-pl1   sf_top    87dd558 placement    -123.8    -0.345    9.8       -        -
 tp-ir1   sf_top    7f9945b placement    0         0         -         -        -            204,943 die, 12.9% spine
 tp-rt1   sf_top    7f9945b route        -51.1     -0.170    10.4      0        14,426       204,943 die, 16.6% spine
 tp-rt2   sf_top    7f9945b final        0         0         8.7       0        0            204,943 die, 13.8% spine
+sl-syn3  sf_slice  0c0ad1c synthesis    0         0         -         -        -            10,470 (cells and macros)
+sl-rt3   sf_slice  0c0ad1c sign-off     0         0         8.9       -        0            19,913 core, 59.0% used
+tp-rt3   sf_top    0c0ad1c sign-off     -39.0     -2.443    12.5      0        0            204,943 die, 18.2% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

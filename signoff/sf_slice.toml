@@ -57,10 +57,13 @@ reason = "flops are swapped to scan flops and stitched into one chain after the 
 # ---------------------------------------------------------------- power
 # The slice's activity is that of the top's workload run over its merge-heavy
 # window. Each macro adds what its Liberty view leaves out of the macro power
-# in the specification, 0.171 + 1.01 d mW at an access duty d. The duty is
-# taken as 0.3 until the testbench measures it.
+# in the specification, 0.171 + 1.01 d mW at an access duty d. The duty of
+# u_slice_0 over that window is 0.278 (4,169 accesses of its ten macros in
+# 1,499 cycles, from 4,657 to 6,157 ns), as the macro access counter of the
+# project's power check reads it beside the workload run, so the adder is
+# 0.171 + 1.01 x 0.278 = 0.452 mW.
 [power]
 workload = "test=workload"
 from_ns  = "merge_start_ns"
 to_ns    = "merge_end_ns"
-macro_mw.fakeram_256x64 = 0.474
+macro_mw.fakeram_256x64 = 0.452

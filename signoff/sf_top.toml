@@ -33,11 +33,9 @@ sdc  = ["constraints/sf_top/shift.sdc"]
 name  = "fakeram_256x64"
 model = ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv"]
 
-# The layout reads the slice's LEF with its M5 obstruction opened over the
-# port pins (flow/sf_top/slice_lef.py), so that copy is the one judged.
 [[macro]]
 name = "sf_slice"
-lef  = "build/sf_top/views/sf_slice.lef"
+lef  = "build/sf_slice/abstract/sf_slice.lef"
 gds  = "build/sf_slice/7_final.gds"
 lib.slow    = "build/sf_slice/abstract/sf_slice_slow.lib"
 lib.typical = "build/sf_slice/abstract/sf_slice_typical.lib"

@@ -41,7 +41,14 @@ proc report_eco {label} {
 }
 
 # ---------------------------------------------------------------- extracted timing
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Extraction reaches timing only with -for_timing. Without it the functional
+# repair saw no wires and read the long spine nets 50 ps better than the
+# final stage does. The shift pass repairs hold at the ports alone and stays
+# without wires, the safe side for hold, since with them its repair left the
+# router 1,455 markers in the spine's rows.
+set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
+set wires [expr {$functional ? "-for_timing" : ""}]
+extract_parasitics {*}$wires -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco before
 
 # ---------------------------------------------------------------- repair
@@ -81,7 +88,6 @@ puts "eco: $port_buffers port buffers"
 # Setup repair runs only where setup fails, since on a met clock it trades
 # the slack in hand for area and reopens thousands of routed nets.
 global_route -start_incremental
-set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
 if {$functional} {
     repair_design
     foreach corner $corners {
@@ -136,11 +142,16 @@ if {$changed} {
     set bottom_layer [lindex [split $signal_layers -] 0]
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $build_dir/reports/$eco_out.drc.rpt -verbose 0
+    set markers [finish_route]
+    puts "eco: $markers markers left"
+    if {$markers > 0} {
+        error "eco: $markers router markers left"
+    }
 }
 
 run_hook after_eco
 save_stage $eco_out
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics {*}$wires -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco after
 report_stage $eco_out

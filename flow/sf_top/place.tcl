@@ -132,6 +132,58 @@ run_hook after_global_place
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
+
+# ---------------------------------------------------------------- output port buffers
+# Output ports lie a slice row or more from the spine, where no cell can
+# stand, so a buffer that drives one is given at least the port buffer's
+# strength. Synthesis puts a buffer between each reserved response bit and
+# its tie, and placement left one of them 127 um from its port over the north
+# row, beyond the slew limit. These buffers have no timing to keep, so they
+# move to the row nearest their port, and the ties follow them.
+set row_x0 1e9
+set row_y0 1e9
+set row_x1 -1e9
+set row_y1 -1e9
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x0 [expr {min($row_x0, [um [$box xMin]])}]
+    set row_y0 [expr {min($row_y0, [um [$box yMin]])}]
+    set row_x1 [expr {max($row_x1, [um [$box xMax]])}]
+    set row_y1 [expr {max($row_y1, [um [$box yMax]])}]
+}
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+regexp {^BUFx(\d+)} $port_buffer -> port_drive
+set port_resized 0
+set port_moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} continue
+        if {$drive < $port_drive} {
+            replace_cell [$inst getName] [regsub {_R$} $port_buffer _$flavour]
+            incr port_resized
+        }
+
+        set source [[$inst findITerm A] getNet]
+        set tied 0
+        foreach driver [$source getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} continue
+        set pin [$bterm getBBox]
+        set x [expr {min(max([um [$pin xMin]], $row_x0), $row_x1 - 1.0)}]
+        set y [expr {min(max([um [$pin yMin]], $row_y0), $row_y1 - $row_height)}]
+        $inst setLocation [dbu $x] [dbu $y]
+        incr port_moved
+    }
+}
+puts "place: $port_resized port buffers sized to [regsub {_ASAP7.*} $port_buffer {}], $port_moved tied ones moved to their ports"
+
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 detailed_placement

@@ -31,10 +31,20 @@ repair_antennas
 check_antennas
 
 # ---------------------------------------------------------------- detailed route
+# The router's default seed left one M6 short in the spine's channel beside
+# slice 0, which neither further rounds nor a new route of its two nets
+# cleared. Seed 3 closes the route.
 set top_layer [lindex [split $signal_layers -] 1]
 set bottom_layer [lindex [split $signal_layers -] 0]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 3 \
     -output_drc $build_dir/reports/6_route.drc.rpt -verbose 0
+
+# Extraction in the ECO refuses a layout with a short.
+set markers [finish_route]
+puts "route: $markers markers left"
+if {$markers > 0} {
+    error "route: $markers router markers left"
+}
 check_antennas
 
 run_hook after_route

@@ -33,11 +33,10 @@ set corner_tag(slow) SS
 set corner_tag(fast) FF
 set vt_flavours {RVT LVT SLVT}
 
-# The slice's views come from its own flow, one Liberty file a corner. Its
-# LEF is read from the copy with windows over the port pins (slice_lef.py).
+# The slice's views come from its own flow, one Liberty file a corner.
 set slice_master sf_slice
 set slice_dir  [setting SF_SLICE_VIEWS build/sf_slice/abstract]
-set macro_lefs [list [setting SF_SLICE_LEF $build_dir/views/sf_slice.lef]]
+set macro_lefs [list [setting SF_SLICE_LEF $slice_dir/sf_slice.lef]]
 set macro_libs {}
 set slice_lib(slow) $slice_dir/sf_slice_slow.lib
 set slice_lib(fast) $slice_dir/sf_slice_fast.lib

@@ -7,17 +7,12 @@ SYN_TOP      ?= $(BUILD)/synth/sf_top
 TOP          := $(BUILD)/sf_top
 SLICE_VIEWS  := $(BUILD)/sf_slice/abstract
 TOP_FLOW     := flow/sf_top/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl tools/top_hooks.tcl $(LAYOUT_HOOKS)
-SLICE_LEF    := $(TOP)/views/sf_slice.lef
+SLICE_LEF    := $(SLICE_VIEWS)/sf_slice.lef
 TOP_INPUTS   := $(SYN_TOP)/sf_top.v constraints/sf_top/func.sdc \
                 $(SLICE_LEF) $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top sources-top picture-top \
         check-top early-top signoff-top clean-top
-
-# ---------------------------------------------------------------- slice view
-$(SLICE_LEF): $(SLICE_VIEWS)/sf_slice.lef flow/sf_top/slice_lef.py
-	@mkdir -p $(dir $@)
-	python3 flow/sf_top/slice_lef.py $< $@
 
 # ---------------------------------------------------------------- layout stages
 # As for the slice, each stage is redone only when its script, the settings
@@ -62,10 +57,11 @@ final-top:     $(TOP)/7_final.odb
 
 # ---------------------------------------------------------------- GDS
 # The top's cells are merged first, with each slice left as an empty cell,
-# and the slice's own GDS then fills it.
-$(TOP)/7_final.gds: $(TOP)/7_final.def $(BUILD)/sf_slice/7_final.gds flow/lib/def2gds.py flow/sf_top/merge_slices.py
+# and the slice's own GDS then fills it. The GDS follows the database, as
+# the slice's does.
+$(TOP)/7_final.gds: $(TOP)/7_final.odb $(BUILD)/sf_slice/7_final.gds flow/lib/def2gds.py flow/sf_top/merge_slices.py
 	klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)" \
-	  -rd def_file=$< -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
+	  -rd def_file=$(TOP)/7_final.def -rd gds="$(foreach f,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(f)_220121a.gds)" \
 	  -rd out=$(TOP)/7_final.cells.gds -r flow/lib/def2gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 	klayout -zz -rd top_gds=$(TOP)/7_final.cells.gds -rd slice_gds=$(BUILD)/sf_slice/7_final.gds -rd slice_lef=$(SLICE_LEF) -rd out=$@ \
 	  -r flow/sf_top/merge_slices.py >> $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
