@@ -915,25 +915,32 @@ ordering   Same-set FILL, RELEASE and LOOKUP at spacings of 1 to 5 cycles, from
            one port and from several. Updates in both banks of one slice at once,
            with an assertion that no update costs its bank more than one slot
 victims    ``bi_ready`` held low with victims queued, then LOOKUPs of the victims'
-           regions, also after another group refills one. Acknowledges delayed,
-           with LOOKUPs between the second beat and the acknowledge
+           regions, also after another group refills one, and of regions that
+           share only a victim's low tag bits. Acknowledges delayed, with
+           LOOKUPs between the second beat and the acknowledge. Two-entry
+           merges looked up by one member's sectors, and the victim choice
+           with every way at one level
 evict      Eviction-heavy FILLs with ``bi_ready`` low and slow acknowledges.
            LOOKUPs from other ports keep completing, and the eviction rate stays
            within half a victim a cycle
 stream     Each port streams a 32 KB block into its own bank at one request a
-           cycle. One port holds ``rsp_ready`` low while the others continue
+           cycle. One port holds ``rsp_ready`` low while the others continue,
+           and then takes the answers of four slices in round-robin order
 parity     Bit flips through the macro model, then LOOKUPs, FILLs and RELEASEs to
-           the set, a set with all ways locked, the log and the counter, and the
-           lock after a power cycle
+           the set, a set with all ways locked, the log's slice, bank, set and
+           way for errors in four places, the counter, and the lock after a
+           power cycle
 power      HOLD, cancel by a FILL, SLEEP in mid-traffic with every request answered
            once, FILLs during DRAIN and DOWN, LOOKUPs while off, a regulator whose
-           acknowledge falls slowly, the sweep, an isolated slice, and LOOKUPs
-           after the sweep missing
+           acknowledge falls slowly, the sweep, and LOOKUPs after the sweep
+           missing. An isolated slice cannot be caused from the ports and is
+           not tested
 reset_sf   rst_sf_n alone in mid-traffic at several phases and in every power
            state, and an access in the first cycle after it ends
 reset_h    hresetn alone with the slices on and off, in each cycle of a command
            and a snapshot crossing, and an access in the first cycle after it
-           ends. ``pwr_sf_req`` does not change
+           ends. ``pwr_sf_req`` does not change, ``ahb_hreadyout`` follows the
+           reset, and the registers read their reset values
 reset_min  Each reset at its minimum length, alone and together, from a random
            start state
 random     Constrained random operations, ports, commands and resets with every
