@@ -982,6 +982,18 @@ Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW
                             macro at the workload's measured duty
 =========================== ========================================================
 
+10.4 RTL freeze
+---------------
+
+The RTL is frozen at commit 0c0ad1c, after the first whole sign-off runs of
+both levels and with coverage at 100% of lines and branches. A later RTL
+change needs a reason from a report, a review or a failing test. The first
+such reason is the top's setup miss on the spine (sign-off slack,
+``setup/func/SS`` at -39.0 ps, from ``u_slice_7/bi_data`` to ``u_bi_merge``),
+which calls for one more register stage in the request broadcast and in the
+back-invalidation merge's inputs. The lookup latency leaves two cycles for
+such stages (section 3.3).
+
 11 Results of the protocol models
 =================================
 
