@@ -41,6 +41,8 @@ if {[catch {
     foreach slice $slices {
         read_spef -path $slice $slice_spef
     }
+    # Port budgets count from the mean clock arrival of the built trees
+    set ::clock_tree_built 1
     read_sdc [mode_sdc sf_top $mode]
 } message]} {
     puts "FAIL $check: $message"
