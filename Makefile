@@ -198,7 +198,11 @@ $(CI)/synth_top/sf_top.v: $(TOP_FILES) $(TOP_SYNTH_SDC) tools/synth.tcl tools/to
 ci-early-top: $(CI)/synth_top/sf_top.v
 	signoff run signoff/sf_top.toml -j $(THREADS) --early $< --out $(CI)/early_top
 
+# Both levels from a clean checkout to GDS, sign-off of each, then the
+# project's own checks on the final netlists
 signoff: signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
 
 FORCE:
 

@@ -12,7 +12,8 @@ with two banks of five 256x64 SRAM macros, placed eight times on the switched
 rail VDD_SF, and `sf_top`, which holds the fabric router, the response
 crossbar, the back-invalidation merge, the power controller, the AHB-Lite
 registers and the clamps on the always-on rail VDD. The cluster holds 80
-macros and about 190,000 cells at synthesis.
+macros and about 175,000 cells at synthesis (20,091 per slice and 14,668 in
+the top).
 
 ![sf_top layout, M2 to M7](runs/sf_top.png)
 
@@ -22,33 +23,45 @@ notes for chip integration are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed with clean router
-DRC, LVS and sign-off timing in all three modes, and the testbench passes;
-the open items stand in [signoff/pending](signoff/pending) with their
-figures. The table below gives each target against its measured figure, with
-the run and commit that produced it. Runs are described in
-[runs/README.rst](runs/README.rst).
+The RTL is frozen at commit 0c0ad1c. The slice is **signed off**: its whole
+sign-off run gave SIGNOFF PASS. The top, and so the design, is **not signed
+off**: setup at the slow corner misses by 39 ps on paths that cross the
+spine, which calls for one more register stage there (specification,
+section 10.4). Every open item stands in [signoff/pending](signoff/pending)
+with its figure and cause. The table below gives each target against its
+measured figure, with the run that produced it. Runs are described in
+[runs/README.rst](runs/README.rst), and the sign-off figures of the last
+whole runs are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 | bench workload, 0c0ad1c | met |
-| Uncontended lookup latency | at most 12 cycles | 10 | bench workload, 0c0ad1c | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +47.9 ps | sl-rt2, 87dd558 | met |
-| Slice hold, fast corner | 0 ps | +9.0 ps | sl-rt2, 87dd558 | met |
-| Top setup, slow corner | 0 ps | +0.9 ps | tp-rt2, 7f9945b | met |
-| Top hold, fast corner | 0 ps | +8.7 ps | tp-rt2, 7f9945b | met |
-| Clock-pin slew at typical (slice) | 60 ps | 28.8 ps | sl-rt2, 87dd558 | met |
-| Slice outline | about 1.5:1 at 56% | 1.49:1, 56% planned, 59.3% routed | sl-rt2, 87dd558 | met |
-| Channels between slices | at most 10 um | 8.21 um | tp-rt2, 7f9945b | met |
-| SLVT share per level | at most 35% | slice 1.9% | own check on sl-rt2 | top not measured |
-| Static IR, slice | 0.4% | not measured | | open |
-| Static IR, top per rail | 2.0% | 1.55% VDD_SF, 1.40% VSS, 0.36% VDD (estimate at an assumed load, not sign-off) | tp-ir1, 7f9945b | open |
-| Top electrical limits | Liberty and SDC | one output buffer 323.7 ps against 320 ps | tp-rt2, 7f9945b | open |
-| Router violations | none | 0 at both levels | sl-rt2, tp-rt2 | met |
-| Sign-off verdict | SIGNOFF PASS at both levels | slice OPEN, top not complete | sl-rt2, tp-rt2 | open |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 | bench workload, d7b2d03 | met |
+| Uncontended lookup latency | at most 12 cycles | 10 | bench workload, d7b2d03 | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sl-so1, d7b2d03 | met |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +41.1 ps | sl-so1 | met |
+| Slice hold, fast corner | 0 ps | +8.9 ps | sl-so1 | met |
+| Slice clock-pin slew | 60 ps | 32.4 ps | sl-so1 | met |
+| Slice static IR (share of 3%) | 0.4% | 0.288% | sl-so1 | met |
+| Slice outline | about 1.5:1 at 56% | 174.5 x 117.7 um, 1.49:1; 59.0% after routing | sl-so1, own check | utilization open |
+| Slice cells | at most 48,000 | 20,091 synthesized, 26,523 placed | sl-so1 | met |
+| Top setup, slow corner | 0 ps | -39.0 ps (func), -38.6 ps (sf_off) | tp-rt3, 0c0ad1c | open |
+| Top hold, fast corner | 0 ps | +12.5 ps | tp-rt3, 0c0ad1c | met |
+| Flat timing across the levels | 0 ps | setup -41.8 ps, hold +8.9 ps | own check on tp-rt3 | open |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.28%, VDD_SF 1.56%, VSS 1.10% | tp-rt3, 0c0ad1c | met |
+| Top cells, own logic | at most 32,000 | 14,668 synthesized | tp-rt3 | met |
+| Channels between slices | at most 10 um | 8.21 um | tp-rt3 | met |
+| SLVT share per level | at most 35% | slice 2.6% | own check on sl-so1 | met |
+| Mutants caught (all, control) | 85%, 70% | top 93.3%, 100%; slice 93.3%, 95% | d7b2d03 | met |
+| Coverage, lines and branches | 90% | 100%, 100% | d7b2d03 | met |
+| Macro power against the rule | the rule, 0.3 + 3.7d mW | 1.318 mW against 1.216 mW (+8.5%) | own check on sl-so1 | open |
+| Router violations | none | 0 at both levels | sl-so1, tp-rt3 | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 6,872 flops | own check on tp-rt3 | met |
+| Gate-level power cycle | no unknown top flop or port | 5,402 top registers known, 16 of 16 lookups miss after the sweep | own check on tp-rt3 | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
-their abstract power view, and are estimates.
+their abstract power view, and are estimates. The project's own checks are
+listed in [checks](checks), each with a bad input under tests/cases that
+makes it fail.
 
 ## Building
 
