@@ -17,9 +17,10 @@ the top).
 
 ![sf_top layout, M2 to M7](runs/sf_top.png)
 
-The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-notes for chip integration are in [doc/integration.rst](doc/integration.rst).
+The design is described in the [ANORTHITE-SF specification](doc/specification.rst),
+its ports and registers in the [ANORTHITE-SF interface](doc/interface.rst),
+the review of its plan in the [design review](doc/design_review.rst), and
+what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
