@@ -115,6 +115,14 @@ def sweep(args):
     values = dict(line.split() for line in Path(args.sweep).read_text().splitlines() if line.strip())
     swept = float(values["sweep_power_mw"])
     workload = level["power_mw"]
+
+    # The top's own figure leaves the hardened slices out, while the sweep
+    # window counts the whole cluster, so each slice adds its own run's power
+    if args.block_report:
+        block = figures(check, args.block_report)
+        if "power_mw" not in block:
+            fail(check, f"no figure power_mw in {args.block_report}")
+        workload += args.block_copies * block["power_mw"]
     figure = f"{swept:.2f} mW over the sweep against {workload:.2f} mW over the workload"
     if swept >= workload:
         fail(check, figure)
@@ -142,6 +150,8 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--report", required=True)
     command.add_argument("--sweep", required=True)
+    command.add_argument("--block-report")
+    command.add_argument("--block-copies", type=int, default=0)
     command.set_defaults(run=sweep)
 
     command = commands.add_parser("adder")
