@@ -30,4 +30,5 @@ sl-syn3  sf_slice  0c0ad1c synthesis    0         0         -         -        -
 sl-rt3   sf_slice  0c0ad1c sign-off     0         0         8.9       -        0            19,913 core, 59.0% used
 tp-rt3   sf_top    0c0ad1c sign-off     -39.0     -2.443    12.5      0        0            204,943 die, 18.2% spine
 sl-so1   sf_slice  d7b2d03 sign-off     +41.1     0         8.9       -        0            19,913 core, 59.0% used
+tp-so1   sf_top    d7b2d03 sign-off     -39.0     -2.443    12.5      0        0            204,943 die, 18.2% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

@@ -159,15 +159,41 @@ cycles of lookup latency for spine register stages, and one such stage in the
 router's broadcast and in the merge's inputs is the remedy. That is an RTL
 change. The four items stand in signoff/pending.
 
-6 Not checked
+6 Whole run on the new testbench
+================================
+
+The layout was signed off whole a second time with the testbench of
+d7b2d03 and ``--record`` (``signoff run signoff/sf_top.toml -j 6
+--record``), after the slice's own run had reached SIGNOFF PASS (sl-so1).
+27 checks passed, among them drc on 424 windows, clocks, mutants (93.3%),
+gatesim, power (18.8 mW for the top's own cells) and ir on every rail. Slack
+stayed open on the four items above. The verdict line reads:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sf_top (not signed off): 27 passed; failed: levels; open: slack
+
+The levels check ran at the start of the run, while the slice's second run
+(started two minutes before) had emptied its folder, and read:
+
+.. code-block:: text
+
+   fail sf_slice: no run of its own has judged this GDS
+
+Run alone after the slice's run had finished, the same check passed:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 6 s
+
+So the top's verdict on this layout is open on slack alone. A whole run after
+the next top rebuild must show levels passing in the same run.
+
+7 Not checked
 =============
 
-The drc check had checked 86 of its windows when this record was written,
-and clocks, constrained, levels and record had not reported. The six
-mutant survivors are testbench gaps and stand in signoff/pending. The
-run was made without ``--record``, so runs/signoff.csv holds no rows of the
-top yet. The bump feed points were generated again from the grid and did not
-change. The testbench files of the checkout changed while the run went on,
-so the checks that built the bench late in the run may have read the changed
-copy. The slack figures at the slice pins rest on the slice's views, and flat
-timing across the levels was not run.
+Flat timing across the levels was run by the project's own check after this
+run, and reads the same paths: setup -41.8 ps in func and -38.8 ps in
+sf_off at the slow corner, hold +8.9 ps at the fast corner. The slack
+figures at the slice pins in this run rest on the slice's views.
+

@@ -39,16 +39,18 @@ whole runs are kept in [runs/signoff.csv](runs/signoff.csv).
 | Lookups per cycle, four ports | at least 3.96 | 4.000 | bench workload, d7b2d03 | met |
 | Uncontended lookup latency | at most 12 cycles | 10 | bench workload, d7b2d03 | met |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sl-so1, d7b2d03 | met |
+| Top sign-off | SIGNOFF PASS | 27 checks pass; slack open; levels read before the slice's run ended, passes alone | tp-rt3 section 6, d7b2d03 | open |
 | Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +41.1 ps | sl-so1 | met |
 | Slice hold, fast corner | 0 ps | +8.9 ps | sl-so1 | met |
 | Slice clock-pin slew | 60 ps | 32.4 ps | sl-so1 | met |
 | Slice static IR (share of 3%) | 0.4% | 0.288% | sl-so1 | met |
 | Slice outline | about 1.5:1 at 56% | 174.5 x 117.7 um, 1.49:1; 59.0% after routing | sl-so1, own check | utilization open |
 | Slice cells | at most 48,000 | 20,091 synthesized, 26,523 placed | sl-so1 | met |
-| Top setup, slow corner | 0 ps | -39.0 ps (func), -38.6 ps (sf_off) | tp-rt3, 0c0ad1c | open |
+| Top setup, slow corner | 0 ps | -39.0 ps (func), -38.6 ps (sf_off) | tp-rt3, d7b2d03 | open |
 | Top hold, fast corner | 0 ps | +12.5 ps | tp-rt3, 0c0ad1c | met |
 | Flat timing across the levels | 0 ps | setup -41.8 ps, hold +8.9 ps | own check on tp-rt3 | open |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.28%, VDD_SF 1.56%, VSS 1.10% | tp-rt3, 0c0ad1c | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.28%, VDD_SF 1.56%, VSS 1.10% | tp-rt3, d7b2d03 | met |
+| Sweep power against the workload | below | 97.9 mW against 175.9 mW (cluster) | own check on tp-rt3 | met |
 | Top cells, own logic | at most 32,000 | 14,668 synthesized | tp-rt3 | met |
 | Channels between slices | at most 10 um | 8.21 um | tp-rt3 | met |
 | SLVT share per level | at most 35% | slice 2.6% | own check on sl-so1 | met |
