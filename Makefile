@@ -9,6 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 BUILD := build
+export BUILD
 KIT   := $(FLOW_HOME)/platforms/asap7
 NLDM  := $(KIT)/lib/NLDM
 

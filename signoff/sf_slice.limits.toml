@@ -22,3 +22,9 @@ ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
+
+# Outline at 1.5:1 and 56% utilization: the 11,709 um2 of cells and macros of the routed slice
+# (run sl-so1) need a 20,909 um2 core, 177.1 x 118.1 um, and with 1.08 um margins a 179.3 x 120.2 um die
+[[goal]]
+figure = "die_area_um2"
+max = 21550

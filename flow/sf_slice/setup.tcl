@@ -4,7 +4,8 @@
 # ============================================================================
 
 set design    sf_slice
-set build_dir build/sf_slice
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_root/sf_slice
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 
 source flow/lib/common.tcl
@@ -31,7 +32,7 @@ set vt_flavours {RVT LVT SLVT}
 set macro_libs [list $kit_dir/lib/NLDM/fakeram_256x64.lib]
 
 # ---------------------------------------------------------------- synthesis
-set netlist   build/synth/sf_slice/sf_slice.v
+set netlist   $build_root/synth/sf_slice/sf_slice.v
 set sdc_file  constraints/sf_slice/func.sdc
 
 # Cells that the flow must not add, as in synthesis.

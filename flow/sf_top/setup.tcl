@@ -4,7 +4,8 @@
 # ============================================================================
 
 set design    sf_top
-set build_dir build/sf_top
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_root/sf_top
 set kit_dir   $::env(FLOW_HOME)/platforms/asap7
 
 source flow/lib/common.tcl
@@ -35,14 +36,14 @@ set vt_flavours {RVT LVT SLVT}
 
 # The slice's views come from its own flow, one Liberty file a corner.
 set slice_master sf_slice
-set slice_dir  [setting SF_SLICE_VIEWS build/sf_slice/abstract]
+set slice_dir  [setting SF_SLICE_VIEWS $build_root/sf_slice/abstract]
 set macro_lefs [list [setting SF_SLICE_LEF $slice_dir/sf_slice.lef]]
 set macro_libs {}
 set slice_lib(slow) $slice_dir/sf_slice_slow.lib
 set slice_lib(fast) $slice_dir/sf_slice_fast.lib
 
 # ---------------------------------------------------------------- synthesis
-set netlist  [setting SF_TOP_NETLIST build/synth/sf_top/sf_top.v]
+set netlist  [setting SF_TOP_NETLIST $build_root/synth/sf_top/sf_top.v]
 set sdc_file [setting SF_TOP_SDC constraints/sf_top/func.sdc]
 
 set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF*}
