@@ -10,56 +10,164 @@ ANORTHITE-SF integration notes
 1 Block
 =======
 
-ANORTHITE-SF is delivered as the top level ``sf_top`` with eight placed
-copies of the hardened slice ``sf_slice``. The top is on VDD, which must stay
-on. The slices are on VDD_SF, which the package regulator switches through
-the power handshake. Ports, registers and behaviour are given in
-*ANORTHITE-SF interface*, and the design and its budgets in *ANORTHITE-SF
-specification*. These notes list what the surrounding node must provide.
+ANORTHITE-SF is delivered as the hard block ``sf_top``, which holds eight
+placed copies of the hardened slice ``sf_slice``. The top's own logic is on
+VDD, which must stay on. The slices are on VDD_SF, which the package
+regulator switches through the power handshake. VSS is common. Ports,
+registers and behaviour are given in *ANORTHITE-SF interface*, and the
+design and its budgets in *ANORTHITE-SF specification*.
 
-2 Clocks
-========
+Unless stated otherwise, the figures in these notes come from the layouts of
+runs sl-so1 (slice) and tp-so1 (top). Run tp-ho1 is the IR check of sign-off
+run again on the tp-so1 layout, with each slice's power from sl-so1. The
+design is not signed off at the top (README, status), so the views are
+those of the best routed database.
 
-The block needs the two clocks below. They are asynchronous to each other.
+2 Outline and pins
+==================
 
-====== ========== ========= ===============================================
-Clock  Functional Shift     Pin
-====== ========== ========= ===============================================
-clk_sf 1.0 GHz    100 MHz   West edge, at the spine
-hclk   250 MHz    100 MHz   West edge
-====== ========== ========= ===============================================
+2.1 Top
+-------
 
-Both clocks must run whenever VDD is on. The power controller and the
-slice reset count clk_sf cycles, and the regulator handshake is in the hclk
-domain.
+The outline and pin layers of ``sf_top`` are listed below.
 
-3 Resets
-========
+=============================== ==========================================
+Item                            Value
+=============================== ==========================================
+Outline                         727.056 x 281.88 um, class BLOCK
+Signal layers                   M1 to M7
+Supply layers                   M8 and M9, pins on M9
+North edge pins                 570 on M7 (fabric ports and ``bi_``)
+West edge pins                  108 on M4 (clocks, resets, test, scan,
+                                AHB-Lite, power handshake)
+=============================== ==========================================
 
-The resets are listed below. Both are active low, asserted asynchronously
-and released inside the block through synchronisers.
+The pins of fabric port n lie on the north edge above slice column n, and
+the ``bi_`` pins at the centre of that edge. Every other pin is on the west
+edge, with ``clk_sf`` at the spine. The pin order files in ``flow/sf_top``
+list every pin with its edge, layer and position in the order that the
+floorplan places them, and the hand-off carries them beside the LEF.
 
-=========== ========= ================= =====================================
-Reset       Domain    Minimum length    Condition for asserting it
-=========== ========= ================= =====================================
-rst_sf_n    clk_sf    16 clk_sf cycles  The tiles hold no streamed data,
-                                        and hclk runs
-hresetn     hclk      4 hclk cycles     None
-=========== ========= ================= =====================================
+2.2 Slice
+---------
 
-rst_sf_n empties the filter. It restarts the power controller, which
-switches VDD_SF off and on through the handshake when it was on, resets and
-sweeps the slices, and holds every request at its port until the sweep has
-ended. Requests that were accepted before the reset get no response, and a
-victim whose first beat was taken is not completed. The first power-up after
-rst_sf_n sets IRQ bit 1.
+``sf_slice`` is 174.474 x 117.72 um (sl-so1). Its 503 signal pins lie on M5
+along the long south edge, which faces the spine, and its supply pins VDD
+and VSS are 21 M6 straps each. The slice routes on M1 to M6 only, so M7 and
+above are free over it. The pin order file in ``flow/sf_slice`` lists the
+slice's pins in edge order.
 
-hresetn resets only the AHB-Lite registers. Fabric traffic, the
-back-invalidation port and the rail request carry on. The slice reset is
-generated inside the block and needs nothing from the node.
+2.3 Placement of the slices
+---------------------------
 
-4 Regulator handshake
-=====================
+The slices stand in two rows of four about the spine, with 8.21 um
+channels that hold no logic. The origins used by tp-so1 are listed below.
+
+=========== ============== ==============
+Instance    Origin (um)    Orientation
+=========== ============== ==============
+u_slice_0   2.160, 162.000 R0
+u_slice_1   184.896, 162.0 R0
+u_slice_2   367.632, 162.0 R0
+u_slice_3   550.368, 162.0 R0
+u_slice_4   2.160, 2.160   MX
+u_slice_5   184.896, 2.160 MX
+u_slice_6   367.632, 2.160 MX
+u_slice_7   550.368, 2.160 MX
+=========== ============== ==============
+
+The north row is placed in R0 with its pins facing south, and the south row
+in MX with its pins facing north. Each origin is a multiple of 0.432 um, a
+common multiple of the site width and the M3 to M5 pitches, so every copy's
+pins land on the top's tracks. The slice abstract blocks M1 to M6 over the
+whole outline, with openings on M5 over each pin at the south edge.
+
+3 Power
+=======
+
+3.1 Rails and bumps
+-------------------
+
+The supply pins of ``sf_top`` are the M9 straps under each 16 um bump pad,
+on a 50 um bump grid with one row on the spine's centre line. The rails are
+listed below.
+
+======== ========= ================= =====================================
+Rail     Bumps     Pin shapes on M9  Placement
+======== ========= ================= =====================================
+VDD      7         14                Over the spine
+VDD_SF   26        52                Over the slice rows
+VSS      32        96                Over both, alternating
+======== ========= ================= =====================================
+
+Every bump must be connected, because sign-off fed each rail only at these
+points. Inside the block, M8 and M9 carry the rails from the bumps, M7 takes
+VDD_SF down to each slice's M6 pins, and the slice's own VDD pin is VDD_SF.
+The block needs no power switch, since the regulator switches VDD_SF off
+the die.
+
+3.2 Static IR drop
+------------------
+
+The static drop at the merge-heavy workload is given below for each rail
+and level. The specification (section 8.2) allows 3% at 1.25 times that
+workload, summed over both levels, and drop is linear in the load current.
+
+======== ======== ============ ================================ ============
+Rail     Level    Drop (%)     Worst point                      Run
+======== ======== ============ ================================ ============
+VDD      top      1.277        rebuffer4444 (182.6, 160.7)      tp-ho1
+VDD_SF   top      1.556        u_slice_4 pin (89.4, 61.7)       tp-ho1
+VSS      top      1.096        clkbuf_leaf_0__06822_            tp-ho1
+                               (365.6, 145.8)
+VDD_SF   slice    0.288        input215 (50.5, 1.4)             sl-so1
+VSS      slice    0.231        clkbuf_2_1__f_clk_sf             sl-so1
+                               (125.7, 31.3)
+======== ======== ============ ================================ ============
+
+The sums at 1.25 times the workload are listed below.
+
+======== ============ ============ ========
+Rail     Sum at 1x    At 1.25x     Limit
+======== ============ ============ ========
+VDD      1.277%       1.60%        3%
+VDD_SF   1.844%       2.30%        3%
+VSS      1.327%       1.66%        3%
+======== ============ ============ ========
+
+The slice's worst point is added to the top's worst point, which need not
+lie above it, so the sums are an upper bound. Both levels count the SRAM
+macros by their abstract power view and the specification's rule, so all
+IR figures are estimates. The whole sign-off run tp-so1 read the slices'
+power while the slice's own run was being redone, and so reported 0% on
+VDD_SF and left the slices' current out of VSS. tp-ho1 was run to replace
+those two figures.
+
+3.3 Clamps and power sequence
+-----------------------------
+
+Every slice output passes an ordinary gate in the top, beside the slice's
+pin edge, which holds it at its idle value while the clamp enable is high.
+The chip therefore needs no isolation cells of its own. The UPF in the
+hand-off describes the two domains and these clamps as they stand in the
+netlist. The block cannot see whether the tiles are flushed, so software
+powers it down in three steps:
+
+1. Write HOLD to CMD. New FILLs are held at their ports.
+2. Flush the tiles by the node's own procedure.
+3. Write SLEEP to CMD. The block drains, waits for every victim's
+   acknowledge and switches VDD_SF off, then sets IRQ bit 0.
+
+A FILL that arrives in HOLD cancels the power-down and sets IRQ bit 2, and
+software must then start again from step 1. While the slices are off, the
+top answers LOOKUPs and RELEASEs itself. A FILL or a WAKE command powers the
+slices up. After power-up every set is swept invalid for 1,296 clk_sf
+cycles before the clamps open, and IRQ bit 1 is then set. A parity error
+locks its way until the next power cycle, which is the only way to clear
+it.
+
+3.4 Regulator handshake
+-----------------------
 
 ``pwr_sf_req`` and ``pwr_sf_ack`` form a four-phase handshake in the hclk
 domain. The regulator must meet the rules below.
@@ -80,26 +188,48 @@ hresetn never changes it, and test_mode holds it high. Any delay of the
 regulator is allowed, but the requests that wait at the ports wait for it
 too.
 
-5 Power-down by software
-========================
+4 Clocks and resets
+===================
 
-The block cannot see whether the tiles are flushed, so software powers it
-down in three steps:
+The block needs the two clocks below. They are asynchronous to each other.
 
-1. Write HOLD to CMD. New FILLs are held at their ports.
-2. Flush the tiles by the node's own procedure.
-3. Write SLEEP to CMD. The block drains, waits for every victim's
-   acknowledge and switches VDD_SF off, then sets IRQ bit 0.
+====== ========== ========= ===============================================
+Clock  Functional Shift     Pin
+====== ========== ========= ===============================================
+clk_sf 1.0 GHz    100 MHz   West edge, at the spine
+hclk   250 MHz    100 MHz   West edge
+====== ========== ========= ===============================================
 
-A FILL that arrives in HOLD cancels the power-down and sets IRQ bit 2, and
-software must then start again from step 1. While the slices are off, the
-top answers LOOKUPs and RELEASEs itself. A FILL or a WAKE command powers the
-slices up, and IRQ bit 1 is set when they are swept and open. A parity
-error locks its way until the next power cycle, which is the only way to
-clear it.
+Both clocks must run whenever VDD is on. The power controller and the
+slice reset count clk_sf cycles, and the regulator handshake is in the hclk
+domain.
 
-6 Back-invalidation agent
-=========================
+The resets are listed below. Both are active low, asserted asynchronously
+and released inside the block through synchronisers.
+
+=========== ========= ================= =====================================
+Reset       Domain    Minimum length    Condition for asserting it
+=========== ========= ================= =====================================
+rst_sf_n    clk_sf    16 clk_sf cycles  The tiles hold no streamed data,
+                                        and hclk runs
+hresetn     hclk      4 hclk cycles     None
+=========== ========= ================= =====================================
+
+rst_sf_n empties the filter. It restarts the power controller, which
+switches VDD_SF off and on through the handshake when it was on, resets and
+sweeps the slices, and holds every request at its port until the sweep has
+ended. Requests that were accepted before the reset get no response, and a
+victim whose first beat was taken is not completed. The first power-up after
+rst_sf_n sets IRQ bit 1. hresetn resets only the AHB-Lite registers, and
+fabric traffic, the back-invalidation port and the rail request carry on.
+The slice reset is generated inside the block and needs nothing from the
+node.
+
+5 Node rules
+============
+
+5.1 Back-invalidation agent
+---------------------------
 
 The node receives each victim in two beats on ``bi_data`` and must return
 the victim's 7-bit id on ``bi_ack_id`` with ``bi_ack_valid`` once every
@@ -117,12 +247,10 @@ listed below.
   full eviction rate of half a victim a cycle spread over the eight slices,
   a victim must be acknowledged within 256 cycles of the FILL that evicted
   it, on average (*ANORTHITE-SF specification*, section 3.6). Slower
-  acknowledgements lower the rate of evicting FILLs. A port whose FILL
-  waits also holds its later requests to that bank, but the other ports
-  carry on.
+  acknowledgements lower the rate of evicting FILLs.
 
-7 Tile and home rules
-=====================
+5.2 Tile and home rules
+-----------------------
 
 The block orders a LOOKUP before a FILL of the same region in some cases,
 so the node must keep two rules:
@@ -132,53 +260,153 @@ so the node must keep two rules:
 * The home agent completes a write that a LOOKUP has snooped before it
   serves later reads of the region.
 
-8 Port timing budgets
-=====================
-
-The budgets below are the delays outside the block that it is signed off
-with. The node's wiring and registers must meet them.
-
-=============================== ====== ============ =============
-Ports                           Clock  Input delay  Output delay
-=============================== ====== ============ =============
-fab0\_ to fab3\_                clk_sf 400 ps       400 ps
-bi\_                            clk_sf 450 ps       450 ps
-ahb\_, pwr\_                    hclk   1.8 ns       1.8 ns
-scan_in, scan_out (shift)       both   3.0 ns       3.0 ns
-=============================== ====== ============ =============
-
-The pins of fabric port n are on the north edge above slice column n,
-``bi_`` pins at the centre of the north edge, and all other pins on the west
-edge.
-
-9 Scan
+6 Scan
 ======
 
-The block has ten scan chains, eight through the slices and one for each
-clock in the top, listed in *ANORTHITE-SF interface*, section 7. No chain
-crosses a power domain or a clock. Shift runs at 100 MHz with test_mode
-and scan_en high. test_mode opens the clamps, holds ``pwr_sf_req`` high and
-bypasses the reset synchronisers, so VDD_SF must be on during test.
+The block has ten scan chains. No chain crosses a power domain or a clock.
+Shift runs at 100 MHz with test_mode and scan_en high. test_mode opens the
+clamps, holds ``pwr_sf_req`` high and bypasses the reset synchronisers, so
+VDD_SF must be on during test. The chains are listed below, with their
+lengths as placement stitched them.
 
-10 Hand-off views
-=================
+========== ========================= ========= ========= ==============
+Chain      Ports                     Domain    Clock     Flops
+========== ========================= ========= ========= ==============
+0 to 7     scan_in[n], scan_out[n]   VDD_SF    clk_sf    6,872 each
+8          scan_in[8], scan_out[8]   VDD       clk_sf    5,143
+9          scan_in[9], scan_out[9]   VDD       hclk      255
+========== ========================= ========= ========= ==============
 
-The views below are built by one clean run of the block's make flow for
-each level.
+The slice chain length is that of sl-so1 and the top's that of tp-so1. The
+project's scan shift simulation passed a pattern through all ten chains of
+the final netlists (own check on tp-rt3). ASAP7's scan flop has only an
+inverted output, and repair may add inverters, so a chain may return the
+pattern inverted. The test program must take each chain's polarity from
+its netlist.
 
-======================= ======================================================
-View                    Content
-======================= ======================================================
-GDS                     Both levels, the slice merged into the top
-Netlist                 Both levels, with scan chains stitched
-LEF                     Both levels, with the pin order of the block
-Liberty                 Both levels, slow and fast corners
-SPEF                    Both levels
-SDC                     func, sf_off and shift
-UPF                     The two domains and the clamps
-IR reports              Each rail, at each level
-======================= ======================================================
+7 Timing
+========
 
-Figures that rest on the SRAM macro's timing or power are estimates,
-because the platform gives the macro only an abstract and a typical-corner
-Liberty view.
+7.1 Port budgets
+----------------
+
+The budgets below are the delays outside the block that it is signed off
+with, each with a minimum of 0 ns. They count from the mean clock arrival at
+the block's registers.
+
+=============================== ====== ============ ============= ==========
+Ports                           Clock  Input delay  Output delay  Modes
+=============================== ====== ============ ============= ==========
+fab0\_ to fab3\_                clk_sf 400 ps       400 ps        func,
+                                                                  sf_off
+bi\_                            clk_sf 450 ps       450 ps        func,
+                                                                  sf_off
+ahb\_, pwr\_                    hclk   1.8 ns       1.8 ns        func,
+                                                                  sf_off
+rst_sf_n, hresetn               none   1.0 ns bound               func,
+                                                                  sf_off
+scan_in, scan_out               none   1.0 ns bound 1.0 ns bound  func,
+                                                                  sf_off
+Every port but the clocks       clk_sf 3.0 ns       3.0 ns        shift
+or hclk
+=============================== ====== ============ ============= ==========
+
+In shift the hclk side (hresetn, ``ahb_``, ``pwr_``, ``scan_in[9]`` and
+``scan_out[9]``) counts against hclk and every other port against clk_sf.
+The resets and the scan ports carry a maximum delay without clock latency
+in the functional modes and no hold check. The crossings between the clocks
+are bounded to 1.0 ns in every mode.
+
+7.2 Delivered constraints
+-------------------------
+
+The constraints of the project give each budget against a reference
+register whose clock arrival is nearest the mean. The hand-off carries each
+mode's constraints for each corner with those delays resolved to numbers
+that count from the ideal clock edge at the port, so the files source
+nothing. Each was written from the routed database, the extracted
+parasitics and the mode's constraints, read in the order that sign-off
+reads them. The reference register's early and late clock arrival at that
+corner then replaces the reference as follows:
+
+* An input's maximum delay gets the late arrival and its minimum the early
+  one.
+* An output's maximum delay loses the early arrival and its minimum the
+  late one.
+
+Inputs are then timed exactly as sign-off times them. Outputs lose the
+credit for the clock path that the launching register shares with the
+reference register, so they read worse than at sign-off. At ``bi_data[3]``
+this was 70 ps at the slow corner (tp-so1), while the inputs read the same
+slack as before resolving. The
+arrivals used are listed below, in ps.
+
+======== ======= ============= ============= =============
+Level    Clock   Slow          Typical       Fast
+======== ======= ============= ============= =============
+sf_top   clk_sf  668.7, 775.7  486.6, 562.5  382.7, 441.3
+sf_top   hclk    202.2, 235.3  147.4, 170.7  116.2, 134.2
+sf_slice clk_sf  242.1, 286.4  166.9, 198.7  127.2, 147.7
+======== ======= ============= ============= =============
+
+Each pair is early, late at the reference register of func and shift
+(tp-so1, sl-so1). sf_off picks its own register, whose arrivals lie within
+about 10 ps of these. Every
+file states its own figures in its first lines. Times are in ps and loads in
+fF.
+
+7.3 Timing views
+----------------
+
+The Liberty views of both levels are written one corner a session, because
+a session with several corners gave the fast view the slow clock-to-output.
+The top's view was written with the slices' own views loaded. Timing through
+the SRAM macros rests on their typical-only Liberty with 10% derates, so
+every Liberty view is an estimate. The top's view leaves out the bounds that
+name ``-to`` or ``-through`` (the crossings and the scan ports), so it times
+them tighter than the block.
+
+8 Hand-off views
+================
+
+``make handoff``, called after ``make signoff`` in the same build, gathers
+the views below in ``build/handoff`` (the variable HANDOFF moves it). It
+fails on any missing input, on a GDS, DEF or mode constraint file that
+differs from the one sign-off judged, and on an IR report whose rail
+carries no load. ``MANIFEST.tsv`` lists every file with its level, view,
+corner or mode, size and SHA-256, and the commit it was built from. The
+files of each level are listed below.
+
+======================= ===================== ==============================
+View                    Files                 Note
+======================= ===================== ==============================
+GDS                     LEVEL.gds             The top with the slices merged
+LEF                     LEVEL.lef             Pins, obstructions, supply pins
+Liberty                 LEVEL_CORNER.lib      Slow, typical, fast; estimate
+Netlist                 LEVEL.v               As sign-off read it
+Netlist with supplies   LEVEL.pg.v            Supply pins and physical cells,
+                                              for LVS
+SPEF                    LEVEL_CORNER.spef     One set of RC rules serves
+                                              every corner
+SDC                     LEVEL_MODE_CORNER.sdc func, sf_off, shift at each
+                                              corner
+IR reports              ir/NET.log,           Each rail; estimate
+                        ir/NET.voltage.csv
+Pin order               pins.*                As the floorplan places them
+UPF                     sf_top.upf            Top only
+IR summary              ir_summary.txt        Worst point per rail and the
+                                              summed 1.25x figure
+======================= ===================== ==============================
+
+The top's LEF blocks M1 to M8 over the whole outline, with an opening over
+every signal pin grown by the layer's spacing, and blocks M9 everywhere but
+over the supply pins. The hand-off checks the pins and directions of both
+LEF views against their layouts, that each supply pin is reachable from the
+layer above it, that no signal pin lies under an obstruction and that the
+obstructions cover the outline. It checks that each delivered constraints
+file holds only constraints and numeric port delays.
+
+The files that sign-off records (GDS, DEF, mode constraint files, slice
+views) are compared with its checksums. The constraint files that the mode
+files source are not recorded by sign-off, so only a build from a clean
+checkout ensures that they are the ones it read.
