@@ -44,6 +44,12 @@ scan_in        in    10      Scan chain inputs (section 7)
 scan_out       out   10      Scan chain outputs
 ============== ===== ======= =============================================
 
+rst_sf_n gates the fabric readies and valids and ``bi_valid`` without a
+register, so these outputs fall as soon as it is asserted. Its path to each
+of them settles within 1.0 ns less the output's delay budget, 600 ps for a
+fabric output and 550 ps for ``bi_valid``. Its pin stands on the north edge
+beside the back-invalidation port, close to the outputs that it gates.
+
 2.2 Fabric ports
 ----------------
 
@@ -283,6 +289,17 @@ directly behind a FILL or RELEASE of the same set is ordered before it. A
 FILL's response leaves after its update, so a LOOKUP that the home issues
 after a FILL's response always sees it.
 
+The two banks of a slice share one update datapath. When both offer a FILL
+or RELEASE in the same cycle, the bank that did not take the slice's last
+update enters first and the other enters in the next cycle, so its response
+leaves one cycle later. After the slice reset bank 0 goes first. This order
+is fixed.
+
+A FILL that finds every back-invalidation entry of its slice reserved waits
+in its request queue. The cycle in which it enters its bank after an entry
+is returned is free, and so is the free entry that it reserves, which
+becomes the entry field of its victim's id.
+
 5 Power sequence
 ================
 
@@ -372,6 +389,21 @@ Chain      Content
 9          Top, hclk registers
 ========== ===================================================
 
+Chain n enters on ``scan_in[n]`` and leaves on ``scan_out[n]``. The ports of
+chains 0 to 3 are on the north edge and those of chains 4 to 7 on the south
+edge, each above or below its own slice. Those of chains 8 and 9 are on the
+west edge.
+
+In the functional modes ``scan_en`` is held at 0. No flop then takes its
+scan input, so ``scan_in`` is ignored, and ``scan_out`` follows the last
+flop of its chain and must not be sampled. The only requirement in these
+modes is a settling bound, because these paths have no clock at the port:
+each ``scan_out`` settles within 1.0 ns of the clk_sf edge at the clock pin
+of the chain's last flop (the slice's clock pin for chains 0 to 7), and a
+change of ``scan_in`` reaches its first flop within 1.0 ns. There is no hold
+requirement in these modes. In scan shift the ports are timed at 100 MHz
+with 3.0 ns of input and output delay.
+
 8 Ports of sf_slice
 ===================
 
@@ -416,9 +448,14 @@ scan_out         out   1       0        Scan chain output
 ================ ===== ======= ======== ======================================
 
 A request is sent to the slice only against a credit of its port and bank,
-each queue holding four. A response is sent only against a credit of its
-port, four after reset. ``bi_take`` is a one-cycle pulse; after it the
-slice presents its next unsent victim from the second following cycle, and
-the top waits four cycles between takes from one slice. The sweep writes one
-way of each bank a cycle, SETS x WAYS cycles in all (1,280 at WAYS = 5), and
-raises ``sweep_done``.
+each queue holding five. ``req_credit`` pulses in the cycle after the queue
+pops, and the top may spend that credit again from the cycle after it sees
+the pulse. A response is sent only against a credit of its port, four after
+reset. ``bi_take`` is a one-cycle pulse; after it the slice drops
+``bi_valid`` for one cycle and presents its next unsent victim from the
+second following cycle, and the top waits five cycles between takes from
+one slice. ``bi_data`` must hold from the first cycle of ``bi_valid`` until
+the take. ``bi_ack_valid`` is high two cycles after the cycle in which the
+acknowledge is valid at the top's ``bi_`` port. The sweep writes one way of
+each bank a cycle, SETS x WAYS cycles in all (1,280 at WAYS = 5), and raises
+``sweep_done``.

@@ -6,44 +6,46 @@
 module sf_bi_merge
   import sf_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           scan_en,
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // ---------------------------------------------------------------- slices, after the clamps
-  input  logic [SLICES-1:0]              slice_valid,
-  input  logic [SLICES-1:0][SBI_W-1:0]   slice_data,
-  output logic [SLICES-1:0]              take,
-  output logic [SLICES-1:0]              ack_valid,
-  output logic [BIQ_ID_W-1:0]            ack_entry,
+  input  logic [SLICES-1:0]                slice_valid,
+  input  logic [SLICES-1:0][SBI_W-1:0]     slice_data,
+  output logic [SLICES-1:0]                take,
+  output logic [SLICES-1:0]                ack_valid,
+  output logic [SLICES-1:0][BIQ_ID_W-1:0]  ack_entry,
 
   // ---------------------------------------------------------------- bi_ port
-  output logic                           bi_valid,
-  input  logic                           bi_ready,
-  output logic [BI_W-1:0]                bi_data,
-  input  logic                           bi_ack_valid,
-  input  logic [BI_ID_W-1:0]             bi_ack_id,
+  output logic                             bi_valid,
+  input  logic                             bi_ready,
+  output logic [BI_W-1:0]                  bi_data,
+  input  logic                             bi_ack_valid,
+  input  logic [BI_ID_W-1:0]               bi_ack_id,
 
   // ---------------------------------------------------------------- victims sent
-  output logic                           ev_evict
+  output logic                             ev_evict
 );
 
-  logic [SLICES-1:0]         valid_seen;
-  logic [SLICES-1:0][1:0]    cooling;
-  logic [SLICES-1:0]         eligible;
-  logic [SLICES-1:0]         grant;
-  logic [SLICES-1:0]         chosen;
-  logic                      chosen_valid;
-  logic [2:0]                chosen_index;
-  logic [SBI_W-1:0]          victim;
-  logic                      second_due;
-  logic [BI_ID_W-1:0]        held_id;
-  logic [31:0]               held_bitmap;
-  logic                      out_free;
-  logic                      load_first;
-  logic                      load_second;
-  logic                      out_clk;
-  logic                      held_clk;
+  logic [SLICES-1:0]              input_valids;
+  logic [SLICES-1:0][SBI_W-1:0]   input_words;
+  logic [SLICES-1:0]              valid_seen;
+  logic [SLICES-1:0][1:0]         cooling;
+  logic [SLICES-1:0]              eligible;
+  logic [SLICES-1:0]              grant;
+  logic [SLICES-1:0]              chosen;
+  logic                           chosen_valid;
+  logic [2:0]                     chosen_index;
+  logic [SBI_W-1:0]               victim;
+  logic                           second_due;
+  logic [BI_ID_W-1:0]             held_id;
+  logic [31:0]                    held_bitmap;
+  logic                           out_free;
+  logic                           load_first;
+  logic                           load_second;
+  logic                           out_clk;
+  logic                           held_clk;
 
   // ---------------------------------------------------------------- victim fields
   logic [BIQ_ID_W-1:0]  victim_entry;
@@ -55,14 +57,48 @@ module sf_bi_merge
 
   assign {victim_entry, victim_upper, victim_lower, victim_level, victim_holders, victim_bitmap} = victim;
 
+  // ---------------------------------------------------------------- slice inputs
+  // Each slice's registers are placed beside its clamp. The word follows the
+  // slice while no victim is held and then stays until the slice drops it.
+  for (genvar s = 0; s < SLICES; s++) begin : g_input
+    logic              input_valid;
+    logic              input_clk;
+    logic [SBI_W-1:0]  input_word;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        input_valid <= 1'b0;
+      end else begin
+        input_valid <= slice_valid[s];
+      end
+    end
+
+    sf_clock_gate u_input_cg (
+      .clk         (clk),
+      .enable      (~input_valid),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      input_word <= slice_data[s];
+    end
+
+    assign input_valids[s] = input_valid;
+    assign input_words[s]  = input_word;
+  end
+
   // ---------------------------------------------------------------- choice
-  // A slice shows its next victim two cycles after a take, and the flags
-  // here are one cycle behind it, so a slice waits four cycles after a take.
+  // A slice shows its next victim two cycles after a take and drops its
+  // valid for the cycle between. The flags here are two cycles behind the
+  // slice, so the flag read three cycles after a take is that empty cycle,
+  // and a cooling count of three is exact. A register added on take would
+  // need one more count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_seen <= '0;
     end else begin
-      valid_seen <= slice_valid;
+      valid_seen <= input_valids;
     end
   end
 
@@ -96,7 +132,7 @@ module sf_bi_merge
     victim       = '0;
     chosen_index = '0;
     for (int s = 0; s < SLICES; s++) begin
-      victim       = victim | (slice_data[s] & {SBI_W{chosen[s]}});
+      victim       = victim | (input_words[s] & {SBI_W{chosen[s]}});
       chosen_index = chosen_index | (3'(s) & {3{chosen[s]}});
     end
   end
@@ -162,18 +198,37 @@ module sf_bi_merge
   end
 
   // ---------------------------------------------------------------- acknowledges
+  // The port is registered without logic beside its pins, and each slice
+  // gets its own decoded copy beside its port edge. An acknowledge reaches
+  // its slice two cycles after the port, which only keeps the victim
+  // visible one cycle longer.
+  logic                ack_taken;
+  logic [BI_ID_W-1:0]  ack_id;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_valid <= '0;
+      ack_taken <= 1'b0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        ack_valid[s] <= bi_ack_valid & (bi_ack_id[BI_ID_W-1 -: 3] == 3'(s));
-      end
+      ack_taken <= bi_ack_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    ack_entry <= bi_ack_id[BIQ_ID_W-1:0];
+    ack_id <= bi_ack_id;
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_ack
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ack_valid[s] <= 1'b0;
+      end else begin
+        ack_valid[s] <= ack_taken & (ack_id[BI_ID_W-1 -: 3] == 3'(s));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ack_entry[s] <= ack_id[BIQ_ID_W-1:0];
+    end
   end
 
 endmodule

@@ -16,7 +16,8 @@ package sf_pkg;
   localparam int PERR_W      = 1 + SET_W + WAY_W;   // {bank, set, way}
   localparam int BIQ_DEPTH   = 16;
   localparam int BIQ_ID_W    = 4;
-  localparam int REQ_DEPTH   = 4;      // slice request queue, per port and bank
+  localparam int COLUMNS     = 4;      // column c holds slices c and c + 4
+  localparam int REQ_DEPTH   = 5;      // slice request queue, per port and bank
   localparam int RSP_CREDITS = 4;      // top response buffer, per slice and port
 
   // ---------------------------------------------------------------- codes

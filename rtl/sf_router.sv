@@ -1,37 +1,38 @@
 // ============================================================================
 // sf_router.sv
-// Request decode, credits and spine register
+// Request decode, credits and spine registers
 // ============================================================================
 
 module sf_router
   import sf_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              scan_en,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // ---------------------------------------------------------------- ingress heads
-  input  logic [PORTS-1:0]                  head_valid,
-  input  logic [PORTS-1:0][REQ_W-1:0]       head_data,
-  output logic [PORTS-1:0]                  head_pop,
+  input  logic [PORTS-1:0]                        head_valid,
+  input  logic [PORTS-1:0][REQ_W-1:0]             head_data,
+  output logic [PORTS-1:0]                        head_pop,
 
   // ---------------------------------------------------------------- power controller
-  input  logic                              pass_all,
-  input  logic                              pass_lookups,
-  input  logic                              answer_off,
-  input  logic [SLICES-1:0]                 isolated,
-  input  logic                              slice_rst_n,
-  output logic                              fill_waiting,
+  input  logic                                    pass_all,
+  input  logic                                    pass_lookups,
+  input  logic                                    answer_off,
+  input  logic [SLICES-1:0]                       isolated,
+  input  logic                                    slice_rst_n,
+  output logic                                    fill_waiting,
+  output logic [SLICES-1:0][PORTS-1:0]            sent,
 
   // ---------------------------------------------------------------- slices
-  input  logic [SLICES-1:0][2*PORTS-1:0]    req_credit,
-  output logic [SLICES-1:0][PORTS-1:0]      spine_valid,
-  output logic [PORTS-1:0][SREQ_W-1:0]      spine_data,
+  input  logic [SLICES-1:0][2*PORTS-1:0]          req_credit,
+  output logic [SLICES-1:0][PORTS-1:0]            slice_valid,
+  output logic [COLUMNS-1:0][PORTS*SREQ_W-1:0]    column_data,
 
   // ---------------------------------------------------------------- answers of the top
-  output logic [PORTS-1:0]                  top_push,
-  output logic [PORTS-1:0][SRSP_W-1:0]      top_data,
-  input  logic [PORTS-1:0]                  top_credit
+  output logic [PORTS-1:0]                        top_push,
+  output logic [PORTS-1:0][SRSP_W-1:0]            top_data,
+  input  logic [PORTS-1:0]                        top_credit
 );
 
   localparam int CREDIT_W = $clog2(REQ_DEPTH + 1);
@@ -43,6 +44,7 @@ module sf_router
   logic [PORTS-1:0]                                       send_slice;
   logic [PORTS-1:0]                                       fill_held;
   logic [PORTS-1:0]                                       spine_clk;
+  logic [PORTS-1:0][SREQ_W-1:0]                           spine_data;
 
   // ---------------------------------------------------------------- decode and send
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -112,15 +114,18 @@ module sf_router
     for (genvar s = 0; s < SLICES; s++) begin : g_valid
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          spine_valid[s][p] <= 1'b0;
+          sent[s][p] <= 1'b0;
         end else begin
-          spine_valid[s][p] <= send_slice[p] & (slice == s);
+          sent[s][p] <= send_slice[p] & (slice == s);
         end
       end
     end
 
     // ---------------------------------------------------------------- credits
     // Each slice queue holds REQ_DEPTH requests, and its slice reset empties it.
+    // A credit comes back five cycles after its send, through the spine and
+    // column registers out and the slice's credit register back, so five
+    // entries let one port send to one bank every cycle.
     for (genvar s = 0; s < SLICES; s++) begin : g_credit
       for (genvar b = 0; b < BANKS; b++) begin : g_bank
         always_ff @(posedge clk) begin
@@ -142,6 +147,44 @@ module sf_router
         top_free[p] <= top_free[p] + TOP_W'(top_credit[p]) - TOP_W'(top_push[p]);
       end
     end
+  end
+
+  // ---------------------------------------------------------------- column registers
+  // Each column's copy is placed on the spine between its two slices. The
+  // copies hold equal data and synthesis keeps every one, so that no cycle
+  // runs from the centre to a slice pin.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [1:0][PORTS-1:0] column_valid;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_port
+      logic              column_clk;
+      logic [SREQ_W-1:0] column_word;
+
+      sf_clock_gate u_column_cg (
+        .clk         (clk),
+        .enable      (sent[c][p] | sent[c + COLUMNS][p]),
+        .test_enable (scan_en),
+        .gated_clk   (column_clk)
+      );
+
+      always_ff @(posedge column_clk) begin
+        column_word <= spine_data[p];
+      end
+
+      assign column_data[c][p*SREQ_W +: SREQ_W] = column_word;
+    end
+
+    // Row 0 is the north slice c, row 1 the south slice c + 4
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_valid <= '0;
+      end else begin
+        column_valid <= {sent[c + COLUMNS], sent[c]};
+      end
+    end
+
+    assign slice_valid[c]           = column_valid[0];
+    assign slice_valid[c + COLUMNS] = column_valid[1];
   end
 
   // ---------------------------------------------------------------- held fills

@@ -143,12 +143,13 @@ module sf_top
   logic [SLICES-1:0]                    clamped_perr_valid;
   logic [SLICES-1:0][PERR_W-1:0]        clamped_perr_info;
 
-  logic [SLICES-1:0][PORTS-1:0]         spine_valid;
-  logic [PORTS-1:0][SREQ_W-1:0]         spine_data;
+  logic [SLICES-1:0][PORTS-1:0]         sent;
+  logic [SLICES-1:0][PORTS-1:0]         req_valid;
+  logic [COLUMNS-1:0][PORTS*SREQ_W-1:0] column_data;
   logic [SLICES-1:0][PORTS-1:0]         rsp_credit;
   logic [SLICES-1:0]                    bi_take;
   logic [SLICES-1:0]                    ack_valid;
-  logic [BIQ_ID_W-1:0]                  ack_entry;
+  logic [SLICES-1:0][BIQ_ID_W-1:0]      ack_entry;
   logic [SLICES-1:0]                    clamp;
   logic                                 slice_rst_n;
 
@@ -232,9 +233,10 @@ module sf_top
     .isolated     (isolated),
     .slice_rst_n  (slice_rst_n),
     .fill_waiting (fill_waiting),
+    .sent         (sent),
     .req_credit   (clamped_req_credit),
-    .spine_valid  (spine_valid),
-    .spine_data   (spine_data),
+    .slice_valid  (req_valid),
+    .column_data  (column_data),
     .top_push     (top_push),
     .top_data     (top_data),
     .top_credit   (top_credit)
@@ -289,7 +291,7 @@ module sf_top
     .cmd_valid      (cmd_valid),
     .cmd_code       (cmd_code),
     .fill_waiting   (fill_waiting),
-    .sent           (spine_valid),
+    .sent           (sent),
     .answered       (rsp_credit),
     .bi_idle        (clamped_bi_idle),
     .sweep_done     (clamped_sweep_done),
@@ -395,8 +397,8 @@ module sf_top
   sf_slice u_slice_0 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[0]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[0]),
+    .req_data     (column_data[0]),
     .req_credit   (slice_req_credit[0]),
     .rsp_valid    (slice_rsp_valid[0]),
     .rsp_data     (slice_rsp_data[0]),
@@ -405,7 +407,7 @@ module sf_top
     .bi_data      (slice_bi_data[0]),
     .bi_take      (bi_take[0]),
     .bi_ack_valid (ack_valid[0]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[0]),
     .bi_idle      (slice_bi_idle[0]),
     .sweep_done   (slice_sweep_done[0]),
     .ev_merge     (slice_ev_merge[0]),
@@ -446,8 +448,8 @@ module sf_top
   sf_slice u_slice_1 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[1]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[1]),
+    .req_data     (column_data[1]),
     .req_credit   (slice_req_credit[1]),
     .rsp_valid    (slice_rsp_valid[1]),
     .rsp_data     (slice_rsp_data[1]),
@@ -456,7 +458,7 @@ module sf_top
     .bi_data      (slice_bi_data[1]),
     .bi_take      (bi_take[1]),
     .bi_ack_valid (ack_valid[1]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[1]),
     .bi_idle      (slice_bi_idle[1]),
     .sweep_done   (slice_sweep_done[1]),
     .ev_merge     (slice_ev_merge[1]),
@@ -497,8 +499,8 @@ module sf_top
   sf_slice u_slice_2 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[2]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[2]),
+    .req_data     (column_data[2]),
     .req_credit   (slice_req_credit[2]),
     .rsp_valid    (slice_rsp_valid[2]),
     .rsp_data     (slice_rsp_data[2]),
@@ -507,7 +509,7 @@ module sf_top
     .bi_data      (slice_bi_data[2]),
     .bi_take      (bi_take[2]),
     .bi_ack_valid (ack_valid[2]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[2]),
     .bi_idle      (slice_bi_idle[2]),
     .sweep_done   (slice_sweep_done[2]),
     .ev_merge     (slice_ev_merge[2]),
@@ -548,8 +550,8 @@ module sf_top
   sf_slice u_slice_3 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[3]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[3]),
+    .req_data     (column_data[3]),
     .req_credit   (slice_req_credit[3]),
     .rsp_valid    (slice_rsp_valid[3]),
     .rsp_data     (slice_rsp_data[3]),
@@ -558,7 +560,7 @@ module sf_top
     .bi_data      (slice_bi_data[3]),
     .bi_take      (bi_take[3]),
     .bi_ack_valid (ack_valid[3]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[3]),
     .bi_idle      (slice_bi_idle[3]),
     .sweep_done   (slice_sweep_done[3]),
     .ev_merge     (slice_ev_merge[3]),
@@ -599,8 +601,8 @@ module sf_top
   sf_slice u_slice_4 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[4]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[4]),
+    .req_data     (column_data[0]),
     .req_credit   (slice_req_credit[4]),
     .rsp_valid    (slice_rsp_valid[4]),
     .rsp_data     (slice_rsp_data[4]),
@@ -609,7 +611,7 @@ module sf_top
     .bi_data      (slice_bi_data[4]),
     .bi_take      (bi_take[4]),
     .bi_ack_valid (ack_valid[4]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[4]),
     .bi_idle      (slice_bi_idle[4]),
     .sweep_done   (slice_sweep_done[4]),
     .ev_merge     (slice_ev_merge[4]),
@@ -650,8 +652,8 @@ module sf_top
   sf_slice u_slice_5 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[5]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[5]),
+    .req_data     (column_data[1]),
     .req_credit   (slice_req_credit[5]),
     .rsp_valid    (slice_rsp_valid[5]),
     .rsp_data     (slice_rsp_data[5]),
@@ -660,7 +662,7 @@ module sf_top
     .bi_data      (slice_bi_data[5]),
     .bi_take      (bi_take[5]),
     .bi_ack_valid (ack_valid[5]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[5]),
     .bi_idle      (slice_bi_idle[5]),
     .sweep_done   (slice_sweep_done[5]),
     .ev_merge     (slice_ev_merge[5]),
@@ -701,8 +703,8 @@ module sf_top
   sf_slice u_slice_6 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[6]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[6]),
+    .req_data     (column_data[2]),
     .req_credit   (slice_req_credit[6]),
     .rsp_valid    (slice_rsp_valid[6]),
     .rsp_data     (slice_rsp_data[6]),
@@ -711,7 +713,7 @@ module sf_top
     .bi_data      (slice_bi_data[6]),
     .bi_take      (bi_take[6]),
     .bi_ack_valid (ack_valid[6]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[6]),
     .bi_idle      (slice_bi_idle[6]),
     .sweep_done   (slice_sweep_done[6]),
     .ev_merge     (slice_ev_merge[6]),
@@ -752,8 +754,8 @@ module sf_top
   sf_slice u_slice_7 (
     .clk_sf       (clk_sf),
     .slice_rst_n  (slice_rst_n),
-    .req_valid    (spine_valid[7]),
-    .req_data     (spine_data),
+    .req_valid    (req_valid[7]),
+    .req_data     (column_data[3]),
     .req_credit   (slice_req_credit[7]),
     .rsp_valid    (slice_rsp_valid[7]),
     .rsp_data     (slice_rsp_data[7]),
@@ -762,7 +764,7 @@ module sf_top
     .bi_data      (slice_bi_data[7]),
     .bi_take      (bi_take[7]),
     .bi_ack_valid (ack_valid[7]),
-    .bi_ack_entry (ack_entry),
+    .bi_ack_entry (ack_entry[7]),
     .bi_idle      (slice_bi_idle[7]),
     .sweep_done   (slice_sweep_done[7]),
     .ev_merge     (slice_ev_merge[7]),
