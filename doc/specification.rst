@@ -262,15 +262,17 @@ top     ingress                     A two-entry skid buffer with registered read
                                     fabric port, and the request credits of every
                                     slice, bank and port
 top     router                      Broadcasts each port's request along the spine
-                                    with a valid per slice, through one spine
-                                    register
+                                    with a valid per slice, through a spine
+                                    register at the centre and a copy in each
+                                    slice column
 top     response crossbar           A four-entry buffer per slice and port beside
                                     each slice, and per port a round-robin arbiter
                                     over the eight slice buffers and the top's own
                                     answers, with a 40-bit output register
-top     back-invalidation merge     Round-robin over the eight slice queues onto
+top     back-invalidation merge     A victim register beside each slice's clamp,
+                                    round-robin over the eight slice queues onto
                                     ``bi_data``, two beats a victim, and the
-                                    acknowledge decoder
+                                    acknowledge decoder with a copy per slice
 top     power controller            The power sequence (section 6), an outstanding
                                     request count per slice, and the answers for
                                     slices that are off or isolated
@@ -278,7 +280,7 @@ top     AHB-Lite registers          Control, status and interrupt in the hclk do
 top     counters                    Event counters and the parity log in the clk_sf
                                     domain, copied to the registers by a snapshot
 top     clamps                      One ``sf_clamp`` per slice beside its port edge
-slice   request queues              One four-entry queue per port and bank
+slice   request queues              One five-entry queue per port and bank
 slice   bank pipeline (x2)          Round-robin select, read of all ways, masked
                                     compare with forwarding, parity check, search of
                                     the back-invalidation queue
@@ -326,18 +328,19 @@ LOOKUP is counted below. The specified limit is 12 cycles.
 Register                                    Cycle
 =========================================== =====
 Ingress register                            1
-Spine register                              2
-Slice request queue                         3
-S0 macro address register                   4
-S1 macro access                             5
-S2 read data register                       6
-S3 compare register                         7
-Slice response queue                        8
-Top response buffer, after the clamp        9
-Port arbiter and output register            10
+Spine register, at the centre               2
+Column register                             3
+Slice request queue                         4
+S0 macro address register                   5
+S1 macro access                             6
+S2 read data register                       7
+S3 compare register                         8
+Slice response queue                        9
+Top response buffer, after the clamp        10
+Port arbiter and output register            11
 =========================================== =====
 
-Two cycles remain for spine registers that placement may need.
+One cycle remains for a register that placement may need.
 
 3.4 Update token, reservation and write stall
 ---------------------------------------------
@@ -364,10 +367,26 @@ macro.
 ----------------
 
 The ingress sends a request to a slice only against a credit of its port and
-bank. Each request queue holds four entries, which covers the credit round
-trip through one spine register in each direction, so one port can stream
-into one bank at one request a cycle. A port whose head request has no
-credit stops, but the other ports continue.
+bank. A port whose head request has no credit stops, but the other ports
+continue. The round trip of one credit, spent in cycle 0, is shown below.
+
+===== ===================================================================
+Cycle Credit and request
+===== ===================================================================
+0     The router sends the request, and its count falls at the end of the
+      cycle
+1     Spine register at the centre
+2     Column register, at the slice's pins
+3     The request is in the slice's queue, and S0 can select and pop it
+4     The slice's credit register, through the clamp to the router
+5     The count has risen, and the credit can be spent again
+===== ===================================================================
+
+A credit is therefore spent again five cycles after it was spent, and each
+request queue holds five entries, so one port can stream into one bank at
+one request a cycle. With four entries the port would send four requests in
+every five cycles. A register added on the credit return would lengthen the
+round trip to six cycles and would need a sixth entry.
 
 An operation is selected at S0 only when its port's response queue in the
 slice has room for its response, so a response never stalls a bank. Each
@@ -380,8 +399,9 @@ only its responses, and one bank's response never blocks another port.
 -----------------
 
 A victim leaves on ``bi_data`` in two beats, so the cluster sends at most
-half a victim a cycle. The top takes from one slice at most once in four
-cycles, so one slice sends at most a quarter of a victim a cycle. A queue
+half a victim a cycle. The top takes from one slice at most once in six
+cycles (section 3.7), so one slice sends at most a sixth of a victim a
+cycle. A queue
 entry is held from the FILL's S0 until the victim's acknowledge. When
 evicting FILLs arrive faster, their entries run out and the FILLs wait in
 their request queues, while the LOOKUPs of the bank's other queues
@@ -392,6 +412,68 @@ divided by the mean number of cycles from a victim's FILL to its
 acknowledge. Half a victim a cycle spread evenly over the slices is one
 victim every 16 cycles per slice, so it is sustained only while that mean
 stays within 256 cycles.
+
+3.7 Victim handshake at the top
+-------------------------------
+
+Each slice's ``bi_valid`` and ``bi_data`` are registered beside its clamp
+(the merge's input register). The word follows the slice while the
+register holds no victim and then stays until the slice drops its valid.
+The merge registers these valids once more at the centre and chooses among
+them, and it reads the chosen slice's word from the input register. Its
+flags are therefore two cycles behind the slice.
+
+A take is a one-cycle pulse from the merge to the slice. The slice drops its
+valid in the next cycle and shows its next victim from the cycle after.
+After each take the merge holds the slice out of the choice with a count of
+three. The cycles after a take in cycle t are shown below.
+
+====== ================= ================= ================= =======
+Cycle  Slice bi_valid    Input register    Merge flag        Count
+====== ================= ================= ================= =======
+t      Taken victim      Taken victim      Taken victim      3
+t+1    None              Taken victim      Taken victim      2
+t+2    Next victim       None              Taken victim      1
+t+3    Next victim       Next victim       None              0
+t+4    Next victim       Next victim       Next victim       0
+====== ================= ================= ================= =======
+
+The flag shows the taken victim until cycle t+2, so the count must cover
+t to t+2, and at t+3 the flag reads the slice's empty cycle. Three is
+therefore the smallest count at which no victim is sent twice. The next
+victim can be chosen at t+4, its first beat is loaded in t+5 and its take
+follows in t+6, so one slice is taken at most once in six cycles. The word
+that the merge loads is that of the victim the slice shows in the take
+cycle, since the slice holds its word from the first cycle of its valid
+until the take and the input register holds it one cycle later. A register
+added on the take would delay the slice's empty cycle by one and would need
+a count of four.
+
+The special cases are listed below.
+
+==================== ===============================================================
+Case                 Outcome
+==================== ===============================================================
+Clamp closed         The clamp holds valid and word at 0, so the input register
+                     shows no victim. The clamps close at DOWN, after every slice
+                     has reported ``bi_idle``, and at rst_sf_n, so no victim is
+                     shown when a clamp closes
+rst_sf_n             The input registers' valids, the merge flags, the counts and
+                     the choice are reset. A victim whose first beat was taken is
+                     not completed (section 5.2)
+slice_rst_n          Asserted only behind closed clamps, so the merge sees nothing
+Isolated slice       Its clamps never open, so its input register never shows a
+                     victim
+==================== ===============================================================
+
+The acknowledge is registered beside the ``bi_`` pins without logic and
+decoded into one register per slice beside its port edge, so it reaches the
+slice two cycles after the port. A victim therefore stays visible to LOOKUPs
+one cycle longer, which only over-reports. A LOOKUP also takes one cycle
+more to reach S3, so a LOOKUP accepted after the acknowledge still reads the
+queue after the entry is freed. The take is not registered toward the
+slice, because its path was not among the misses and each register on it
+would add a count and lower one slice's victim rate.
 
 4 Memories and sizing
 =====================
@@ -515,7 +597,7 @@ clk_sf, so its 16 clk_sf cycles span four hclk cycles. For hresetn it also
 covers a command that the clk_sf side has already taken, whose completion
 reaches the hclk side within those four cycles. The minimum for slice_rst_n
 is more than the deepest chain that it clears, the six-stage bank pipeline
-followed by the four-cycle credit loop.
+followed by the five-cycle credit loop (section 3.5).
 
 rst_sf_n empties the filter, so the node asserts it only while the tiles
 hold no streamed data. A request accepted before rst_sf_n is asserted gets
@@ -690,20 +772,40 @@ kept through the first placement of both levels.
 7.1 Slice
 ---------
 
-The slice outline is derived below. Cells are taken at 1.15 times their
-synthesized area to leave room for scan flops, hold buffers and the clock
-tree, and the macros count in the utilization.
+The slice outline is derived from the cell area after routing. It was
+planned with the growth of run sl-ho2, 1.27 times the synthesized area, and
+the layout of run sl-ol1 reached 1.28. The growth of sl-ol1 by class is
+given below as a share of the synthesized area.
+
+=============================================== ========== ==========
+Class                                           Area       Share
+=============================================== ========== ==========
+Scan flops in place of plain flops              547 um2    14.4%
+Repair buffers and resizing                     200 um2    5.2%
+Clock tree                                      135 um2    3.5%
+Hold buffers                                    137 um2    3.6%
+Taps and tie cells                              47 um2     1.2%
+Total growth                                    1,066 um2  28.0%
+=============================================== ========== ==========
+
+The outline is then derived below. The macros count in the utilization.
+The die goal of 21,550 um2 at 1.5:1 holds a core of at most about
+20,900 um2, and 56% of the routed area would need 21,170 um2, so the
+outline is planned at 57%, within the two points allowed.
 
 ====================================== ================= =========
 Item                                   Value             State
 ====================================== ================= =========
-Synthesized cell area                  3,608 um2         measured
-Cells with scan, tree and hold         4,149 um2         planned
+Synthesized cell area                  3,809 um2         measured
+Cells after routing, 1.27 times        4,837 um2         planned
 Macros, 10 x 16.72 x 42.0 um           7,022 um2
-Core at 56% utilization                19,950 um2
-Core at 1.49:1                         172.6 x 115.6 um
+Core at 57% utilization                20,807 um2
+Core, 438 rows at 1.49:1               175.986 x 118.260 um
 Margin on each side                    1.08 um
-Outline                                174.5 x 117.7 um
+Outline                                178.146 x 120.420 um
+Die area, goal at most 21,550 um2      21,452 um2
+Cells after routing                    4,875 um2         sl-ol1
+Utilization after routing              57.2%             sl-ol1
 ====================================== ================= =========
 
 The long south edge carries the ports and faces the spine. Each bank's five
@@ -744,17 +846,98 @@ sized so that these nets take 70% of them. The router and crossbar sit at the sp
 each clamp, response buffer and slice interface register beside its slice,
 and the AHB-Lite block and power controller at the west end.
 
-The pins are placed as below.
+The request broadcast and the victims cross the spine in two cycles. The
+die's edge margin is (727.1 - 4 x 174.5 - 3 x 8.21) / 2 = 2.24 um, so the
+columns stand 182.71 um apart and the die's centre is at x = 363.55 um. The
+positions below follow from these figures and set where the registers of
+the two cycles stand.
 
-=============================== ==================================================
-Pins                            Place
-=============================== ==================================================
-fab0\_ to fab3\_                North edge, above slice columns 0 to 3, reaching
-                                the spine on M7 over the north row
-bi\_                            North edge, centre
-ahb\_, pwr\_, scan\_, resets,   West edge
-clocks, test_mode
-=============================== ==================================================
+====== ======== ================== ================== ====================
+Column Slices   Column centre (x)  Centre to column   Column to farthest
+                                   centre             slice pin
+====== ======== ================== ================== ====================
+0      0 and 4  89.49 um           274.1 um           87.3 + 21.1 um
+1      1 and 5  272.20 um          91.4 um            87.3 + 21.1 um
+2      2 and 6  454.91 um          91.4 um            87.3 + 21.1 um
+3      3 and 7  637.62 um          274.1 um           87.3 + 21.1 um
+====== ======== ================== ================== ====================
+
+The spine registers (``u_router.g_port[*].spine_word``) stay at the centre.
+Each column's copy (``u_router.g_column[c].*``, with its valids and clock
+gates) stands on the spine's centre line at the middle of its column. The
+cycle that ends at a slice pin leaves the slice its own half of the input
+budget, so it is kept to half a slice's width and half the spine's height,
+87.3 + 21.1 = 108.4 um. The cycle from the centre, at most 274.1 um, ends at
+a register and has the whole period. The single crossing that it replaces
+ran from the centre to the far corner of an outer slice, 361.3 + 21.1 um,
+and ended inside the slice, so the longest crossing that ends at a slice pin
+is 274.0 um shorter.
+
+Each slice's victim registers (``u_bi_merge.g_input[s].*``) and its
+acknowledge registers (``u_bi_merge.ack_valid[s]`` and
+``u_bi_merge.ack_entry[s]``) stand in its band of the spine beside its
+clamps. The victim's cycle from the slice then ends beside the slice, and
+the cycle to the merge at the centre starts at a register with the whole
+period, instead of at the slice's output with the top's half of the output
+budget. The acknowledge is registered beside the ``bi_`` pins, north of the
+centre, and its copies take the crossing to the slices with the whole
+period.
+
+A net whose pins span more than 120 um, about a slice's depth, is a long
+net: it runs along the spine or over a slice row. After the first timed
+placement each long net is held to M4 to M7, so that its horizontal runs
+take M4 and M6 (20 and 12 ohm/um, against 46 on M2), and repeaters go in at
+most 150 um apart, the spacing at which the repeater's delay and the wire's
+balance on these layers. Setup repair at every stage leaves out BUFx2,
+BUFx3 and INVx1 to INVx3, which leave slews of 80 to 100 ps on such wires.
+Estimates are taken layer by layer from the extraction rules, not from one
+mean wire, because the mean read the spine's paths about 100 ps better at
+placement than their global routes.
+
+The pins are placed from the top's pin order file, which gives the edge, the
+layer and the order of every port, grouped by interface. Each group fills
+its span evenly on the tracks of its layer, and pins on M7 keep off the
+tracks under the M7 power straps. The groups are listed below, with spans
+measured from the west side of a slice column, from the die's centre line or
+from the spine's centre line.
+
+=============== ============ ======================= ==========================
+Group           Edge, layer  Span                    Order
+=============== ============ ======================= ==========================
+fab0\_, fab1\_  North, M7    Column 0 or 1, 40 um    Request data, response
+                             to 170 (fab1 to 158)    data, then flow control,
+                                                     ready last, towards the
+                                                     centre
+fab2\_, fab3\_  North, M7    Column 2 or 3, 40 um    Flow control first, then
+                             to 170                  response and request data
+bi\_            North, M7    Centre, -15 to 13 um    bi_ack_id, bi_ack_valid,
+                                                     bi_data, bi_ready,
+                                                     bi_valid
+rst_sf_n        North, M7    Centre, 15 um
+scan_in[n],     North, M7    Column n, over the      scan_in, then scan_out
+scan_out[n],                 slice's own scan pins
+n = 0 to 3                   (column 2 from 20 um)
+scan_in[n],     South, M7    Column n - 4, over the  scan_in, then scan_out
+scan_out[n],                 slice's own scan pins
+n = 4 to 7
+ahb\_           West, M4     Spine, -19 to -5 um     Read data and responses,
+                                                     then address phase and
+                                                     write data
+clk_sf, hclk    West, M4     Spine, 0 and 4 um
+pwr\_           West, M4     Spine, 6 to 7 um        pwr_sf_req, pwr_sf_ack
+hresetn,        West, M4     Spine, 9 to 12 um
+test_mode,
+scan_en
+scan_in[8:9],   West, M4     Spine, 14 to 19 um      In and out of chain 8,
+scan_out[8:9]                                        then of chain 9
+=============== ============ ======================= ==========================
+
+rst_sf_n enters beside bi_valid, and each fabric port's ready and valid
+stand at the end of its group nearest the centre, because rst_sf_n gates
+these outputs and its paths to them keep the 1.0 ns bound of an
+asynchronous input. Each slice's scan ports stand on the die edge next to
+that slice, so that a chain's wires stay within its column. The floorplan
+check holds every placed pin to the pin order file.
 
 Top signals use M1 to M7.
 
@@ -853,9 +1036,51 @@ scan_in, scan_out (shift)       both   3.0 ns       3.0 ns
 =============================== ====== ============ =============
 
 The fabric budget is large because the mesh stop sits across the channel.
-The slice's port budgets are derived from the top's placed timing and are
-planned. Each crossing between the clocks has a maximum delay of 1.0 ns,
-and no timing exception is taken without a written reason.
+Each crossing between the clocks has a maximum delay of 1.0 ns, and no
+timing exception is taken without a written reason.
+
+The slice's port budgets count from the mean register arrival inside the
+slice. They are derived from the routed top by the script
+``flow/sf_slice/derive_budgets.tcl``, which writes
+``constraints/sf_slice/budgets.sdc``. In the top, with its slice views and
+its written constraints, the mean register arrival of each slice instance
+is the clock arrival at its ``clk_sf`` pin plus the midpoint of the view's
+earliest and latest clock tree delay. An input's late budget is the latest
+data arrival at the slice pin less that mean, and an output's is the mean
+plus the period less the latest time at which the top requires the data at
+the pin. The worst of the eight slices is taken for each pin group, 50 ps
+(5% of the period) is added for changes of the top's routing and repair
+between runs and for the views against flat timing, and the sum is rounded
+up to 10 ps. The budgets from the top of run tp-rt3 at the slow corner are
+given below, with the setup slack of the slice layout of run sl-ol1 at
+each group under them.
+
+=========== ============================== ====== =========== ========= ===========
+Group       Ports                          Dir    Worst (ps)  Budget    Slice slack
+=========== ============================== ====== =========== ========= ===========
+request     req_valid, req_data            in     806.3       860 ps    -346.3 ps
+credit      rsp_credit                     in     434.8       490 ps    +131.6 ps
+credit      req_credit                     out    735.2       790 ps    -96.8 ps
+response    rsp_valid, rsp_data            out    680.9       740 ps    -20.9 ps
+victim      bi_take, bi_ack_valid,         in     638.5       690 ps    -135.5 ps
+            bi_ack_entry
+victim      bi_valid, bi_data              out    816.5       870 ps    -234.0 ps
+power       slice_rst_n                    in     706.4       760 ps    -42.6 ps
+power       bi_idle, sweep_done            out    539.5       590 ps    -4.9 ps
+status      ev_merge, perr_valid,          out    696.8       750 ps    -58.0 ps
+            perr_info
+scan        scan_en, scan_in, scan_out     both   \-          500, 300  \-
+=========== ============================== ====== =========== ========= ===========
+
+The two levels do not fit in one cycle at these budgets. The tp-rt3 top
+spends up to 816 ps of the cycle on a slice's pin paths, because its
+request broadcast and victim merge run across the spine in one cycle. The
+column register and the merge's input register of section 3 shorten the
+request and victim paths, and the budgets are derived again from the top
+that carries them. The scan ports have no functional path and keep the
+first budgets in the functional modes. Early budgets stay at 0 ps, since
+the earliest arrival at the fast corner is 38 ps after the mean register
+arrival (``rsp_credit``).
 
 10 Verification
 ===============
@@ -913,7 +1138,10 @@ workload   All four ports offer a LOOKUP every cycle, uniform random regions, ov
            power
 ordering   Same-set FILL, RELEASE and LOOKUP at spacings of 1 to 5 cycles, from
            one port and from several. Updates in both banks of one slice at once,
-           with an assertion that no update costs its bank more than one slot
+           with an assertion that no update costs its bank more than one slot.
+           FILLs that reach both banks of a slice in one cycle, after the slice
+           reset and after one or two lone updates of either bank, with the
+           order of the update token checked to the cycle
 victims    ``bi_ready`` held low with victims queued, then LOOKUPs of the victims'
            regions, also after another group refills one, and of regions that
            share only a victim's low tag bits. Acknowledges delayed, with
@@ -933,19 +1161,76 @@ parity     Bit flips through the macro model, then LOOKUPs, FILLs and RELEASEs t
 power      HOLD, cancel by a FILL, SLEEP in mid-traffic with every request answered
            once, FILLs during DRAIN and DOWN, LOOKUPs while off, a regulator whose
            acknowledge falls slowly, the sweep, and LOOKUPs after the sweep
-           missing. An isolated slice cannot be caused from the ports and is
-           not tested
+           missing. A wake with a LOOKUP offered in every cycle from WAKE to ON,
+           so one waits when slice_rst_n ends
 reset_sf   rst_sf_n alone in mid-traffic at several phases and in every power
-           state, and an access in the first cycle after it ends
+           state, and an access in the first cycle after it ends. After a reset
+           in SWEEP, LOOKUPs of the low sets of two slices miss. rst_sf_n in
+           each cycle from the rise of ``pwr_sf_ack`` in UP to SWEEP, and in
+           each cycle of the wake-done event's transfer to hclk
 reset_h    hresetn alone with the slices on and off, in each cycle of a command
-           and a snapshot crossing, and an access in the first cycle after it
-           ends. ``pwr_sf_req`` does not change, ``ahb_hreadyout`` follows the
-           reset, and the registers read their reset values
-reset_min  Each reset at its minimum length, alone and together, from a random
-           start state
+           and a snapshot crossing, in each cycle of the cancel event's transfer
+           to hclk, and in the cycles around ``pwr_sf_ack`` falling in DOWN and
+           rising in UP, with an access in the first cycle after it ends.
+           ``pwr_sf_req`` does not change, ``ahb_hreadyout`` follows the reset,
+           the registers read their reset values, and no event is reported that
+           did not occur
+reset_min  Each reset at its minimum length (16 clk_sf and 4 hclk cycles), alone
+           in mid-traffic and together, from a random start state, and rst_sf_n
+           in each cycle of a snapshot crossing
 random     Constrained random operations, ports, commands and resets with every
            check of section 10.1
+isolation  A slice whose sweep fails, with its outputs then driven active behind
+           the clamps (below). Runs among the project's checks
 ========== ========================================================================
+
+The macro model fills every word with garbage when ``pwr_sf_ack`` falls,
+because the macros lose their contents while VDD_SF is off. A set that a
+sweep leaves out then answers LOCKED or hits.
+
+No port can make a sweep fail, so the isolation run holds ``sweep_done`` of
+``u_slice_5`` low through one wake. The force comes from a hook loaded as a
+second top, because sign-off does not let its testbench reach inside the
+design, and the run therefore stands among the project's checks with a bad
+clamp as its failing case. Without the hook the sweep passes and the run
+fails. The run checks IRQ bit 4 and the isolated mask, and that the top
+answers every request for the slice (LOOKUP with holders 0xF, FILL and
+RELEASE with holders 0, all with status OFF) while the other slices serve
+as usual. While the slice is isolated its other outputs are forced active
+(credits, responses, a victim, ``bi_idle`` low, merge and parity reports).
+No victim, response, count or IRQ bit may come through its closed clamps,
+and the drain must finish. A later wake with a good sweep keeps the slice
+isolated without a new error, and rst_sf_n ends the isolation.
+
+Reset in each cycle of a transfer covers the crossings of section 5.3 as
+follows. Every command uses the one CMD handshake, so rst_sf_n is applied
+in each cycle of a SNAPSHOT and hresetn in each cycle of a SNAPSHOT and of a
+HOLD. The IRQ crossing is cut in each cycle by rst_sf_n on the wake-done
+event and by hresetn on the cancel event. ``pwr_sf_ack`` and the rail
+request are cut by rst_sf_n in each cycle of a rise in UP and by hresetn in
+eight successive cycles of a fall in DOWN and of a rise in UP. The STATUS
+levels change at the same edges as these events. The runs cover the resets
+at RTL level only.
+
+The mutants below survive every run. Each is equivalent at the ports
+under *ANORTHITE-SF interface*, or cannot be reached by a test.
+
+=================================== ==========================================
+Survivor                            Reason
+=================================== ==========================================
+Free flag of a back-invalidation    The entry is returned one cycle late. That
+entry not set by a FILL that        changes only which entry a later victim
+returns its reservation at S4       takes and the cycle in which a FILL waiting
+(``sf_bi_queue``, ``free_next``)    for an entry enters its bank, and the
+                                    interface leaves both free (section 4.5)
+Bit 27 of the merge counter         A carry into bit 27 needs 2^27 merges, at
+(``sf_counters``)                   least 16.8 ms with all eight slices merging
+                                    every cycle, which no run reaches
+``!slice_rst_n`` in the reset of    slice_rst_n is asserted only with rst_sf_n,
+the router's request credits        which resets the credits itself, or in
+(``sf_router``)                     DOWN, after the drain has returned every
+                                    credit, so the term never changes a count
+=================================== ==========================================
 
 10.3 Sign-off and the project's scripts
 ---------------------------------------
@@ -988,11 +1273,30 @@ Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW
 The RTL is frozen at commit 0c0ad1c, after the first whole sign-off runs of
 both levels and with coverage at 100% of lines and branches. A later RTL
 change needs a reason from a report, a review or a failing test. The first
-such reason is the top's setup miss on the spine (sign-off slack,
-``setup/func/SS`` at -39.0 ps, from ``u_slice_7/bi_data`` to ``u_bi_merge``),
-which calls for one more register stage in the request broadcast and in the
-back-invalidation merge's inputs. The lookup latency leaves two cycles for
-such stages (section 3.3).
+such reason is the top's setup miss on the spine in run tp-rt3, which called
+for one more register stage in the request broadcast and in the
+back-invalidation merge's inputs. The changes and their reasons are listed
+below.
+
+========================== =====================================================
+Change                     Reason
+========================== =====================================================
+Column registers in the    ``setup/sf_off/SS: -0.03862 ns``, from
+request broadcast          ``u_router.g_port[3].spine_word[53]`` to
+(section 7.2)              ``u_slice_4/req_data[284]``, 97 of 8504 endpoints
+Victim registers beside    ``setup/func/SS: -0.039015 ns``, from
+each clamp (section 3.7)   ``u_slice_7/bi_data[33]`` to
+                           ``u_bi_merge.bi_data[51]``, 139 of 13482 endpoints
+Acknowledge registered at  The acknowledge paths of the same run, from
+the port and per slice     ``u_bi_merge.ack_entry`` to the slices'
+(section 3.7)              ``bi_ack_entry`` and from ``bi_ack_id`` to the
+                           decoder, which missed by a few picoseconds
+Request queues of five     The column register lengthens the credit round trip
+entries (section 3.5)      to five cycles
+========================== =====================================================
+
+The lookup latency rises to 11 cycles and leaves one cycle for a further
+stage (section 3.3).
 
 11 Results of the protocol models
 =================================
@@ -1001,17 +1305,24 @@ Two Murphi models check the filter's protocol: one of the messages, with the
 tiles, the back-invalidation handshake and the power sequence, and one of
 the bank pipeline cycle by cycle against the same operations applied one at
 a time. They are described, with what they leave out, in the README of the
-``model`` directory, and ``make model`` runs them. The last results are
-listed below.
+``model`` directory, and ``make model`` runs them. The top's spine, column
+and acknowledge registers change neither model, since a request or an
+acknowledge between the top and the slice already waits any number of
+steps in the message model. The handshake between the merge and the slice
+queues is derived in section 3.7 instead. The models were run again on the
+present files with two threads, and the results are listed below.
 
 ============ ============== ========= ========================================
 Model        States         Time (s)  Result
 ============ ============== ========= ========================================
-protocol     18,172,398     194       No error: never miss, data only after
+protocol     18,172,398     351       No error: never miss, data only after
                                       the response, no overlap, no deadlock
-pipeline     19,764,128     167       No error: every answer, victim and set
+pipeline     19,764,128     313       No error: every answer, victim and set
                                       image equals the reference
 ============ ============== ========= ========================================
+
+The state counts equal those of the earlier run on four threads, which
+took 194 and 167 seconds.
 
 The models called for the rules below, which the interface specification
 now states (sections 4.2 and 5). Each rule was removed in turn, and the
