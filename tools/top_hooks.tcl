@@ -3,9 +3,19 @@
 # Router settings of sf_top's own, by stage
 # ============================================================================
 
+# ---------------------------------------------------------------- every stage
+# Estimates foretell extraction from the kit's rules, layer by layer and with
+# the layer ranges of the long nets, in place of the one mean wire that the
+# platform's setRC.tcl gives. On that mean the spine's paths read about
+# 100 ps better at placement than on their global routes.
+proc hook_top_estimates {} {
+    set_extraction_rules_file -flow $::kit_dir/rcx_patterns.rules
+}
+
 # ---------------------------------------------------------------- placement
 # The nets that place.tcl lists in long_nets keep to the layer range given
-# in setup.tcl, in estimates, repairs and routing alike.
+# in setup.tcl, in repairs and routing alike, and the buffers that repair
+# puts on them take the range over.
 proc hook_top_long_nets {} {
     set_net_routing -layers $::long_net_layers [get_nets $::long_nets]
 }
