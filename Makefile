@@ -33,11 +33,12 @@ include tools/tools.mk
 include tools/checks.mk
 -include model/model.mk
 -include flow/sf_top/top.mk
+include tools/handoff.mk
 
 STAMP := flow/lib/stamp.sh
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all ci ci-signoff-top ci-signoff-slice check-slice-negative ci-early-top slice picture-slice synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice \
+.PHONY: all ci ci-signoff-top ci-signoff-slice check-slice-negative ci-early-top slice picture-slice budgets-slice synth-slice floorplan-slice place-slice cts-slice route-slice eco-slice final-slice \
         gds-slice abstract-slice early-slice check-slice equiv-slice signoff-slice signoff clean-slice \
         synth-top FORCE
 
@@ -68,7 +69,7 @@ synth-slice: $(SYN_SLICE)/sf_slice.v
 # ---------------------------------------------------------------- layout stages
 # Each stage restarts from the one before it and is redone only when the
 # content of its script, the settings or the stage before it changes.
-$(SLICE)/stamps/2_floorplan.hash: $(SLICE_FLOW) flow/sf_slice/floorplan.tcl $(SYN_SLICE)/sf_slice.v FORCE
+$(SLICE)/stamps/2_floorplan.hash: $(SLICE_FLOW) flow/sf_slice/floorplan.tcl flow/sf_slice/pins.txt $(SYN_SLICE)/sf_slice.v FORCE
 $(SLICE)/stamps/3_pdn.hash:       $(SLICE_FLOW) flow/sf_slice/pdn.tcl $(SLICE)/2_floorplan.odb FORCE
 $(SLICE)/stamps/4_place.hash:     $(SLICE_FLOW) flow/sf_slice/place.tcl $(SLICE)/3_pdn.odb FORCE
 $(SLICE)/stamps/5_cts.hash:       $(SLICE_FLOW) flow/sf_slice/clock.tcl $(SLICE)/4_place.odb FORCE
@@ -126,6 +127,22 @@ $(SLICE)/%.png: $(SLICE)/%.def flow/lib/picture.tcl
 
 picture-slice: $(SLICE)/4_place.png
 
+# ---------------------------------------------------------------- port budgets
+# From a routed top and the slice views that it was built with. The slow
+# session reports the late figures, and the fast one the early figures and
+# then writes constraints/sf_slice/budgets.sdc from both.
+TOP_DIR   ?= $(BUILD)/sf_top
+TOP_VIEWS ?= $(BUILD)/sf_slice/abstract
+TOP_RUN   ?= the routed top
+
+budgets-slice:
+	mkdir -p $(BUILD)/budgets
+	TOP_DIR=$(TOP_DIR) TOP_VIEWS=$(TOP_VIEWS) TOP_RUN='$(TOP_RUN)' SF_CORNER=slow \
+	  $(call layout,flow/sf_slice/derive_budgets.tcl,$(BUILD)/budgets/slow.log)
+	TOP_DIR=$(TOP_DIR) TOP_VIEWS=$(TOP_VIEWS) TOP_RUN='$(TOP_RUN)' SF_CORNER=fast \
+	  $(call layout,flow/sf_slice/derive_budgets.tcl,$(BUILD)/budgets/fast.log)
+	cat $(BUILD)/budgets/worst_slow.txt
+
 # ---------------------------------------------------------------- checks
 check-slice: $(SLICE)/4_place.def
 	openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl 2>&1 | tee $(SLICE)/check.log | grep -E '^(check|FAIL)'
@@ -137,8 +154,15 @@ early-slice: $(SLICE)/4_place.def
 equiv-slice: $(SLICE)/4_place.v $(SYN_SLICE)/reference.v
 	$(call prove,$(SLICE)/equiv,sf_slice,$(SYN_SLICE)/reference.v,$(SLICE)/4_place.v,clk_sf,scan_out)
 
+# Whole sign-off runs in one build folder take turns on this lock, and make
+# signoff holds it from the slice's flow to the last check. Another call's
+# slice run would otherwise empty build/signoff/sf_slice while the top's
+# levels check reads it.
+SIGNOFF_LOCK := $(BUILD)/signoff/.lock
+signoff_turn  = $(if $(SIGNOFF_HELD),,mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK))
+
 signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef
-	signoff run signoff/sf_slice.toml -j $(THREADS) --out $(BUILD)/signoff/sf_slice
+	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(THREADS) --out $(BUILD)/signoff/sf_slice
 
 clean-slice:
 	rm -rf $(SYN_SLICE) $(SLICE)
@@ -168,28 +192,33 @@ synth-top: $(SYN_TOP)/sf_top.v
 # Continuous integration
 # ============================================================================
 
-# ============================================================================
-# Continuous integration
-# ============================================================================
-
 CI := $(BUILD)/ci
 
+# The steps share THREADS out between their groups.
 ci:
-	bash .ci/steps.sh
+	THREADS=$(THREADS) bash .ci/steps.sh
+
+# Sign-off on the sources of each level
+CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 ci-signoff-top:
-	signoff run signoff/sf_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/signoff_top
+	signoff run signoff/sf_top.toml -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI)/signoff_top
 
 ci-signoff-slice:
-	signoff run signoff/sf_slice.toml -j $(THREADS) --only lock,design,bench --out $(CI)/signoff_slice
+	signoff run signoff/sf_slice.toml -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI)/signoff_slice
 
-# The floorplan check must fail on a placement with one macro turned away
-check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py
+# The floorplan check must fail on a placement with one macro turned away,
+# and on one with a port moved to another edge.
+check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py tests/cases/floorplan/move_slice_pin.py
 	mkdir -p $(CI)
 	python3 tests/cases/floorplan/turn_macro.py $< $(CI)/turned_macro.def
 	CHECK_DEF=$(CI)/turned_macro.def openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl \
 	  > $(CI)/check_negative.log 2>&1 || true
 	grep -q '^FAIL  macro_orientation' $(CI)/check_negative.log
+	python3 tests/cases/floorplan/move_slice_pin.py $< $(CI)/moved_pin.def
+	CHECK_DEF=$(CI)/moved_pin.def openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl \
+	  > $(CI)/check_moved_pin.log 2>&1 || true
+	grep -q '^FAIL  pin_order' $(CI)/check_moved_pin.log
 
 # CI builds no slice views, so the top is synthesized with the slices as
 # black boxes and its constraints are judged on that netlist.
@@ -199,11 +228,34 @@ $(CI)/synth_top/sf_top.v: $(TOP_FILES) $(TOP_SYNTH_SDC) tools/synth.tcl tools/to
 ci-early-top: $(CI)/synth_top/sf_top.v
 	signoff run signoff/sf_top.toml -j $(THREADS) --early $< --out $(CI)/early_top
 
-# Both levels from a clean checkout to GDS, sign-off of each, then the
-# project's own checks on the final netlists
-signoff: signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) -k checks
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+
+# Each step is a make call of its own, so -j never runs two of them at once.
+# The order is the slice to GDS, its sign-off, the top to GDS, its sign-off
+# and the project's own checks on the final netlists.
+.PHONY: signoff-steps
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	flock $(SIGNOFF_LOCK) $(MAKE) --no-print-directory signoff-steps SIGNOFF_HELD=1
+
+# The top's calls take the slice's database and abstract as old, so nothing
+# of the slice is remade after its run judged it. The checks take both
+# synthesized netlists as old for the same reason. A failed sign-off or
+# check lets the later steps run, and fails the call at the end.
+SLICE_BUILT    := -o $(SLICE)/7_final.odb -o $(SLICE)/abstract/sf_slice.lef
+NETLISTS_BUILT := -o $(SYN_SLICE)/sf_slice.v -o $(SYN_TOP)/sf_top.v
+
+signoff-steps:
+	$(MAKE) slice
+	@status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) $(SLICE_BUILT) gds-top || exit 1; \
+	$(MAKE) $(SLICE_BUILT) signoff-top || status=1; \
+	$(MAKE) -k $(SLICE_BUILT) $(NETLISTS_BUILT) checks || status=1; \
+	exit $$status
 
 FORCE:
 

@@ -31,4 +31,10 @@ sl-rt3   sf_slice  0c0ad1c sign-off     0         0         8.9       -        0
 tp-rt3   sf_top    0c0ad1c sign-off     -39.0     -2.443    12.5      0        0            204,943 die, 18.2% spine
 sl-so1   sf_slice  d7b2d03 sign-off     +41.1     0         8.9       -        0            19,913 core, 59.0% used
 tp-so1   sf_top    d7b2d03 sign-off     -39.0     -2.443    12.5      0        0            204,943 die, 18.2% spine
+sl-ho1   sf_slice  313464a final        0         0         14.5      -        0            20,363 core, 56.6% used
+sl-ho2   sf_slice  313464a final        0         0         14.1      -        0            21,048 core, 56.3% used
+sl-ho3   sf_slice  313464a route        0         0         10.7      -        0            20,812 core, 57.2% used
+sl-ho4   sf_slice  313464a route        0         0         10.0      -        0            20,812 core, 58.4% used
+sl-ol1   sf_slice  313464a final        0         0         16.3      -        0            20,812 core, 57.2% used
+sl-bt1   sf_slice  313464a sign-off     -247.8    -347.6    0.3       -        0            20,806 core, 56.5% used
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

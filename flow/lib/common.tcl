@@ -46,6 +46,9 @@ proc constrain {} {
     unset_case_analysis [get_ports $scan_enable_port]
     source $kit_dir/setRC.tcl
     set_dont_use $dont_use_cells
+    if {[info exists ::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
 }
 
 # ---------------------------------------------------------------- stages

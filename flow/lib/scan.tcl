@@ -61,6 +61,76 @@ proc scan_order {flops band_height} {
     return [lmap item $sorted { lindex $item 3 }]
 }
 
+# Depth first over the built clock tree, so that the flops of one leaf net
+# follow each other and the leaves of one buffer or clock gate stay
+# together. Hold on a shift path then sees only the skew inside a leaf.
+proc scan_order_by_tree {clock_port} {
+    set block [ord::get_db_block]
+    set order [clock_tree_order [[$block findBTerm $clock_port] getNet] {0 0}]
+    set total [llength [scan_flops]]
+    if {[llength $order] != $total} {
+        error "scan: the clock tree reaches [llength $order] of $total scan flops"
+    }
+    return $order
+}
+
+proc clock_tree_order {net position} {
+    set flops {}
+    set branches {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master findMTerm SI] ne "NULL"} {
+            lappend flops $inst
+            continue
+        }
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend branches [list $inst [$out getNet]]
+            }
+        }
+    }
+
+    set order {}
+    while {[llength $flops]} {
+        set index [nearest_index [lmap inst $flops { $inst getLocation }] $position]
+        set inst [lindex $flops $index]
+        set flops [lreplace $flops $index $index]
+        lappend order $inst
+        set position [$inst getLocation]
+    }
+    while {[llength $branches]} {
+        set index [nearest_index [lmap branch $branches { [lindex $branch 0] getLocation }] $position]
+        set net [lindex $branches $index 1]
+        set branches [lreplace $branches $index $index]
+        set below [clock_tree_order $net $position]
+        if {[llength $below]} {
+            lappend order {*}$below
+            set position [[lindex $below end] getLocation]
+        }
+    }
+    return $order
+}
+
+proc nearest_index {locations position} {
+    lassign $position x0 y0
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach location $locations {
+        lassign $location x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
 # A synchroniser's first stage must feed its second stage alone, so the
 # second stage follows it in the chain and no chain ends on it.
 proc keep_sync_pairs {order first_stage_pattern} {
@@ -123,6 +193,91 @@ proc stitch_scan_chain {order in_port out_port} {
         odb::dbNet_destroy $old_net
     }
     puts "scan: one chain of [llength $order] flops from $in_port to $out_port"
+}
+
+# Rewires a stitched chain in a new order. The buffers that repair put
+# behind scan_in and ahead of scan_out stay, and a buffer that the new order
+# leaves without a load is removed.
+proc restitch_scan_chain {order in_port out_port} {
+    set block [ord::get_db_block]
+
+    # chain start behind the port buffers
+    set previous [[$block findBTerm $in_port] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next ""
+        set feeds_chain 0
+        foreach iterm [$previous getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                set feeds_chain 1
+            } elseif {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+        if {$feeds_chain || $next eq ""} break
+        set previous $next
+    }
+
+    # new order
+    set candidates {}
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        foreach iterm [[$si getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend candidates [[$iterm getInst] getName]
+            }
+        }
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    # chain end ahead of the port buffer
+    set out_term [$block findBTerm $out_port]
+    set driver ""
+    foreach iterm [[$out_term getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [[$driver getMaster] findMTerm SI] ne "NULL"} {
+        $out_term disconnect
+        $out_term connect $previous
+    } else {
+        set input [$driver findITerm A]
+        $input disconnect
+        $input connect $previous
+    }
+
+    # buffers left without a load
+    set removed 0
+    while {[llength $candidates]} {
+        set candidates [lassign $candidates name]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net ne "NULL"} {
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads} continue
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        if {$input eq "NULL"} continue
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend candidates [[$iterm getInst] getName]
+            }
+        }
+    }
+    puts "scan: chain of [llength $order] flops stitched again, $removed unloaded buffers removed"
 }
 
 proc scan_flops {} {

@@ -123,6 +123,62 @@ foreach term [$block getBTerms] {
 verdict port_edge [expr {![llength $off_edge]}] "ports off the $port_edge edge: [llength $off_edge] [lrange $off_edge 0 5]"
 verdict port_layers [expr {![llength $high_layer]}] "ports above the top signal layer: [llength $high_layer]"
 
+# ---------------------------------------------------------------- pin order
+# Every port stands on the edge and layer that the pin file gives, in its
+# order along the edge and at its offset from the clock pin.
+set planned [dict create]
+set in [open $pin_file r]
+foreach line [split [read $in] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line interface port edge layer order offset
+    dict set planned $port [list $edge $layer $order $offset]
+}
+close $in
+
+set placed_pins {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    if {[$box yMin] <= [$die yMin]} {
+        set edge bottom
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set edge top
+    } elseif {[$box xMin] <= [$die xMin]} {
+        set edge left
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set edge right
+    } else {
+        set edge inside
+    }
+    set along [expr {$edge in {bottom top} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+    lappend placed_pins [list [$term getName] $edge [[$box getTechLayer] getName] [expr {$along / 2.0 / $units}]]
+}
+
+set clock_along ""
+foreach pin $placed_pins {
+    if {[lindex $pin 0] eq $clock_port} {
+        set clock_along [lindex $pin 3]
+    }
+}
+set misplaced {}
+set rank [dict create]
+foreach pin [lsort -real -index 3 $placed_pins] {
+    lassign $pin port edge layer along
+    dict incr rank $edge
+    if {![dict exists $planned $port]} {
+        lappend misplaced "$port (not in the file)"
+        continue
+    }
+    lassign [dict get $planned $port] planned_edge planned_layer planned_order planned_offset
+    if {$edge ne $planned_edge || $layer ne $planned_layer || [dict get $rank $edge] != $planned_order
+        || abs($along - $clock_along - $planned_offset) > 0.001} {
+        lappend misplaced "$port ($edge $layer [dict get $rank $edge])"
+    }
+}
+set unplaced [expr {[dict size $planned] - [llength $placed_pins]}]
+verdict pin_order [expr {![llength $misplaced] && $unplaced == 0}] \
+    "[llength $placed_pins] ports against [file tail $pin_file], misplaced: [llength $misplaced] [lrange $misplaced 0 3]"
+
 # ---------------------------------------------------------------- routing layers
 verdict routing_layers [expr {$top_level <= 6}] "signals end on [lindex [split $signal_layers -] 1]"
 # The wires are read from the DEF's NETS section, because the database

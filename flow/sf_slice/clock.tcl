@@ -37,6 +37,14 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 run_hook after_clock_tree
 
+# ---------------------------------------------------------------- scan chain again
+# The chain is stitched again in the order of the tree. Stitched by location
+# before the tree, about half of its links joined two leaf nets, and those
+# links took most of the hold buffers of the shift paths.
+set order [scan_order_by_tree $clock_port]
+set order [keep_sync_pairs $order $sync_first_stage]
+restitch_scan_chain $order $scan_in_port $scan_out_port
+
 # ---------------------------------------------------------------- constraints again
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1

@@ -41,7 +41,9 @@ proc report_eco {label} {
 }
 
 # ---------------------------------------------------------------- extracted timing
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+# Without -for_timing the extraction only feeds write_spef, and the repair
+# below would time the routed layout without its wires.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_eco before
 
 # ---------------------------------------------------------------- repair
@@ -95,6 +97,6 @@ if {$changed} {
 run_hook after_eco
 save_stage 6_eco
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 report_eco after
 report_stage 6_eco

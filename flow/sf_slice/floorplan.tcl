@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- outline
-# The core holds the cells as they will grow and the macros at the target
+# The core holds the cells as they will grow and the macros at the planned
 # utilization, in the aspect ratio of the plan.
 set cell_area 0.0
 set macro_area 0.0
@@ -37,7 +37,7 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {double([$site getWidth]) / $units}]
 set row_height  [expr {double([$site getHeight]) / $units}]
 
-set core_area   [expr {($cell_area * $cell_area_growth + $macro_area) / $target_utilization}]
+set core_area   [expr {($cell_area * $cell_area_growth + $macro_area) / $planned_utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_rows   [expr {int(ceil($core_height / $row_height / 2.0)) * 2}]
 set core_sites  [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
@@ -125,17 +125,30 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # ---------------------------------------------------------------- ports
 # The clock port sits in the middle of the port edge, where the top's spine
-# tree reaches the slice, and the other ports spread along that edge.
+# tree reaches the slice, and every other port at its offset from it in the
+# pin file. Offsets are whole M5 pitches, so each pin stays on a track.
 set clock_x [expr {round(($core_x0 + $core_x1) / 2.0 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name $clock_port -layer $port_layer -location [list $clock_x 0] -pin_size {0.024 0.192}
-set other_ports {}
-foreach pin [$block getBTerms] {
-    if {[$pin getName] ne $clock_port} {
-        lappend other_ports [$pin getName]
+set placed {}
+set in [open $pin_file r]
+foreach line [split [read $in] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line interface port edge layer order offset
+    if {$edge ne $port_edge} {
+        error "floorplan: $port is on the $edge edge, and only the $port_edge edge takes ports"
+    }
+    if {$port eq $clock_port} {
+        place_pin -pin_name $port -layer $layer -location [list $clock_x 0] -pin_size {0.024 0.192}
+    } else {
+        place_pin -pin_name $port -layer $layer -location [list [expr {$clock_x + $offset}] 0.042] -pin_size {0.024 0.084}
+    }
+    lappend placed $port
+}
+close $in
+foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND} && [$term getName] ni $placed} {
+        error "floorplan: port [$term getName] is missing from $pin_file"
     }
 }
-set_io_pin_constraint -region $port_edge:* -pin_names $other_ports
-place_pins -hor_layers M4 -ver_layers $port_layer -min_distance 2 -min_distance_in_tracks
 
 # ---------------------------------------------------------------- scan flops
 # Every flop becomes its scan twin now, before placement sizes anything.

@@ -16,6 +16,9 @@ global_route -congestion_iterations 100 \
     -congestion_report_file $build_dir/reports/6_route.congestion.rpt
 
 # ---------------------------------------------------------------- repair on routed estimates
+# No detailed wires exist yet, so this repair, like those of placement and
+# the tree, times estimates. The ECO repeats the electrical and hold repair
+# on extracted wires, and sign-off times setup on them.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

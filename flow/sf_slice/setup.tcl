@@ -35,19 +35,31 @@ set macro_libs [list $kit_dir/lib/NLDM/fakeram_256x64.lib]
 set netlist   $build_root/synth/sf_slice/sf_slice.v
 set sdc_file  constraints/sf_slice/func.sdc
 
-# Cells that the flow must not add, as in synthesis.
+# Cells that repair must not add
+#   DFFHQx4_*     has no scan twin, so the scan swap could not take it
+#   *x1p*_ASAP7*  NAND2x1p5 and NOR2x1p5, narrow cells with hard pin access
+#   *xp*_ASAP7*   fractional-drive gates and inverters, hard pin access
+#   ICG*          clock gates come from the RTL wrapper and are kept as built
+#   SDF*          scan flops enter only by the swap, and SDFL is falling-edge
+# The HB delay cells match *xp* but are freed again for hold repair. At the
+# fast corner HB4xp67 delays about 34 ps in the width of a BUFx4, where a
+# BUFx2 gives 13 ps, and shift paths took up to three BUFx2 in series.
 set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF*}
+set hold_cells     {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # ---------------------------------------------------------------- floorplan
-# Utilization counts macros, as the outline is derived: cells after scan,
-# hold buffers and the tree are taken as 1.15 times the synthesized area.
-set target_utilization 0.56
-set aspect_ratio       1.5
-set cell_area_growth   1.15
-set core_margin        1.08
-set site_name          asap7sc7p5t
-set tap_cell           TAPCELL_ASAP7_75t_R
-set tap_distance       25
+# Utilization counts macros. Cells after routing measure 1.27 times the
+# synthesized area. The outline is planned at 57%, one point above the
+# target, because the die goal of 21,550 um2 at 1.5:1 leaves no room for
+# the 21,170 um2 core that 56% would take.
+set target_utilization  0.56
+set planned_utilization 0.57
+set aspect_ratio        1.5
+set cell_area_growth    1.27
+set core_margin         1.08
+set site_name           asap7sc7p5t
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
 
 # Macros of one bank stand in two columns, with every pin edge facing the
 # centre. The channel between the columns and the band beside the inner
@@ -65,10 +77,11 @@ set macros_per_column  2
 # their clock pins.
 set macro_stack_gap    3.84
 
-# Ports face the spine on the south edge.
+# Ports face the spine on the south edge, in the order of the pin file.
 set port_edge          bottom
 set port_layer         M5
 set clock_port         clk_sf
+set pin_file           flow/sf_slice/pins.txt
 
 # ---------------------------------------------------------------- power grid
 set grid_pin_layer     M6

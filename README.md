@@ -78,9 +78,35 @@ is the project's sign-off.
 |---|---|
 | `make ci` | the continuous-integration checks; this is the test command |
 | `make slice` | the slice from RTL to GDS and its abstract views |
-| `make signoff` | both levels rebuilt to GDS and signed off, with the project's own checks |
+| `make signoff` | the slice to GDS and its sign-off, then the top's, then the project's own checks, one after another |
 | `make model` | the two protocol models (about six minutes) |
 | `make checks` | the project's own checks on the final netlists |
 | `make pictures` | the layout pictures under runs/ |
+| `make handoff` | the hand-off views of both levels, after `make signoff` |
+
+`make ci` runs the sign-off's lock, design, bench, coverage and mutants
+checks on the sources of both levels, the slice through global placement with
+its floorplan check, equivalence and early sign-off, the top's early sign-off
+on its own synthesis, and the project's checks that need no layout. These run
+in four groups side by side, which share `THREADS` (8 in CI) between them.
+
+CI time: 16.9 minutes (1,011 s) for `.ci/run` in a fresh clone at
+`THREADS=6` on a shared machine, with 10 steps passed and none failed. The
+top's sign-off on the sources is the longest group, and its mutants check
+alone took 1,008 s.
 
 `build/` holds every generated file and is never committed.
+
+## Hand-off
+
+`make handoff`, run after `make signoff` in the same build, gathers the
+views that chip integration takes in `build/handoff` (`HANDOFF=DIR` moves
+it): GDS with the slices merged into the top, LEF, Liberty at the slow,
+typical and fast corners, netlists with and without supply pins, SPEF at
+each corner, the constraints of each mode and corner with their port delays
+resolved to numbers, the UPF, the pin order and the IR reports of every
+rail. `MANIFEST.tsv` lists each file with its size, SHA-256 and the commit.
+The target fails on a missing input and on a file that differs from the one
+sign-off judged. Views that rest on the SRAM macro's typical-only timing or
+abstract power are marked as estimates. The [integration notes](doc/integration.rst)
+describe the views and how the constraints' numbers are derived.
