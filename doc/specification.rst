@@ -678,6 +678,15 @@ those of *ANORTHITE-SF interface*, section 8. While a slice is off the top
 also holds its ``slice_rst_n`` and request valids at 0. The UPF describes
 the two domains and these clamps as they stand in the netlist.
 
+The slice has power intent of its own, one domain (PD_SLICE) on its VDD and
+VSS pins, which the top's UPF loads into each slice instance and ties to
+VDD_SF and VSS. The clamp enable of each slice is the QN output of its enable
+register in the power controller (``u_power_ctrl.clamp[N]``), which is low
+while the clamp is closed. test_mode also opens the clamps, and it is used
+only with both rails on. The top's UPF names the regulator's handshake as
+well: VDD_SF counts as on only while ``pwr_sf_req`` and ``pwr_sf_ack`` are
+both high, and in every other phase the slices' state is taken as lost.
+
 6.2 Power sequence
 ------------------
 
@@ -808,6 +817,10 @@ Cells after routing                    4,875 um2         sl-ol1
 Utilization after routing              57.2%             sl-ol1
 ====================================== ================= =========
 
+The outline follows the synthesized area, so it can move by one site. The
+slice of run sl-bt1, synthesized against the budgets of section 9, measures
+178.092 x 120.420 um (21,446 um2) at 56.5% after routing.
+
 The long south edge carries the ports and faces the spine. Each bank's five
 macros stand in three columns (two, two and one) at its end of the slice,
 against the north edge, away from the ports. The pin edges of all macros
@@ -864,7 +877,9 @@ Column Slices   Column centre (x)  Centre to column   Column to farthest
 
 The spine registers (``u_router.g_port[*].spine_word``) stay at the centre.
 Each column's copy (``u_router.g_column[c].*``, with its valids and clock
-gates) stands on the spine's centre line at the middle of its column. The
+gates) stands on the spine's centre line at the middle of its column, and
+the floorplan keeps it in a box 60 um wide about the column centre of the
+table, between the two interface bands. The
 cycle that ends at a slice pin leaves the slice its own half of the input
 budget, so it is kept to half a slice's width and half the spine's height,
 87.3 + 21.1 = 108.4 um. The cycle from the centre, at most 274.1 um, ends at
@@ -1038,6 +1053,27 @@ scan_in, scan_out (shift)       both   3.0 ns       3.0 ns
 The fabric budget is large because the mesh stop sits across the channel.
 Each crossing between the clocks has a maximum delay of 1.0 ns, and no
 timing exception is taken without a written reason.
+
+The constraints of every mode limit the slew on the clock paths of both
+levels to 90 ps (``set_max_transition -clock_path``), at every pin of the
+trees. Sign-off holds the register clock pins to 60 ps at the typical
+corner. Over their Liberty tables the kit's clock buffers (BUFx4, BUFx8 and
+BUFx12f) give 1.43 to 1.60 times their typical output slew at the slow
+corner, so 60 ps at typical corresponds to 90 ps at the slow corner, and the
+one limit is held at every corner. The Liberty limits, 320 ps for the cells
+and 227 ps for the macro, lie far above it. The worst slews measured on the
+signed-off layouts are listed below. They are the same in all three modes.
+
+========= ====== ======= ======= ====== =================================
+Level     Slow   Typical Fast    Pins   Worst pin
+========= ====== ======= ======= ====== =================================
+sf_slice  56.6   39.6    31.8    8,897  clkbuf_2_4__f__07547_/A (sl-so1)
+sf_top    70.4   60.3    56.4    7,256  clkbuf_7_3_0_clk_sf/A (tp-rt3)
+========= ====== ======= ======= ====== =================================
+
+The figures are in ps. The worst pins are inputs of trunk buffers. At the
+register clock pins, which sign-off's rule counts, the worst slews at the
+typical corner are 32.4 ps in the slice and 39.5 ps in the top.
 
 The slice's port budgets count from the mean register arrival inside the
 slice. They are derived from the routed top by the script
@@ -1250,21 +1286,38 @@ Flat timing                 The routed levels, timed together with each slice's
 Scan shift simulation       A pattern shifted through each of the ten chains at gate
                             level comes out after the chain's length, with
                             ``pwr_sf_req`` high and the clamps open
-Four-state reset check      After each reset at its minimum length, no control
-                            output (readies, valids, ``pwr_sf_req``,
-                            ``ahb_hreadyout``, ``ahb_irq``) is unknown
+Four-state reset check      On the final netlists, from an unknown and from a random
+                            start state, no control output (readies, valids,
+                            ``pwr_sf_req``, ``ahb_hreadyout``, ``ahb_irq``) is
+                            unknown after reset. Each reset is applied at its
+                            minimum length alone, together and in mid-traffic, and
+                            hresetn and rst_sf_n in each cycle of a SNAPSHOT
+                            crossing. No port transfers while rst_sf_n is
+                            asserted, the access in the first cycle after rst_sf_n
+                            is answered after the sweep and misses, the AHB-Lite
+                            write in the first cycle after hresetn is taken, and
+                            hresetn leaves ``pwr_sf_req`` alone
 Gate-level power cycle      On the final netlist, with the slice outputs forced
                             unknown while off, no top flop or port is unknown, and
                             every LOOKUP after the sweep misses
-Clock-tree slew             At each corner and mode, the slew at every pin of the
-                            clock trees is within the constraints' limit
+Clock-tree slew             At the slow, typical and fast corners and in each mode,
+                            the slew at every pin on the clock nets of both levels
+                            (ports, tree buffers, clock gates and sinks) is within
+                            the constraints' limit
 Utilization and SLVT share  The slice's placed utilization is within 2 points of
-                            56%, and SLVT cells are at most 35% of each level's
-                            cells
+                            56%, and SLVT cells are at most 35% of the slice's
+                            cells, of the top's own cells and of the cluster's
+                            (the top with its eight slices)
 Sweep-window power          The power over the sweep window is below the
                             workload's, at each level
 Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW per
-                            macro at the workload's measured duty
+                            macro, where d is the macro clock activity of the
+                            slice's own sign-off run over its power window, and the
+                            adder in the configuration, and in that run, is the one
+                            that d gives
+Power intent names          Every instance, pin, port and supply that the UPF of
+                            each level names is in the final netlist and DEF, with
+                            the direction that the UPF implies
 =========================== ========================================================
 
 10.4 RTL freeze

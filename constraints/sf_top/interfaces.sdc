@@ -38,10 +38,10 @@ set_output_delay {*}$on_hclk -max 1800 [get_ports pwr_sf_req]
 set_output_delay {*}$on_hclk -min 0    [get_ports pwr_sf_req]
 
 # ---------------------------------------------------------------- scan ports
-# Scan enable is held at 0 in these modes, so the chains' ports carry nothing
-# that is sampled and have no budget here. Their paths are bounded to one
-# clk_sf period like asynchronous pins, so the long wires to the eastern
-# slices stay repeated. They have no hold check until shift.
+# Scan enable is held at 0 in these modes, so no flop takes a scan input and
+# nothing outside samples a scan output. Their paths still keep the bound of
+# an unclocked path, the 1.0 ns that the limits allow, counted without clock
+# latency from the launching clock pin, and no hold check until shift.
 set scan_ports_in  [get_ports {scan_in[*]}]
 set scan_ports_out [get_ports {scan_out[*]}]
 set_max_delay 1000 -ignore_clock_latency -from $scan_ports_in

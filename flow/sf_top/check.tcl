@@ -116,40 +116,75 @@ foreach group [$block getGroups] {
 verdict interface_cells [expr {$members > 0 && $strays == 0}] "$strays of $members interface cells outside their band"
 
 # ---------------------------------------------------------------- pins
-# Fabric port n on the north edge over column n, bi_ on the north edge at
-# the centre, the rest on the west edge within the spine, all on M7 or below.
-set columns [lsort -real -index 0 [lmap inst $north { list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]] }]]
-set centre_x [expr {[um [$die xMax]] / 2.0}]
+# Every port stands where the pin order file puts it: on its group's edge
+# and layer, within the group's span, and in the file's order along the
+# edge. All pins are on M7 or below.
+set column_x [lsort -real [lmap inst $north { um [[$inst getBBox] xMin] }]]
+set die_width [um [$die xMax]]
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2.0}]
+
+proc pin_span {anchor from to} {
+    switch [lindex $anchor 0] {
+        column { set origin [lindex $::column_x [lindex $anchor 1]] }
+        centre { set origin [expr {$::die_width / 2.0}] }
+        spine  { set origin $::spine_mid }
+    }
+    return [list [expr {$origin + $from}] [expr {$origin + $to}]]
+}
+
+set listed {}
 set misplaced {}
+set disordered {}
 set high_layer {}
 set top_level [[$tech findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
-foreach term [$block getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set name [$term getName]
-    foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-            set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-            set on_north [expr {[$box yMax] == [$die yMax]}]
-            set on_west  [expr {[$box xMin] == [$die xMin]}]
-            if {[regexp {^fab(\d)_} $name -> port]} {
-                lassign [lindex $columns $port] x0 x1
-                set ok [expr {$on_north && $x >= $x0 && $x <= $x1}]
-            } elseif {[string match bi_* $name]} {
-                set ok [expr {$on_north && abs($x - $centre_x) <= $bi_pin_half_width + 1.0}]
-            } else {
-                set ok [expr {$on_west && $y > $spine_y0 && $y < $spine_y1}]
-            }
-            if {!$ok} {
-                lappend misplaced $name
-            }
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high_layer $name
-            }
+foreach group [read_pin_order $pin_order_file] {
+    lassign $group header ports
+    lassign $header name edge layer
+    lassign [pin_span [lrange $header 3 end-2] [lindex $header end-1] [lindex $header end]] low high
+    set previous -1e9
+    foreach port $ports {
+        lappend listed $port
+        set term [$block findBTerm $port]
+        if {$term eq "NULL" || [llength [$term getBPins]] != 1} {
+            lappend misplaced $port
+            continue
+        }
+        set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+        set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+        switch $edge {
+            north { set on_edge [expr {[$box yMax] == [$die yMax]}]; set position $x }
+            south { set on_edge [expr {[$box yMin] == [$die yMin]}]; set position $x }
+            west  { set on_edge [expr {[$box xMin] == [$die xMin]}]; set position $y }
+            default { set on_edge 0; set position 0 }
+        }
+        set on_layer [expr {[[$box getTechLayer] getName] eq $layer}]
+        set in_span  [expr {$position >= $low - 0.5 && $position <= $high + 0.5}]
+        if {!$on_edge || !$on_layer || !$in_span} {
+            lappend misplaced $port
+        }
+        if {$position <= $previous} {
+            lappend disordered $port
+        }
+        set previous $position
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+            lappend high_layer $port
         }
     }
 }
+
+set unlisted {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    if {[$term getName] ni $listed} {
+        lappend unlisted [$term getName]
+    }
+}
+set repeated [expr {[llength $listed] - [llength [lsort -unique $listed]]}]
+verdict pin_list [expr {![llength $unlisted] && !$repeated}] \
+    "[llength $listed] ports listed, [llength $unlisted] unlisted [lrange $unlisted 0 5], $repeated repeated"
 verdict pin_sides [expr {![llength $misplaced]}] "misplaced: [llength $misplaced] [lrange $misplaced 0 5]"
+verdict pin_order [expr {![llength $disordered]}] "out of order: [llength $disordered] [lrange $disordered 0 5]"
 verdict pin_layers [expr {![llength $high_layer]}] "above [lindex [split $signal_layers -] 1]: [llength $high_layer]"
 
 # ---------------------------------------------------------------- routing layers

@@ -10,6 +10,7 @@ load_top_stage 4_place
 # One tree a clock from its west-edge port. Each slice's clock pin is a sink
 # of the clk_sf tree with the insertion delay of the slice's view.
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook top_estimates
 set_max_transition $max_clock_slew -clock_path [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -25,10 +26,13 @@ constrain
 set_grid_rc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook top_estimates
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
+set_dont_use $weak_repeaters
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $weak_repeaters
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -36,5 +40,6 @@ check_placement
 run_hook after_clock
 save_stage 5_cts 1
 report_stage 5_cts
+report_cell_classes 5_cts
 report_clock_skew > $build_dir/reports/5_cts.skew.txt
 

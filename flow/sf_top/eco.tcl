@@ -41,14 +41,10 @@ proc report_eco {label} {
 }
 
 # ---------------------------------------------------------------- extracted timing
-# Extraction reaches timing only with -for_timing. Without it the functional
-# repair saw no wires and read the long spine nets 50 ps better than the
-# final stage does. The shift pass repairs hold at the ports alone and stays
-# without wires, the safe side for hold, since with them its repair left the
-# router 1,455 markers in the spine's rows.
+# Extraction reaches timing only with -for_timing, and both passes repair on
+# the extracted wires.
 set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
-set wires [expr {$functional ? "-for_timing" : ""}]
-extract_parasitics {*}$wires -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco before
 
 # ---------------------------------------------------------------- repair
@@ -89,6 +85,7 @@ puts "eco: $port_buffers port buffers"
 # the slack in hand for area and reopens thousands of routed nets.
 global_route -start_incremental
 if {$functional} {
+    set_dont_use $weak_repeaters
     repair_design
     foreach corner $corners {
         if {[worst_slack -max -corner $corner] < $setup_margin} {
@@ -96,6 +93,7 @@ if {$functional} {
             break
         }
     }
+    unset_dont_use $weak_repeaters
 }
 
 # The shift pass repairs the hold of paths from the ports alone, since only
@@ -152,6 +150,7 @@ if {$changed} {
 run_hook after_eco
 save_stage $eco_out
 
-extract_parasitics {*}$wires -ext_model_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco after
 report_stage $eco_out
+report_cell_classes $eco_out

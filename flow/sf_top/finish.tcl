@@ -26,3 +26,4 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/7_final.spef
 read_spef $build_dir/7_final.spef
 report_stage 7_final
+report_cell_classes 7_final

@@ -13,6 +13,7 @@ run_hook after_load
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
+report_cell_classes 1_synth
 
 # ---------------------------------------------------------------- slices
 set slices [slice_insts]
@@ -99,6 +100,94 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
     }
     $inst setPlacementStatus FIRM
 }
+
+# ---------------------------------------------------------------- pins
+# Every port is placed from the pin order file, group by group, on the
+# tracks of its layer within the group's span.
+proc pin_span {anchor from to} {
+    switch [lindex $anchor 0] {
+        column { set origin [lindex $::column_x [lindex $anchor 1]] }
+        centre { set origin [expr {$::die_width / 2.0}] }
+        spine  { set origin [expr {($::spine_y0 + $::spine_y1) / 2.0}] }
+        default { error "floorplan: unknown pin span $anchor" }
+    }
+    return [list [expr {$origin + $from}] [expr {$origin + $to}]]
+}
+
+# Tracks of the layer along the edge within the span, less those under an
+# M7 strap.
+proc pin_tracks {edge layer low high} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {$edge eq "west"} {
+        lassign [$grid getGridPatternY 0] origin count step
+    } else {
+        lassign [$grid getGridPatternX 0] origin count step
+    }
+    set origin [um $origin]
+    set step   [um $step]
+    set straps {}
+    if {$layer eq "M7"} {
+        set straps [lmap centre [m7_strap_centres $::die_width] { lindex $centre 0 }]
+    }
+    set tracks {}
+    for {set k [expr {int(ceil(($low - $origin) / $step - 1e-9))}]} {$origin + $k * $step <= $high + 1e-9} {incr k} {
+        set position [expr {$origin + $k * $step}]
+        set free 1
+        foreach strap $straps {
+            if {abs($position - $strap) < $::pin_strap_keep} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend tracks $position
+        }
+    }
+    return $tracks
+}
+
+set pin_count 0
+foreach group [read_pin_order $pin_order_file] {
+    lassign $group header ports
+    lassign $header name edge layer
+    lassign [pin_span [lrange $header 3 end-2] [lindex $header end-1] [lindex $header end]] low high
+    set tracks [pin_tracks $edge $layer $low $high]
+    set count [llength $ports]
+    if {[llength $tracks] < $count} {
+        error "floorplan: pin group $name needs $count tracks on $layer, its span has [llength $tracks]"
+    }
+    set width [um [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set index 0
+    foreach port $ports {
+        if {[$block findBTerm $port] eq "NULL"} {
+            error "floorplan: pin group $name names $port, which the design lacks"
+        }
+        if {$count == 1} {
+            set position [lindex $tracks [expr {[llength $tracks] / 2}]]
+        } else {
+            set position [lindex $tracks [expr {round($index * ([llength $tracks] - 1) / double($count - 1))}]]
+        }
+        switch $edge {
+            north { set location [list $position $die_height]; set size [list $width $pin_depth] }
+            south { set location [list $position 0];           set size [list $width $pin_depth] }
+            west  { set location [list 0 $position];           set size [list $pin_depth $width] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+        incr pin_count
+    }
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    error "floorplan: [llength $unplaced] ports missing from $pin_order_file: [lrange $unplaced 0 9]"
+}
+puts "floorplan: $pin_count pins placed from $pin_order_file"
 
 # ---------------------------------------------------------------- rows and taps
 # Only the spine has rows. The channels between slices and the margins at the
@@ -210,6 +299,60 @@ foreach inst $slices index {0 1 2 3 4 5 6 7} {
         }
     }
     puts [format "floorplan: %-24s %4d cells, x %.1f to %.1f, y %.1f to %.1f" $name $members $x0 $x1 $y0 $y1]
+}
+
+# ---------------------------------------------------------------- spine register stages
+# The second broadcast stage of column c feeds slices c and c + 4, so it
+# stands on the spine's centre line at the middle of that column, between
+# the two interface bands. Each slice's victim input registers and its
+# acknowledge registers join that slice's interface group. No cycle then
+# crosses more than about half the spine.
+proc cells_with_prefix {prefix} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+foreach column {0 1 2 3} {
+    set middle [expr {[lindex $column_x $column] + $slice_width / 2.0}]
+    set x0 [expr {$middle - $column_stage_width / 2.0}]
+    set x1 [expr {$middle + $column_stage_width / 2.0}]
+    set y0 [expr {$spine_y0 + $interface_depth}]
+    set y1 [expr {$spine_y1 - $interface_depth}]
+
+    set name   "column_stage_$column"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [cells_with_prefix "u_router.g_column\[$column\]."] {
+        if {[$inst getGroup] ne "NULL"} continue
+        $group addInst $inst
+        incr members
+    }
+    puts [format "floorplan: %-24s %4d cells, x %.1f to %.1f, y %.1f to %.1f" $name $members $x0 $x1 $y0 $y1]
+}
+
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    set group [$block findGroup "interface_[$inst getName]"]
+    set members 0
+    set prefixes [list "u_bi_merge.g_input\[$index\]." "u_bi_merge.ack_valid\[$index\]"]
+    for {set bit [expr {4 * $index}]} {$bit < 4 * $index + 4} {incr bit} {
+        lappend prefixes "u_bi_merge.ack_entry\[$bit\]"
+    }
+    foreach prefix $prefixes {
+        foreach cell [cells_with_prefix $prefix] {
+            if {[$cell getGroup] ne "NULL"} continue
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts [format "floorplan: %-24s %4d merge input and acknowledge cells" "interface_[$inst getName]" $members]
 }
 
 run_hook after_floorplan

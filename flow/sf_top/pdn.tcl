@@ -135,18 +135,9 @@ for {set y [expr {$spine_mid - floor($spine_mid / $m8_pair) * $m8_pair}]} {$y < 
 # M7 straps take the grid down to the slices' M6 pins and to the spine's M6
 # straps. They sit on M7 tracks, and at 0.288 um they block six tracks each,
 # about 7% of M7, so the fabric wires keep their way over the north row.
-set m7_width  $strap7_width
-set m7_pair   $strap7_pair
-set m7_pitch  [um [[$tech findLayer M7] getPitchX]]
-set m7_offset 0.016
-
-for {set x 2.0} {$x < $die_w - 2.0} {set x [expr {$x + $m7_pair}]} {
-    set ground_x [expr {round(($x - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
-    set power_x  [expr {round(($x + $m7_pair / 2.0 - $m7_offset) / $m7_pitch) * $m7_pitch + $m7_offset}]
-    vertical_straps M7 $m7_width $ground_x ground
-    if {$power_x < $die_w - 2.0} {
-        vertical_straps M7 $m7_width $power_x power
-    }
+foreach centre [m7_strap_centres $die_w] {
+    lassign $centre x kind
+    vertical_straps M7 $strap7_width $x $kind
 }
 
 # ---------------------------------------------------------------- lower grid and vias

@@ -1,93 +1,18 @@
 # ============================================================================
 # place.tcl
-# sf_top pins, placement, scan stitching and repair
+# sf_top placement, long nets, scan stitching and repair
 # ============================================================================
 
 source flow/sf_top/setup.tcl
 load_top_stage 3_pdn
 
 set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-proc port_names {pattern} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        if {[$bterm getSigType] eq "SIGNAL" && [string match $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
-        }
-    }
-    return $names
-}
-
 # ---------------------------------------------------------------- floorplan as placed
 set die_width [um [[$block getDieArea] xMax]]
-set centre_x  [expr {$die_width / 2.0}]
 lassign [spine_band] spine_y0 spine_y1
-set spine_mid [expr {($spine_y0 + $spine_y1) / 2.0}]
-
-set north_columns {}
-foreach inst [slice_insts] {
-    if {[$inst getOrient] ne "MX"} {
-        set box [$inst getBBox]
-        lappend north_columns [list [um [$box xMin]] [um [$box xMax]]]
-    }
-}
-set north_columns [lsort -real -index 0 $north_columns]
-
-# ---------------------------------------------------------------- pins
-# Each fabric port enters on the north edge above its own slice column and
-# reaches the spine on M7 over the north row. The back-invalidation port
-# takes the middle of the edge, between columns 1 and 2.
-for {set port 0} {$port < 4} {incr port} {
-    lassign [lindex $north_columns $port] x0 x1
-    set x0 [expr {$x0 + $pin_column_inset}]
-    set x1 [expr {$x1 - $pin_column_inset}]
-    if {$port == 1} {
-        set x1 [expr {min($x1, $centre_x - $bi_pin_half_width - $pin_column_inset)}]
-    }
-    if {$port == 2} {
-        set x0 [expr {max($x0, $centre_x + $bi_pin_half_width + $pin_column_inset)}]
-    }
-    set_io_pin_constraint -pin_names [port_names "fab${port}_*"] \
-        -region [format "top:%.3f-%.3f" $x0 $x1]
-}
-set_io_pin_constraint -pin_names [port_names "bi_*"] \
-    -region [format "top:%.3f-%.3f" [expr {$centre_x - $bi_pin_half_width}] [expr {$centre_x + $bi_pin_half_width}]]
-
-# Both clocks enter on the west edge at the spine's centre line, 4 um apart.
-set pitch_h [um [[$tech findLayer $pin_layer_h] getPitchY]]
-foreach clock $clock_ports offset {0.0 4.0} {
-    set y [expr {round(($spine_mid + $offset) / $pitch_h) * $pitch_h}]
-    place_pin -pin_name $clock -layer $pin_layer_h -location [list 0 $y] -force_to_die_boundary
-}
-
-# The rest of the west edge's ports stay within the spine, since the slices
-# block M1 to M6 above and below it.
-set west_ports {}
-foreach pattern $west_port_patterns {
-    set west_ports [concat $west_ports [port_names $pattern]]
-}
-set_io_pin_constraint -pin_names $west_ports \
-    -region [format "left:%.3f-%.3f" [expr {$spine_y0 + 2.0}] [expr {$spine_y1 - 2.0}]]
-
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
-
-# ---------------------------------------------------------------- long nets
-# The slices' scan ports run the length of the spine to the west edge, up to
-# 700 um, so they are kept on the upper layers, where repeated wire is
-# fastest. The router's own hook applies the layer range.
-set long_nets {}
-foreach pattern $west_scan_ports {
-    foreach name [port_names $pattern] {
-        set net [[$block findBTerm $name] getNet]
-        if {$net ne "NULL"} {
-            lappend long_nets [$net getName]
-        }
-    }
-}
-run_hook top_long_nets
 
 # ---------------------------------------------------------------- first placement
 global_placement -skip_io -density $place_density
@@ -128,6 +53,25 @@ foreach {clock ports} $scan_chains {
 # ---------------------------------------------------------------- timed placement
 global_placement -skip_io -incremental -timing_driven -density $place_density
 run_hook after_global_place
+
+# ---------------------------------------------------------------- long nets
+# Nets that span more than a slice's depth run along the spine or over a
+# slice row. They keep to the upper layers in estimates, repair and routing,
+# and get strong repeaters at a planned spacing now, so that later repair on
+# routed wires has little left to do.
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+    if {[net_span $net] > $long_net_span} {
+        lappend long_nets [$net getName]
+    }
+}
+puts "place: [llength $long_nets] nets span more than $long_net_span um"
+run_hook top_long_nets
+
+estimate_parasitics -placement
+set_dont_use $weak_repeaters
+repair_design -max_wire_length $repeater_spacing
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
@@ -257,3 +201,4 @@ run_hook top_congestion
 run_hook after_place
 save_stage 4_place 1
 report_stage 4_place
+report_cell_classes 4_place

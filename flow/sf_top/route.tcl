@@ -6,6 +6,7 @@
 source flow/sf_top/setup.tcl
 load_top_stage 5_cts 1
 set_wire_rc -clock -layer $clock_wire_layer
+run_hook top_estimates
 
 # ---------------------------------------------------------------- global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,8 +18,12 @@ global_route -congestion_iterations 100 \
 
 # ---------------------------------------------------------------- repair on routed estimates
 estimate_parasitics -global_routing
+report_slack "global route"
+set_dont_use $weak_repeaters
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $weak_repeaters
 repair_timing -hold -hold_margin $hold_margin
+report_slack "repaired on global route"
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -50,3 +55,4 @@ check_antennas
 run_hook after_route
 save_stage 6_route
 report_stage 6_route
+report_cell_classes 6_route

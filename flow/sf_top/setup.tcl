@@ -74,6 +74,10 @@ set tap_distance   25
 # slice's port edge.
 set interface_depth 10.8
 
+# Each column's second broadcast stage stands in a box this wide at the
+# middle of its column, between the interface bands.
+set column_stage_width 60.0
+
 # ---------------------------------------------------------------- power grid
 set grid_nets          {VDD VDD_SF VSS}
 set rail_width         0.018
@@ -110,14 +114,12 @@ set cut_pitch_6_7      {0.34 0.08}
 set cut_pitch_8_9      0.114
 
 # ---------------------------------------------------------------- pins
-set pin_layer_h        M4
-set pin_layer_v        M7
-set pin_column_inset   4.0
-set bi_pin_half_width  15.0
+# Edge, layer and order of every port stand in the pin order file. Pins on
+# M7 keep this far from the centre line of an M7 power strap.
+set pin_order_file     flow/sf_top/pin_order.txt
+set pin_depth          0.084
+set pin_strap_keep     0.30
 set clock_ports        {clk_sf hclk}
-set west_port_patterns {ahb_* pwr_* scan_* test_mode rst_sf_n hresetn}
-set west_scan_ports    {scan_in* scan_out*}
-set long_net_layers    M6-M7
 
 # ---------------------------------------------------------------- scan
 # Chain 8 holds the top's clk_sf flops and chain 9 its hclk flops.
@@ -133,6 +135,16 @@ set clock_layers       M2-M7
 set place_density      0.55
 set setup_margin       0
 set port_buffer        BUFx4_ASAP7_75t_R
+
+# A net is long when its pins span more than this, and it then keeps to the
+# layers given, horizontal runs on M4 and M6. Repeaters go in at the spacing
+# below, and every setup repair leaves out the small buffers and inverters,
+# which it prefers but which leave slews of 80 to 100 ps on wires of this
+# length. Hold repair may still use them.
+set long_net_span      120.0
+set long_net_layers    M4-M7
+set repeater_spacing   150
+set weak_repeaters     {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_* INVx3_ASAP7_75t_*}
 set tie_low            {TIELOx1_ASAP7_75t_R L}
 set tie_high           {TIEHIx1_ASAP7_75t_R H}
 
@@ -163,6 +175,56 @@ foreach flavour {R L SL} {
 # (0.401 ohm a square at their 0.04 um width), as sign-off does.
 set grid_layer_resistance {M8 1.0e-2 M9 1.0e-2}
 
+# The pin order file as a list of groups, each a header {name edge layer
+# span...} and its ports in order, with buses written out bit by bit.
+proc read_pin_order {file} {
+    set groups {}
+    set group {}
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {$line eq ""} continue
+        if {[lindex $line 0] eq "group"} {
+            if {[llength $group]} {
+                lappend groups $group
+            }
+            set group [list [lrange $line 1 end] {}]
+            continue
+        }
+        foreach word $line {
+            if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $word -> base first last]} {
+                set step [expr {$first > $last ? -1 : 1}]
+                for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                    lset group 1 end+1 "$base\[$bit\]"
+                }
+            } else {
+                lset group 1 end+1 $word
+            }
+        }
+    }
+    close $handle
+    if {[llength $group]} {
+        lappend groups $group
+    }
+    return $groups
+}
+
+# M7 straps stand in pairs from 2 um inside the west edge, each on an M7
+# track. The grid and the pin placement both take their centres from here.
+proc m7_strap_centres {die_width} {
+    set pitch  [um [[[ord::get_db_tech] findLayer M7] getPitchX]]
+    set offset 0.016
+    set centres {}
+    for {set x 2.0} {$x < $die_width - 2.0} {set x [expr {$x + $::strap7_pair}]} {
+        lappend centres [list [expr {round(($x - $offset) / $pitch) * $pitch + $offset}] ground]
+        set power_x [expr {round(($x + $::strap7_pair / 2.0 - $offset) / $pitch) * $pitch + $offset}]
+        if {$power_x < $die_width - 2.0} {
+            lappend centres [list $power_x power]
+        }
+    }
+    return $centres
+}
+
 # ---------------------------------------------------------------- loading
 # The slice's Liberty differs by corner, so it is read beside the kit's
 # views of each corner, before the design that instantiates it.
@@ -183,11 +245,88 @@ proc load_top_stage {stage {tree_built 0}} {
         set_propagated_clock [all_clocks]
     }
     run_hook after_load
+    run_hook top_estimates
 }
 
 proc set_grid_rc {} {
     foreach {layer resistance} $::grid_layer_resistance {
         set_layer_rc -layer $layer -resistance $resistance
+    }
+}
+
+# Half perimeter of the box around a net's pins, in um.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Cells by class, for the run records. Repair names its cells by kind
+# (load_slew, rebuffer, hold) and the tree builder its own (clkbuf), so the
+# class follows the name where the master alone can't tell.
+proc cell_class {inst} {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    switch -glob -- $master {
+        TAPCELL* { return taps }
+        TIE*     { return ties }
+        FILLER*  -
+        DECAP*   { return fill }
+    }
+    if {[[$inst getMaster] isBlock]} {
+        return slices
+    }
+    if {[regexp {^(clkbuf|clkload|clkinv|cts)} $name]} {
+        return clock_tree
+    }
+    if {[string match hold* $name]} {
+        return hold
+    }
+    if {[string match BUF* $master] || ([string match INV* $master] && [regexp {^(rebuffer|load_slew|split|wire|port_buffer)} $name])} {
+        return repeaters
+    }
+    return logic
+}
+
+proc report_cell_classes {stage} {
+    set counts [dict create logic 0 repeaters 0 clock_tree 0 hold 0 ties 0 taps 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set class [cell_class $inst]
+        if {$class in {fill slices}} continue
+        dict incr counts $class
+    }
+    file mkdir $::build_dir/reports
+    set file [open $::build_dir/reports/$stage.cells.txt w]
+    set total 0
+    dict for {class count} $counts {
+        puts $file [format "%-12s %7d" $class $count]
+        incr total $count
+    }
+    puts $file [format "%-12s %7d" total $total]
+    close $file
+    puts "cells: $stage [join [dict values $counts] { }] (logic repeaters clock_tree hold ties taps), $total in all"
+}
+
+proc report_slack {label} {
+    foreach corner $::corners {
+        puts [format "slack: %-26s %-5s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
 }
 

@@ -12,12 +12,12 @@ TOP_INPUTS   := $(SYN_TOP)/sf_top.v constraints/sf_top/func.sdc \
                 $(SLICE_LEF) $(SLICE_VIEWS)/sf_slice_slow.lib $(SLICE_VIEWS)/sf_slice_fast.lib
 
 .PHONY: floorplan-top place-top cts-top route-top eco-top final-top gds-top sources-top picture-top \
-        check-top early-top signoff-top clean-top
+        check-top check-top-negative early-top signoff-top clean-top
 
 # ---------------------------------------------------------------- layout stages
 # As for the slice, each stage is redone only when its script, the settings
 # or the stage before it changes.
-$(TOP)/stamps/2_floorplan.hash: $(TOP_FLOW) flow/sf_top/floorplan.tcl $(TOP_INPUTS) FORCE
+$(TOP)/stamps/2_floorplan.hash: $(TOP_FLOW) flow/sf_top/floorplan.tcl flow/sf_top/pin_order.txt $(TOP_INPUTS) FORCE
 $(TOP)/stamps/3_pdn.hash:       $(TOP_FLOW) flow/sf_top/pdn.tcl $(TOP)/2_floorplan.odb FORCE
 $(TOP)/stamps/4_place.hash:     $(TOP_FLOW) flow/sf_top/place.tcl $(TOP)/3_pdn.odb FORCE
 $(TOP)/stamps/5_cts.hash:       $(TOP_FLOW) flow/sf_top/clock.tcl $(TOP)/4_place.odb FORCE
@@ -87,6 +87,15 @@ picture-top: $(TOP)/7_final.png
 check-top: $(TOP)/4_place.def
 	openroad -no_init -no_splash -exit -threads 1 flow/sf_top/check.tcl 2>&1 | tee $(TOP)/check.log | grep -E '^(check|FAIL)'
 	! grep -q '^FAIL' $(TOP)/check.log
+
+# The floorplan check must fail on a placement with one fabric pin moved to
+# the west edge.
+check-top-negative: $(TOP)/4_place.def tests/cases/floorplan/move_pin.py
+	@mkdir -p $(TOP)/negative
+	python3 tests/cases/floorplan/move_pin.py $< $(TOP)/negative/moved_pin.def
+	CHECK_DEF=$(TOP)/negative/moved_pin.def openroad -no_init -no_splash -exit -threads 1 flow/sf_top/check.tcl \
+	  > $(TOP)/negative/check.log 2>&1 || true
+	grep '^FAIL  pin_sides' $(TOP)/negative/check.log
 
 early-top: $(TOP)/4_place.def
 	signoff run signoff/sf_top.toml --early $< --out $(BUILD)/signoff/sf_top.early
