@@ -16,9 +16,10 @@ Every fault that a review could show is listed below with its failing case,
 its severity, the fix now in *ANORTHITE-SF specification* (or the reason
 for none) and the testbench run or check that covers it. A serious fault
 loses a holder, a response or a budget. A minor one loses a margin or a
-check. Testbench runs are named by their ``+test`` value. Every testbench
-run named below exists and passes at the RTL freeze. An entry marked planned
-has not run yet, and an entry marked open has run and not passed.
+check. Testbench runs are named by their ``+test`` value, and all but
+isolation run under sign-off. The isolation run needs a hook that forces a
+slice's ports, so it runs among the project's checks. Every run and check
+named below exists and passes, except where an entry is marked open.
 
 2 First review
 ==============
@@ -58,7 +59,8 @@ The faults found in the first review are listed below.
      - serious
      - An update token per slice at S0 admits one update a cycle, and the
        other bank issues a LOOKUP.
-     - ordering, with the slot assertion
+     - ordering, with the slot assertion and the token order checked to
+       the cycle
    * - 4
      - Uniform random FILLs evict up to two victims a cycle against half a
        victim a cycle on the back-invalidation port. Once the queue is full,
@@ -107,7 +109,8 @@ The faults found in the first review are listed below.
      - serious
      - Counters and the parity log stay in clk_sf and are copied to the
        registers by a snapshot.
-     - workload, random, counter check
+     - workload and random, with the SNAP registers of every run checked
+       against the reference model
    * - 10
      - A way whose valid bit flipped was taken as free and rewritten with
        good parity. A flipped holder bit let a RELEASE invalidate an entry
@@ -132,13 +135,13 @@ The faults found in the first review are listed below.
      - Scan shift could drive pwr_sf_req and switch the rail.
      - minor
      - test_mode holds pwr_sf_req high.
-     - scan shift simulation (planned)
+     - scan shift simulation
    * - 14
      - A sweep of every way at once draws about 256 mW of macro power (64
        macros at 4 mW), above the workload at which IR drop is signed off.
      - minor
      - One way per bank a cycle, 1,024 cycles at WAYS = 4.
-     - sweep-window power (planned)
+     - sweep-window power
    * - 15
      - The macro's Liberty view counts 2.69 pJ on every clock, 2.82 mW with
        leakage whether accessed or not, against 1.45 mW by the rule at a
@@ -147,7 +150,8 @@ The faults found in the first review are listed below.
      - serious
      - A clock gate per macro in the wrapper, and an adder of
        0.171 + 1.01d mW per macro.
-     - macro power against the rule, sign-off power (planned)
+     - sign-off power of both levels (sl-so1, tp-rt3). Macro power against
+       the rule is open at +8.5% against 5%
    * - 16
      - Alternating VDD_SF and VSS bumps 50 um apart give each rail one bump
        every 71 um, and VDD straps over the slices take a third of the M8
@@ -157,7 +161,7 @@ The faults found in the first review are listed below.
        line, sign-off fed over each bump's footprint, the split at 2.5% top
        and 0.5% slice of 1.25 times the load, and straps sized from an IR
        run on the first floorplan.
-     - sign-off IR per rail at both levels (open until the whole runs read it)
+     - sign-off IR per rail at both levels (sl-so1, tp-rt3)
    * - 17
      - The shared update datapath and an eviction rate near the
        back-invalidation port's capacity break the one-cycle stall.
@@ -287,7 +291,8 @@ are part of it, except where the table says otherwise.
        controller during hresetn while the rail is on.
      - serious
      - The capture flops have no reset.
-     - reset_h
+     - reset_h, with hresetn in the cycles around pwr_sf_ack falling in
+       DOWN and rising in UP
    * - 28
      - At WAYS = 5 the sweep takes 1,280 cycles against the top's fixed
        count of 1,040, so every slice is isolated after each wake. The
@@ -295,14 +300,17 @@ are part of it, except where the table says otherwise.
      - serious at 5 ways, none at 4
      - The sweep count (SETS x WAYS + 16, 1,296 cycles) and the way fields
        are derived from WAYS in the package.
-     - power, at WAYS = 5
+     - power, at WAYS = 5, and isolation for the path of a slice whose
+       sweep fails
    * - 29
      - The drain holds LOOKUPs and FILLs wait for queue entries, so a node
        whose acknowledgements wait for a fabric response deadlocks.
      - serious
      - None in the block. The integration notes require acknowledgements
        that never wait for a fabric response.
-     - none in the block
+     - protocol model, in which an acknowledge that waits for a FILL
+       response deadlocks, and evict, whose node acknowledges without
+       waiting while the queue is full
    * - 30
      - A group's FILL of region X is applied but its response is delayed.
        Another group's fills evict X, the first group acknowledges the
@@ -321,3 +329,76 @@ are part of it, except where the table says otherwise.
      - SLEEP requires every FILL that passed the top to be answered and its
        data dropped (interface specification, section 5).
      - protocol model, with and without the rule
+
+5 Column stage
+==============
+
+The column registers of the request broadcast, the victim registers beside
+the clamps and the registered acknowledge were reviewed in the same way.
+The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - With the victim register beside each clamp, the merge's flag of a
+       slice still shows a taken victim two cycles after the take. A
+       hold-off count of two lets the merge choose the slice on that flag.
+       When the slice has no further victim, the merge sends the word that
+       the slice shows without a valid, with the id and data of an old
+       queue slot, and the slice ignores the take.
+     - serious
+     - A count of three after each take (specification, section 3.7). A
+       register added on the take or on the flags needs a count of four.
+     - victims, which fails with a count of two (a victim sent again and
+       victims that were never evicted)
+   * - 33
+     - The column register lengthens the credit round trip to five cycles.
+       With four-entry request queues one port sends four requests in five
+       cycles into one bank, so four ports that stream into their own banks
+       reach 3.2 LOOKUPs a cycle.
+     - serious
+     - Five-entry request queues (specification, section 3.5).
+     - stream, which requires 3.96 LOOKUPs a cycle
+   * - 34
+     - The top now takes from one slice at most once in six cycles. Victims
+       that come from one slice leave at a sixth of a victim a cycle, and
+       from two slices at a third, below the half a victim a cycle that
+       section 3.6 gives as the sustained rate while acknowledgements keep
+       up.
+     - minor
+     - Open. Section 3.6 must give the sustained rate as the lowest of half
+       a victim a cycle, a sixth for each slice that evicts, and the rate
+       that the acknowledgements allow.
+     - Not covered. evict still holds each slice to the former quarter of a
+       victim a cycle, and no run measures the spacing of takes from one
+       slice.
+   * - 35
+     - The credit return is not registered at the top. It crosses the spine
+       in one cycle from an outer slice's credit register to the counters
+       at the centre, the span that the column register cut on the way
+       out. On the top of tp-rt3 it arrives 735.2 ps after the slice's mean
+       register arrival (``u_slice_3``, ``req_credit[0]``), and the slice
+       of sl-ol1 misses the 790 ps budget that follows by 96.8 ps.
+     - serious
+     - Open. A register on the return makes the round trip six cycles and
+       needs six-entry queues (specification, section 3.5).
+     - Not covered. Slice sign-off against budgets from a top with the
+       column stage, which has not run.
+   * - 36
+     - Each slice's victim word register is clocked in every cycle in which
+       the slice shows no victim, which is nearly every cycle, so 600 flops
+       and eight clock gates run with the clock although the word changes
+       only when a victim appears.
+     - minor
+     - Open. A gate enabled by the clamped ``bi_valid`` while the register's
+       own valid is low loads the same word in the same cycle, once per
+       victim.
+     - Not covered. The top's power has not been measured with the column
+       stage.

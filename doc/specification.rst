@@ -1018,9 +1018,12 @@ Liberty view, 0.129 + 2.69d     0.936 mW            74.9 mW
 Adder, 0.171 + 1.01d            0.474 mW            37.9 mW
 =============================== =================== ===========
 
-The adder is set from the duty measured in the workload run. The view also
-counts a small energy for each toggle of an input pin, below 0.1 pJ an
-access, which the rule leaves out. All macro power figures are estimates
+The adder is written into the slice's sign-off configuration from the duty
+of the slice's own sign-off run: the toggle rate of each macro's gated clock
+pin over that of clk_sf, in the activity that its power check counted over
+the merge-heavy window. At the current sources d = 0.291 and the adder is
+0.465 mW (run ck-1). The view also counts a small energy for each toggle of
+an input pin, below 0.1 pJ an access, which the rule leaves out. All macro power figures are estimates
 (section 4.4).
 
 9 Timing budgets
@@ -1209,11 +1212,12 @@ reset_h    hresetn alone with the slices on and off, in each cycle of a command
            to hclk, and in the cycles around ``pwr_sf_ack`` falling in DOWN and
            rising in UP, with an access in the first cycle after it ends.
            ``pwr_sf_req`` does not change, ``ahb_hreadyout`` follows the reset,
-           the registers read their reset values, and no event is reported that
-           did not occur
+           the registers read their reset values (CMD and unused offsets read
+           zero), and no event is reported that did not occur
 reset_min  Each reset at its minimum length (16 clk_sf and 4 hclk cycles), alone
            in mid-traffic and together, from a random start state, and rst_sf_n
-           in each cycle of a snapshot crossing
+           in each cycle of a snapshot crossing. test_mode raised while both
+           resets are held keeps ``pwr_sf_req`` high
 random     Constrained random operations, ports, commands and resets with every
            check of section 10.1
 isolation  A slice whose sweep fails, with its outputs then driven active behind

@@ -137,3 +137,9 @@ reason = "the top's own flops are swapped to scan flops and stitched into chains
 workload = "test=workload"
 from_ns  = "merge_start_ns"
 to_ns    = "merge_end_ns"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "sf_power_ctrl"
+text   = ["default: begin"]
+reason = "the state register holds only the seven defined codes from reset on, so no input reaches the recovery from code 7"

@@ -16,8 +16,17 @@ module fakeram_256x64 (
 );
 
   logic [63:0] mem [0:255];
+  int unsigned rail_offs_seen = 0;
 
+  // The words are lost while VDD_SF is off, so the first access after the
+  // rail went down finds garbage in every word.
   always @(posedge clk) begin
+    if (rail_offs_seen != sf_mem_inject_pkg::rail_offs) begin
+      rail_offs_seen = sf_mem_inject_pkg::rail_offs;
+      for (int addr = 0; addr < 256; addr++) begin
+        mem[addr] = sf_mem_inject_pkg::garbage($sformatf("%m"), addr);
+      end
+    end
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;

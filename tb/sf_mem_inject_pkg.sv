@@ -1,6 +1,6 @@
 // ============================================================================
 // sf_mem_inject_pkg.sv
-// Bit-flip requests for the macro model
+// Fault injection requests of the testbench
 // ============================================================================
 
 package sf_mem_inject_pkg;
@@ -12,6 +12,9 @@ package sf_mem_inject_pkg;
   int unsigned word_addr   = 0;
   int unsigned bit_index   = 0;
   int unsigned flips       = 0;
+
+  // Count of rail-off events, on which every macro loses its words
+  int unsigned rail_offs   = 0;
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -38,5 +41,29 @@ package sf_mem_inject_pkg;
     bit_index   = position;
     flips++;
   endtask
+
+  function automatic void rail_off();
+    rail_offs++;
+  endfunction
+
+  // Requests to the isolation hook of slice 5, which only the
+  // fault-injection run loads: hold its sweep_done low, and drive its other
+  // outputs active
+  bit          hold_sweep_done  = 1'b0;
+  bit          outputs_active   = 1'b0;
+
+  // Garbage that a macro holds after the rail returns, different for each
+  // macro, word and power cycle
+  function automatic bit [63:0] garbage(string path, int unsigned addr);
+    longint unsigned state;
+    state = 64'hC2B2_AE3D_27D4_EB4F ^ (64'(rail_offs) << 32) ^ 64'(addr);
+    for (int i = 0; i < path.len(); i++) state = state * 64'd1099511628211 ^ 64'(path[i]);
+    for (int i = 0; i < 3; i++) begin
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+    end
+    return state;
+  endfunction
 
 endpackage

@@ -121,6 +121,7 @@ package sf_ref_model;
     bit        reserved;
     bit        unchecked;
     bit        deferred;
+    bit        to_isolated;
     race_pair     race;
   endclass
 
@@ -200,6 +201,9 @@ package sf_ref_model;
     bit         wiped;
     pending_request   deferred [$];
 
+    // Slices whose sweep failed, answered by the top until rst_sf_n
+    bit [SLICES-1:0] isolated;
+
     // Statistics
     longint     stat_merges_step3;
     longint     stat_merges_step4;
@@ -241,6 +245,7 @@ package sf_ref_model;
       wipe_due = 0;
       wiped = 0;
       deferred.delete();
+      isolated = '0;
     endfunction
 
     // The rail went down: every way is swept on the way up
@@ -693,6 +698,16 @@ package sf_ref_model;
         end
       end
 
+      // The top answers for an isolated slice, which sees nothing
+      if (isolated[index >> 9] && !request.off_ok && !request.must_off) begin
+        request.to_isolated = 1;
+        request.mutating = 0;
+        request.expected_status = ST_OFF;
+        request.expected_holders = (req.op == OP_FILL || req.op == OP_RELEASE) ? 4'h0 : 4'hF;
+        request.expected_level = 2'd0;
+        return "";
+      end
+
       if ((req.op == OP_FILL && off_window && !wiped) || (request.mutating && wipe_due)) begin
         request.deferred = 1;
         deferred.push_back(request);
@@ -1071,6 +1086,14 @@ package sf_ref_model;
       end
       if (rsp.reserved != 0) begin
         return {describe(request, rsp), ", reserved bits not zero"};
+      end
+
+      if (request.to_isolated) begin
+        if (rsp.status != ST_OFF || rsp.holders != request.expected_holders || rsp.level != 0) begin
+          return {describe(request, rsp), $sformatf(", expected the top's answer for isolated slice %0d, OFF holders %h level 0",
+                                                    request.set_index >> 9, request.expected_holders)};
+        end
+        return "";
       end
 
       // Answers of the top while the slices are off

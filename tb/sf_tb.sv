@@ -27,6 +27,10 @@ module sf_tb;
   // simulator runs processes at the edge.
   localparam real SKEW = 0.001;
 
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int SF_RESET_MIN  = 16;
+  localparam int AHB_RESET_MIN = 4;
+
   // Register offsets
   localparam bit [7:0] REG_CMD          = 8'h00;
   localparam bit [7:0] REG_STATUS       = 8'h04;
@@ -50,6 +54,7 @@ module sf_tb;
   localparam int IRQ_WAKE_DONE  = 1;
   localparam int IRQ_CANCELLED  = 2;
   localparam int IRQ_PARITY     = 3;
+  localparam int IRQ_SWEEP      = 4;
 
   localparam int STATE_ON    = 0;
   localparam int STATE_HOLD  = 1;
@@ -81,8 +86,9 @@ module sf_tb;
 
   logic clk_sf   = 1'b0;
   logic hclk     = 1'b0;
-  logic rst_sf_n = 1'b0;
-  logic hresetn  = 1'b0;
+  logic rst_sf_n  = 1'b0;
+  logic hresetn   = 1'b0;
+  logic test_mode = 1'b0;
   event clk_sample;
   event hclk_sample;
 
@@ -130,7 +136,7 @@ module sf_tb;
     .rst_sf_n       (rst_sf_n),
     .hclk           (hclk),
     .hresetn        (hresetn),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (10'd0),
     .scan_out       (scan_out),
@@ -229,6 +235,8 @@ module sf_tb;
 
   // Last answer per port, and the slices that answered
   longint    last_latency    [PORTS];
+  longint    last_accept     [PORTS];
+  longint    last_answer     [PORTS];
   response_t last_response   [PORTS];
   bit        slice_watch     [PORTS];
   int        slice_order     [PORTS][$];
@@ -541,6 +549,8 @@ module sf_tb;
         key = port * 256 + rsp.id;
         if (model.pending.exists(key)) begin
           last_latency[port] = cycle - model.pending[key].accept_cycle;
+          last_accept[port] = model.pending[key].accept_cycle;
+          last_answer[port] = cycle;
           if (slice_watch[port]) slice_order[port].push_back(model.pending[key].set_index >> 9);
         end
         last_response[port] = rsp;
@@ -677,6 +687,7 @@ module sf_tb;
         pwr_ack_next = 1'b0;
         regulator_count = 0;
         model.wipe(cycle);
+        sf_mem_inject_pkg::rail_off();
       end
     end else begin
       regulator_count = 0;
@@ -1110,12 +1121,12 @@ module sf_tb;
     checks_on = 1;
     fork
       begin
-        repeat (random_start ? 4 : 12) @(posedge clk_sf);
+        repeat (random_start ? SF_RESET_MIN : 20) @(posedge clk_sf);
         #(0.5 * clk_period);
         release_sf_reset();
       end
       begin
-        repeat (4) @(posedge hclk);
+        repeat (AHB_RESET_MIN) @(posedge hclk);
         #(0.5 * hclk_period);
         hresetn = 1'b1;
       end
@@ -1170,6 +1181,7 @@ module sf_tb;
       end
     end
     $display("FIGURE lookup_latency_cycles %0d", longest);
+    if (longest > 12) fail($sformatf("uncontended lookup took %0d cycles, above 12", longest));
 
     // Four ports offer a lookup every cycle
     set_generators(GEN_LOOKUPS);
@@ -1384,8 +1396,59 @@ module sf_tb;
     wait_idle();
   endtask
 
+  // Two fills reach both banks of one slice in one cycle, from ports 0
+  // and 1. The bank that did not take the slice's last update goes first,
+  // and the other follows one cycle later. After the slice reset bank 0
+  // goes first.
+  task automatic token_turns(int slice);
+    longint alone [BANKS];
+    int set;
+    set = 8'h60;
+    for (int round = 0; round < 5; round++) begin
+      int first;
+      longint base;
+      longint latency [BANKS];
+
+      // The bank that took the last update, alone, except after the reset
+      first = 0;
+      if (round > 0) begin
+        int last;
+        last = (round == 2 || round == 4) ? 1 : 0;
+        single(last, build(OP_FILL, 0, make_region(slice, last, set++, 21'h0_7A7A, 0), 32'h1));
+        if (round > 2) begin
+          // Two lone updates of one bank in a row keep the other bank first
+          single(last, build(OP_FILL, 1, make_region(slice, last, set++, 21'h0_7A7A, 1), 32'h2));
+        end
+        alone[last] = last_latency[last];
+        first = 1 - last;
+      end
+      cycles(4);
+
+      base = cycle + 4;
+      send(0, build(OP_FILL, 2, make_region(slice, 0, set, 21'h0_7B7B, 0), 32'h4), base);
+      send(1, build(OP_FILL, 3, make_region(slice, 1, set, 21'h0_7B7B, 0), 32'h8), base);
+      set++;
+      wait_idle();
+      if (last_accept[0] != last_accept[1]) begin
+        fail($sformatf("token round %0d: the two fills were accepted in cycles %0d and %0d",
+                       round, last_accept[0], last_accept[1]));
+        continue;
+      end
+      for (int bank = 0; bank < BANKS; bank++) latency[bank] = last_answer[bank] - last_accept[bank];
+      if (round == 0) begin
+        alone[0] = latency[0];
+        alone[1] = latency[0];
+      end
+      if (latency[first] != alone[first] || latency[1 - first] != latency[first] + 1) begin
+        fail($sformatf("token round %0d: bank %0d should go first; bank 0 answered in %0d cycles, bank 1 in %0d, one fill alone in %0d",
+                       round, first, latency[0], latency[1], alone[first]));
+      end
+    end
+  endtask
+
   task automatic run_ordering();
     start_up();
+    token_turns(7);
     for (int spacing = 1; spacing <= 5; spacing++) ordering_one_port(spacing);
     for (int spacing = 0; spacing <= 5; spacing++) ordering_ports(spacing);
 
@@ -1955,8 +2018,13 @@ module sf_tb;
 
     // Lookups and releases while off are answered OFF
     model.must_off = 1;
+    // Releases of one set leave from one port, as the bench rule asks
     for (int i = 0; i < 32; i++) begin
-      send(i % PORTS, build(i % 3 == 2 ? OP_RELEASE : OP_LOOKUP, rand32()[1:0], filled_regions[i], 32'hFFFF_FFFF));
+      if (i % 3 == 2) begin
+        send(set_index_of(filled_regions[i]) % PORTS, build(OP_RELEASE, rand32()[1:0], filled_regions[i], 0));
+      end else begin
+        send(i % PORTS, build(OP_LOOKUP, rand32()[1:0], filled_regions[i], 32'hFFFF_FFFF));
+      end
     end
     wait_idle();
 
@@ -2004,19 +2072,113 @@ module sf_tb;
     wait_idle();
     ahb_write(REG_IRQ_STATUS, 32'h1F);
 
-    // SLEEP, then WAKE
+    // SLEEP, then WAKE with port 0 offering a lookup in every cycle from
+    // the command to ON, so one is waiting when slice_rst_n ends
     regulator_fall = 30;
     go_off();
     lookup_all_ports(filled_regions[40]);
     send(1, build(OP_RELEASE, 0, filled_regions[40], 0));
     wait_idle();
+    gen_mode[0] = GEN_LOOKUPS;
     wake();
+    gen_mode[0] = GEN_NONE;
     lookup_all_ports(filled_regions[40]);
     wait_idle();
     ahb_read(REG_IRQ_STATUS, data);
     ahb_write(REG_IRQ_STATUS, 32'h1F);
     repeat (2) @(posedge hclk);
     if (ahb_irq !== 1'b0) fail("ahb_irq high with IRQ_STATUS cleared");
+  endtask
+
+  // ==========================================================================
+  // Run: isolation
+  // ==========================================================================
+
+  // No port can make a sweep fail, so this run asks the isolation hook to
+  // hold one slice's sweep_done low through a wake, and while the slice is
+  // isolated to drive its other outputs active. The clamps must keep every
+  // one of them from the top. Without the hook the sweep passes and the
+  // run fails.
+  localparam int ISOLATED = 5;
+
+  task automatic expect_isolated(bit [7:0] mask);
+    bit [31:0] data;
+    snapshot(data);
+    if (data[15:8] != mask) fail($sformatf("isolated mask %02h, expected %02h", data[15:8], mask));
+  endtask
+
+  // Requests for the isolated slice from every port, next to traffic of
+  // the other slices
+  task automatic isolated_requests(bit [35:0] regions [8]);
+    foreach (regions[i]) begin
+      send(i % PORTS, build(OP_LOOKUP, 0, regions[i], 32'hFFFF_FFFF));
+      send((i + 1) % PORTS, build(OP_FILL, 2, regions[i] ^ 36'h0_0010_0000, 32'h3));
+      send((i + 1) % PORTS, build(OP_RELEASE, i[1:0], regions[i], 0));
+      send((i + 2) % PORTS, build(i % 2 ? OP_RSVD : OP_LOOKUP, 0, regions[i], 32'h0));
+      send(i % PORTS, build(OP_LOOKUP, 0, make_region(i, i & 1, 8'h41 + i, 21'h0_3C3C, 0), 32'hFFFF_FFFF));
+    end
+    wait_idle();
+  endtask
+
+  // Active slice outputs stay behind the closed clamps: no victim, no
+  // response, no merge or parity count, and a drain that finishes
+  task automatic clamps_hold(string label);
+    sf_mem_inject_pkg::outputs_active = 1'b1;
+    set_generators(GEN_MIXED, 40);
+    cycles(300);
+    wait_idle();
+    check_counters(label);
+    go_off();
+    sf_mem_inject_pkg::outputs_active = 1'b0;
+  endtask
+
+  task automatic run_isolation();
+    bit [35:0] regions [8];
+    start_up();
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    ahb_write(REG_IRQ_ENABLE, 32'h1F);
+    build_block_pool(4, 3);
+    set_generators(GEN_MIXED, 30);
+    cycles(300);
+    wait_idle();
+    for (int i = 0; i < 8; i++) regions[i] = make_region(ISOLATED, i & 1, 8'h40 + i, 21'h0_3C3C, i[2:0]);
+    foreach (regions[i]) send(i % PORTS, build(OP_FILL, i[1:0], regions[i], 32'h1 << i));
+    wait_idle();
+
+    // One wake with sweep_done held low
+    regulator_fall = 20;
+    sf_mem_inject_pkg::hold_sweep_done = 1'b1;
+    go_off();
+    model.isolated[ISOLATED] = 1'b1;
+    wake();
+    sf_mem_inject_pkg::hold_sweep_done = 1'b0;
+    expect_register(REG_IRQ_STATUS, 32'd1 << IRQ_SWEEP, 32'h1F);
+    if (ahb_irq !== 1'b1) fail("ahb_irq low after a sweep error");
+    expect_isolated(8'd1 << ISOLATED);
+    expect_register(REG_STATUS, 32'h2, 32'h6);
+    isolated_requests(regions);
+    clamps_hold("isolated slice");
+    expect_register(REG_IRQ_STATUS, 32'd1 << IRQ_SWEEP, 32'h1F);
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+
+    // A good sweep later keeps the slice isolated and reports no error
+    wake();
+    expect_register(REG_IRQ_STATUS, 0, 32'd1 << IRQ_SWEEP);
+    expect_isolated(8'd1 << ISOLATED);
+    isolated_requests(regions);
+    clamps_hold("isolated after a good sweep");
+    wake();
+
+    // rst_sf_n ends the isolation, and the slice serves again
+    pulse_sf_reset(0.4, SF_RESET_MIN);
+    after_sf_reset();
+    expect_isolated(8'd0);
+    foreach (regions[i]) send(i % PORTS, build(OP_FILL, i[1:0], regions[i], 32'h1 << i));
+    wait_idle();
+    foreach (regions[i]) send((i + 3) % PORTS, build(OP_LOOKUP, 0, regions[i], 32'hFFFF_FFFF));
+    wait_idle();
+    swept_sets_miss(ISOLATED, 16);
+    check_counters("isolation ended");
   endtask
 
   // ==========================================================================
@@ -2072,6 +2234,17 @@ module sf_tb;
     expect_state(state);
   endtask
 
+  // Lookups of the low sets of both banks of a slice after a power-up. The
+  // macros hold garbage after the rail was off, so a set that the sweep
+  // left out answers LOCKED or hits.
+  task automatic swept_sets_miss(int slice, int count = 64);
+    for (int set = 0; set < count; set++) begin
+      send(set % PORTS, build(OP_LOOKUP, 0, make_region(slice, set & 1, set, rand32()[20:0], rand32()[2:0]),
+                              32'hFFFF_FFFF));
+    end
+    wait_idle();
+  endtask
+
   task automatic run_reset_sf();
     real phases [3] = '{0.1, 0.45, 0.8};
     start_up();
@@ -2100,12 +2273,82 @@ module sf_tb;
       pulse_sf_reset(0.3, 5);
       ack_hold = 0;
       if (state < STATE_OFF || state == STATE_SWEEP) after_sf_reset();
+      if (state == STATE_SWEEP) begin
+        swept_sets_miss(2);
+        swept_sets_miss(5);
+      end
       regulator_fall = 20;
     end
+    sf_reset_in_ack_rise();
+    sf_reset_in_wake_event();
     set_generators(GEN_MIXED, 40);
     cycles(300);
     wait_idle();
     check_counters("reset_sf");
+  endtask
+
+  task automatic assert_sf_reset(real phase, int length);
+    #(phase * clk_period);
+    rst_sf_n = 1'b0;
+    bench_sf_reset();
+    repeat (length) @(posedge clk_sf);
+    #(0.5 * clk_period);
+    release_sf_reset();
+  endtask
+
+  // rst_sf_n in each cycle from the regulator's acknowledge rising in UP,
+  // through its capture in hclk and synchronisation, to SWEEP. Each reset
+  // restarts UP, so the next rise follows without a sweep.
+  task automatic sf_reset_in_ack_rise();
+    pulse_sf_reset(0.3, SF_RESET_MIN, 0);
+    for (int offset = 0; offset <= 24; offset++) begin
+      wait_pwr(1, 1'b0);
+      wait_pwr(1, 1'b1);
+      repeat (offset) @(posedge clk_sf);
+      assert_sf_reset(0.3, SF_RESET_MIN);
+    end
+    after_sf_reset();
+    swept_sets_miss(1, 16);
+  endtask
+
+  // rst_sf_n in each cycle of the wake-done event's transfer to hclk. The
+  // event starts when the held lookups of port 0 pass at ON, and each reset
+  // starts the next wake, whose event the next offset cuts.
+  task automatic sf_reset_in_wake_event();
+    bit [31:0] data;
+    ahb_write(REG_IRQ_STATUS, 32'h1F);
+    pulse_sf_reset(0.6, SF_RESET_MIN, 0);
+    for (int offset = 0; offset <= 20; offset++) begin
+      longint start;
+      longint taken;
+      taken = accepted[0];
+      for (int i = 0; i < 3; i++) send(0, build(OP_LOOKUP, 0, random_region(), 32'hFFFF_FFFF));
+      start = cycle;
+
+      // Two lookups fill the port's skid buffer, and the third waits for ON
+      while (accepted[0] < taken + 2 || fab_req_ready[0] !== 1'b0) begin
+        @(posedge clk_sf);
+        if (cycle - start > 400) begin
+          fail("port 0 did not hold its lookups during a wake");
+          break;
+        end
+      end
+      while (fab_req_ready[0] !== 1'b1) begin
+        @(posedge clk_sf);
+        if (cycle - start > 4000) begin
+          fail("the held lookups did not pass after a wake");
+          break;
+        end
+      end
+      if (offset == 0) $display("NOTE port 0 ready again %0d cycles after the reset", cycle - sf_release_cycle);
+      repeat (offset) @(posedge clk_sf);
+      assert_sf_reset(0.3, SF_RESET_MIN);
+    end
+    after_sf_reset();
+
+    // Only wake-done events occurred
+    ahb_read(REG_IRQ_STATUS, data);
+    if ((data & 32'h1D) != 0) fail($sformatf("IRQ_STATUS %02h after resets cut wake events", data));
   endtask
 
   // ==========================================================================
@@ -2150,6 +2393,9 @@ module sf_tb;
     pulse_ahb_reset(0.6, 4, 32'h15);
     wait_idle();
     expect_register(REG_STATUS, 32'h2, 32'h7);
+    expect_register(REG_CMD, 0);
+    expect_register(8'h30, 0);
+    expect_register(8'hFC, 0);
     check_counters("hresetn on");
 
     // Each cycle of a snapshot crossing
@@ -2167,7 +2413,7 @@ module sf_tb;
     check_counters("hresetn in snapshots");
 
     // Each cycle of a command crossing: HOLD is taken once or not at all
-    for (int offset = 0; offset <= span; offset += 2) begin
+    for (int offset = 0; offset <= span; offset++) begin
       ahb_reset_in_crossing(CMD_HOLD, offset);
       snapshot(state);
       if (state[2:0] == STATE_HOLD) begin
@@ -2178,6 +2424,7 @@ module sf_tb;
       end
     end
     watch_req = 0;
+    ahb_reset_in_cancel_event(span);
 
     // Slices off
     ahb_write(REG_IRQ_STATUS, 32'h1F);
@@ -2197,6 +2444,76 @@ module sf_tb;
     cycles(200);
     wait_idle();
     check_counters("hresetn off");
+    ahb_reset_in_ack();
+  endtask
+
+  task automatic pulse_ahb_reset_at(real phase);
+    #(phase * clk_period);
+    hresetn = 1'b0;
+    repeat (AHB_RESET_MIN) @(posedge hclk);
+    #(0.5 * hclk_period);
+    hresetn = 1'b1;
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // hresetn in each cycle of the cancel event's transfer to hclk, counted
+  // from the cycle in which the FILL that cancels is accepted. The event
+  // may be lost, another must never appear, and the next one is reported.
+  task automatic ahb_reset_in_cancel_event(int span);
+    bit [31:0] data;
+    for (int offset = 0; offset <= span; offset++) begin
+      longint start;
+      ahb_write(REG_IRQ_STATUS, 32'h1F);
+      command(CMD_HOLD);
+      repeat (4) @(posedge hclk);
+      start = accepted[offset % PORTS];
+      send(offset % PORTS, build(OP_FILL, 2, make_region(offset % SLICES, 0, 8'hB0 + offset, 21'h0_4E4E, 0), 32'h1));
+      while (accepted[offset % PORTS] == start) @(posedge clk_sf);
+      repeat (offset) @(posedge clk_sf);
+      pulse_ahb_reset_at(0.3);
+      wait_idle();
+      ahb_read(REG_IRQ_STATUS, data);
+      if ((data & ~(32'd1 << IRQ_CANCELLED)) != 0) begin
+        fail($sformatf("IRQ_STATUS %02h after hresetn cut a cancel event", data));
+      end
+      expect_state(STATE_ON);
+    end
+    command(CMD_HOLD);
+    repeat (4) @(posedge hclk);
+    single(0, build(OP_FILL, 1, make_region(3, 1, 8'hAF, 21'h0_4E4E, 0), 32'h1));
+    wait_irq(IRQ_CANCELLED, 4000);
+  endtask
+
+  // hresetn in each cycle around the acknowledge falling in DOWN and rising
+  // in UP, one offset each power cycle. The controller's view of
+  // pwr_sf_ack and pwr_sf_req must not change.
+  task automatic ahb_reset_in_ack();
+    regulator_fall = 40;
+    regulator_rise = 40;
+    for (int offset = 0; offset < 8; offset++) begin
+      command(CMD_HOLD);
+      repeat (4) @(posedge hclk);
+      model.start_off_window();
+      model.drop_duties();
+      command(CMD_SLEEP);
+      wait_pwr(0, 1'b0);
+      wait_pwr(1, 1'b0);
+      repeat (offset) @(posedge clk_sf);
+      pulse_ahb_reset_at(0.4);
+      model.must_off = 1;
+      cycles(40);
+      expect_state(STATE_OFF);
+      model.must_off = 0;
+      command(CMD_WAKE);
+      wait_pwr(1, 1'b1);
+      repeat (offset) @(posedge clk_sf);
+      pulse_ahb_reset_at(0.4);
+      wait_irq(IRQ_WAKE_DONE, 20000);
+      model.end_off_window();
+      expect_register(REG_STATUS, 32'h2, 32'h7);
+      lookup_all_ports(random_region());
+      wait_idle();
+    end
   endtask
 
   // ==========================================================================
@@ -2212,7 +2529,7 @@ module sf_tb;
     // rst_sf_n alone
     set_generators(GEN_MIXED, 50);
     cycles(100);
-    pulse_sf_reset(0.45, 4);
+    pulse_sf_reset(0.45, SF_RESET_MIN);
     after_sf_reset();
 
     // hresetn alone
@@ -2223,7 +2540,7 @@ module sf_tb;
     model.snapshot_taken();
     watch_req = 1;
     watch_value = 1'b1;
-    pulse_ahb_reset(0.55, 4, 32'h03);
+    pulse_ahb_reset(0.55, AHB_RESET_MIN, 32'h03);
     watch_req = 0;
     wait_idle();
 
@@ -2231,11 +2548,11 @@ module sf_tb;
     set_generators(GEN_MIXED, 50);
     cycles(100);
     fork
-      pulse_sf_reset(0.2, 4);
+      pulse_sf_reset(0.2, SF_RESET_MIN);
       begin
         #(1.3 * clk_period);
         hresetn = 1'b0;
-        repeat (4) @(posedge hclk);
+        repeat (AHB_RESET_MIN) @(posedge hclk);
         #(0.5 * hclk_period);
         hresetn = 1'b1;
       end
@@ -2254,7 +2571,7 @@ module sf_tb;
       #(0.2 * clk_period);
       rst_sf_n = 1'b0;
       bench_sf_reset();
-      repeat (4) @(posedge clk_sf);
+      repeat (SF_RESET_MIN) @(posedge clk_sf);
       #(0.4 * clk_period);
       release_sf_reset();
       wait_not_busy();
@@ -2268,6 +2585,40 @@ module sf_tb;
     cycles(200);
     wait_idle();
     check_counters("reset_min");
+    test_mode_in_reset();
+  endtask
+
+  // test_mode raised while both resets are held: pwr_sf_req stays high, and
+  // the filter starts as usual once test_mode falls and the resets end
+  task automatic test_mode_in_reset();
+    @(posedge clk_sf);
+    #(0.3 * clk_period);
+    rst_sf_n = 1'b0;
+    hresetn = 1'b0;
+    bench_sf_reset();
+    cycles(4);
+    test_mode = 1'b1;
+    cycles(24);
+    if (pwr_sf_req !== 1'b1) fail("pwr_sf_req low under test_mode");
+    test_mode = 1'b0;
+    fork
+      begin
+        repeat (SF_RESET_MIN) @(posedge clk_sf);
+        #(0.5 * clk_period);
+        release_sf_reset();
+      end
+      begin
+        repeat (AHB_RESET_MIN) @(posedge hclk);
+        #(0.5 * hclk_period);
+        hresetn = 1'b1;
+      end
+    join
+    repeat (4) @(posedge hclk);
+    after_sf_reset();
+    set_generators(GEN_MIXED, 50);
+    cycles(200);
+    wait_idle();
+    check_counters("after test_mode");
   endtask
 
   // ==========================================================================
@@ -2404,9 +2755,10 @@ module sf_tb;
       "parity":    begin max_cycles = 30000;  run_parity();    end
       "power":     begin max_cycles = 60000;  run_power();     end
       "reset_sf":  begin max_cycles = 60000;  run_reset_sf();  end
-      "reset_h":   begin max_cycles = 40000;  run_reset_h();   end
+      "reset_h":   begin max_cycles = 60000;  run_reset_h();   end
       "reset_min": begin max_cycles = 60000;  run_reset_min(); end
       "random":    begin max_cycles = 30000;  run_random();    end
+      "isolation": begin max_cycles = 30000;  run_isolation(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
