@@ -373,9 +373,9 @@ The faults found are listed below.
        section 3.6 gives as the sustained rate while acknowledgements keep
        up.
      - minor
-     - Open. Section 3.6 must give the sustained rate as the lowest of half
-       a victim a cycle, a sixth for each slice that evicts, and the rate
-       that the acknowledgements allow.
+     - Section 3.6 gives the sustained rate as the lowest of half a victim
+       a cycle, a sixth for each slice that evicts, and the rate that the
+       acknowledgements allow.
      - Not covered. evict still holds each slice to the former quarter of a
        victim a cycle, and no run measures the spacing of takes from one
        slice.
@@ -397,8 +397,8 @@ The faults found are listed below.
        and eight clock gates run with the clock although the word changes
        only when a victim appears.
      - minor
-     - Open. A gate enabled by the clamped ``bi_valid`` while the register's
-       own valid is low loads the same word in the same cycle, once per
-       victim.
-     - Not covered. The top's power has not been measured with the column
-       stage.
+     - The gate is enabled by the clamped ``bi_valid`` while the register's
+       own valid is low, so the same word loads in the same cycle, once per
+       victim (specification, section 10.4).
+     - victims and evict, whose victims are unchanged at the ports, and
+       the top's sign-off power

@@ -401,13 +401,13 @@ only its responses, and one bank's response never blocks another port.
 A victim leaves on ``bi_data`` in two beats, so the cluster sends at most
 half a victim a cycle. The top takes from one slice at most once in six
 cycles (section 3.7), so one slice sends at most a sixth of a victim a
-cycle. A queue
-entry is held from the FILL's S0 until the victim's acknowledge. When
-evicting FILLs arrive faster, their entries run out and the FILLs wait in
-their request queues, while the LOOKUPs of the bank's other queues
-continue. The
-sustained eviction rate is therefore the lower of half a victim a cycle and
-the rate that the node's acknowledgements allow. Per slice, that rate is 16
+cycle. A queue entry is held from the FILL's S0 until the victim's
+acknowledge. When evicting FILLs arrive faster, their entries run out and
+the FILLs wait in their request queues, while the LOOKUPs of the bank's
+other queues continue. The sustained eviction rate is therefore the lowest
+of half a victim a cycle, a sixth of a victim a cycle for each slice that
+holds victims (so one or two busy slices send a sixth or a third), and the
+rate that the node's acknowledgements allow. Per slice, that rate is 16
 divided by the mean number of cycles from a victim's FILL to its
 acknowledge. Half a victim a cycle spread evenly over the slices is one
 victim every 16 cycles per slice, so it is sustained only while that mean
@@ -1350,6 +1350,9 @@ the port and per slice     ``u_bi_merge.ack_entry`` to the slices'
                            decoder, which missed by a few picoseconds
 Request queues of five     The column register lengthens the credit round trip
 entries (section 3.5)      to five cycles
+Victim register loads once Design review row 36: the 600 victim register bits
+per victim                 were clocked in every cycle that their slice showed
+                           no victim
 ========================== =====================================================
 
 The lookup latency rises to 11 cycles and leaves one cycle for a further

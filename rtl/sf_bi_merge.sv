@@ -73,9 +73,10 @@ module sf_bi_merge
       end
     end
 
+    // The word loads once per victim, in the cycle its valid arrives.
     sf_clock_gate u_input_cg (
       .clk         (clk),
-      .enable      (~input_valid),
+      .enable      (slice_valid[s] & ~input_valid),
       .test_enable (scan_en),
       .gated_clk   (input_clk)
     );

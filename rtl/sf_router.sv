@@ -150,9 +150,9 @@ module sf_router
   end
 
   // ---------------------------------------------------------------- column registers
-  // Each column's copy is placed on the spine between its two slices. The
-  // copies hold equal data and synthesis keeps every one, so that no cycle
-  // runs from the centre to a slice pin.
+  // Each column's copy is placed on the spine between its two slices and
+  // loads only on its own column's sends, so that no cycle runs from the
+  // centre to a slice pin.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [1:0][PORTS-1:0] column_valid;
 
