@@ -17,7 +17,6 @@ check_json = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1
 
 TOP_RTL_FILES   ?= $(call check_json,sf_top,d["files"])
 SLICE_RTL_FILES ?= $(call check_json,sf_slice,d["files"])
-TB_FILES        ?= $(call check_json,sf_top,[d["model"]] + d["bench"]["files"])
 MACRO_MODEL     := tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv
 
 # Netlists of both levels. The final ones are those that sign-off writes
@@ -50,16 +49,16 @@ define check_sim
 endef
 
 # $(call run_tcl,LOG,SCRIPT,ENVIRONMENT) and check_tcl, likewise for the
-# layout tool's scripts, where N/A passes too
+# layout tool's scripts
 define run_tcl
 	@mkdir -p $(dir $(1))
 	@env $(3) $(CHECK_LAYOUT) $(2) > $(1) 2>&1; echo $$? > $(1).status; \
-	  grep -E '^(PASS|FAIL|N/A)' $(1) || echo "FAIL $(notdir $(2)): no verdict, see $(1)"
+	  grep -E '^(PASS|FAIL)' $(1) || echo "FAIL $(notdir $(2)): no verdict, see $(1)"
 endef
 
 define check_tcl
 	$(call run_tcl,$(1),$(2),$(3))
-	@test "$$(cat $(1).status)" -eq 0 && grep -qE '^(PASS|N/A)' $(1)
+	@test "$$(cat $(1).status)" -eq 0 && grep -q '^PASS' $(1)
 endef
 
 # $(call expect_fail,LOG,VERDICT)
@@ -79,21 +78,25 @@ chain_length = $(shell grep -F 'flops from $(2) to $(3)' $(1) 2>/dev/null | tail
 .PHONY: checks checks-rtl checks-negative \
         check-reset-rtl check-reset-synth check-reset-final check-reset-negative \
         check-reset-synth-slice check-reset-synth-top check-reset-final-slice check-reset-final-top \
+        check-reset-random-slice check-reset-random-top \
         check-power-cycle-rtl check-power-cycle-final check-power-cycle-negative \
         check-scan-case check-scan-final check-scan-negative \
         check-flat-timing check-flat-timing-one check-flat-timing-negative \
         check-clock-slew check-clock-slew-one check-clock-slew-negative \
         check-level-figures check-level-figures-negative \
-        check-macro-power check-macro-power-negative check-sweep-power check-sweep-power-negative
+        check-macro-power check-macro-power-negative check-sweep-power check-sweep-power-negative \
+        macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative
 
-checks-rtl: check-reset-rtl check-power-cycle-rtl
+checks-rtl: check-reset-rtl check-power-cycle-rtl check-isolation-rtl
 
 checks: check-reset-rtl check-reset-synth check-reset-final check-power-cycle-rtl check-power-cycle-final \
-        check-scan-final check-flat-timing check-clock-slew check-level-figures check-macro-power check-sweep-power
+        check-scan-final check-flat-timing check-clock-slew check-level-figures check-macro-power check-sweep-power \
+        check-upf
 
 checks-negative: check-reset-negative check-power-cycle-negative check-scan-case check-scan-negative \
                  check-flat-timing-negative check-clock-slew-negative check-level-figures-negative \
-                 check-macro-power-negative check-sweep-power-negative
+                 check-macro-power-negative check-sweep-power-negative check-upf-negative \
+                 check-isolation-negative
 
 # ============================================================================
 # Cell models
@@ -115,7 +118,7 @@ check-reset-rtl:
 	$(call check_sim,$(CHECKS)/reset/rtl_slice,reset_slice_tb,-v $(KIT_SEQ) $(MACRO_MODEL) $(SLICE_RTL_FILES) $(RESET_SLICE_BENCH))
 
 check-reset-synth: check-reset-synth-slice check-reset-synth-top
-check-reset-final: check-reset-final-slice check-reset-final-top
+check-reset-final: check-reset-final-slice check-reset-final-top check-reset-random-slice check-reset-random-top
 
 check-reset-synth-slice: $(CELL_MODELS) $(SYNTH_SLICE_NETLIST)
 	$(call check_sim,$(CHECKS)/reset/synth_slice,reset_slice_tb,-v $(CELL_MODELS) $(MACRO_MODEL) rtl/sf_pkg.sv $(SYNTH_SLICE_NETLIST) $(RESET_SLICE_BENCH))
@@ -129,12 +132,49 @@ check-reset-final-slice: $(CELL_MODELS) $(FINAL_SLICE_NETLIST)
 check-reset-final-top: $(CELL_MODELS) $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST)
 	$(call check_sim,$(CHECKS)/reset/final_top,reset_top_tb,-v $(CELL_MODELS) $(MACRO_MODEL) rtl/sf_pkg.sv $(FINAL_SLICE_NETLIST) $(FINAL_TOP_NETLIST) $(RESET_TOP_BENCH))
 
+# The same benches on the final netlists from a random start state, with
+# every register drawn at random instead of unknown
+RANDOM_START := -initreg random:3
+
+check-reset-random-slice: $(CELL_MODELS) $(FINAL_SLICE_NETLIST)
+	$(call check_sim,$(CHECKS)/reset/random_slice,reset_slice_tb,-v $(CELL_MODELS) $(MACRO_MODEL) rtl/sf_pkg.sv $(FINAL_SLICE_NETLIST) $(RESET_SLICE_BENCH),$(RANDOM_START))
+
+check-reset-random-top: $(CELL_MODELS) $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST)
+	$(call check_sim,$(CHECKS)/reset/random_top,reset_top_tb,-v $(CELL_MODELS) $(MACRO_MODEL) rtl/sf_pkg.sv $(FINAL_SLICE_NETLIST) $(FINAL_TOP_NETLIST) $(RESET_TOP_BENCH),$(RANDOM_START))
+
 # The reset synchroniser without its asynchronous assertion never resets
 # the registers behind it.
 check-reset-negative:
 	$(call run_sim,$(CHECKS)/reset/negative,reset_top_tb,-v $(KIT_SEQ) $(MACRO_MODEL) \
 	  $(patsubst rtl/sf_reset_sync.sv,tests/cases/reset_x/sf_reset_sync.sv,$(TOP_RTL_FILES)) $(RESET_TOP_BENCH))
 	$(call expect_fail,$(CHECKS)/reset/negative/run.log,^FAIL reset_x sf_top)
+
+# ============================================================================
+# Isolated slice
+# ============================================================================
+
+# The testbench's isolation run, with the hook that forces slice 5's ports
+# as a second top. Sign-off's bench may not reach inside the design, so the
+# run stands here.
+ISOLATION_FILES := -v $(KIT_SEQ) $(TOP_RTL_FILES) tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv \
+                   tb/sf_ref_model.sv tb/sf_tb.sv tb/sf_isolation_hook.sv
+ISOLATION_RUN   := --top sf_tb --top sf_isolation_hook --timescale 1ns/1ps +test=isolation +period_ns=1
+
+# $(call isolation_run,DIR,FILES) prints the run's last line
+define isolation_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	@$(CHECK_SIM) -f $(1)/files.f $(ISOLATION_RUN) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
+endef
+
+check-isolation-rtl:
+	$(call isolation_run,$(CHECKS)/isolation/rtl,$(ISOLATION_FILES))
+	@test "$$(cat $(CHECKS)/isolation/rtl/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/isolation/rtl/run.log)" = "BENCH PASS"
+
+# A clamp that lets parity reports through while closed
+check-isolation-negative:
+	$(call isolation_run,$(CHECKS)/isolation/negative,$(patsubst rtl/sf_clamp.sv,tests/cases/isolation/sf_clamp.sv,$(ISOLATION_FILES)))
+	$(call expect_fail,$(CHECKS)/isolation/negative/run.log,^BENCH FAIL)
 
 # ============================================================================
 # Power cycle with unknown slice outputs
@@ -248,10 +288,11 @@ check-flat-timing-negative:
 # Clock-tree slew
 # ============================================================================
 
-LEVELS := sf_slice sf_top
+LEVELS       := sf_slice sf_top
+SLEW_CORNERS := slow typical fast
 
 check-clock-slew:
-	@status=0; for level in $(LEVELS); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	@status=0; for level in $(LEVELS); do for mode in $(MODES); do for corner in $(SLEW_CORNERS); do \
 	  $(MAKE) --no-print-directory check-clock-slew-one LEVEL=$$level MODE=$$mode CORNER=$$corner || status=1; \
 	done; done; done; exit $$status
 
@@ -271,42 +312,58 @@ check-clock-slew-negative:
 # Utilization and SLVT share
 # ============================================================================
 
+# The top's run also counts the cluster, from the slice's counts.
 check-level-figures:
-	$(call check_tcl,$(CHECKS)/level_figures/sf_slice.log,checks/level_figures.tcl,\
-	  CHECK_LEVEL=sf_slice CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_slice)
+	@rm -f $(CHECKS)/level_figures/sf_slice.counts
+	$(call run_tcl,$(CHECKS)/level_figures/sf_slice.log,checks/level_figures.tcl,\
+	  CHECK_LEVEL=sf_slice CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_slice CHECK_COUNTS=$(CHECKS)/level_figures/sf_slice.counts)
 	$(call check_tcl,$(CHECKS)/level_figures/sf_top.log,checks/level_figures.tcl,\
-	  CHECK_LEVEL=sf_top CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS))
+	  CHECK_LEVEL=sf_top CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS) \
+	  SLICE_COUNTS=$(CHECKS)/level_figures/sf_slice.counts)
+	@test "$$(cat $(CHECKS)/level_figures/sf_slice.log.status)" -eq 0 && grep -q '^PASS' $(CHECKS)/level_figures/sf_slice.log
 
-# The slice's final layout with every cell moved to its SLVT twin
+# The slice's final layout with every cell moved to its SLVT twin, and the
+# top's own layout with eight such slices
 check-level-figures-negative: $(SIGNOFF_OUT)/sf_slice/layout/final.def
 	@mkdir -p $(CHECKS)/level_figures/negative/layout
 	sed -f tests/cases/level_figures/all_slvt.sed $< > $(CHECKS)/level_figures/negative/layout/final.def
 	$(call run_tcl,$(CHECKS)/level_figures/negative.log,checks/level_figures.tcl,\
-	  CHECK_LEVEL=sf_slice CHECK_SIGNOFF=$(CHECKS)/level_figures/negative)
+	  CHECK_LEVEL=sf_slice CHECK_SIGNOFF=$(CHECKS)/level_figures/negative \
+	  CHECK_COUNTS=$(CHECKS)/level_figures/negative/sf_slice.counts)
 	$(call expect_fail,$(CHECKS)/level_figures/negative.log,^FAIL level_figures sf_slice: SLVT share over 35%)
+	$(call run_tcl,$(CHECKS)/level_figures/negative_top.log,checks/level_figures.tcl,\
+	  CHECK_LEVEL=sf_top CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS) \
+	  SLICE_COUNTS=$(CHECKS)/level_figures/negative/sf_slice.counts)
+	$(call expect_fail,$(CHECKS)/level_figures/negative_top.log,^FAIL level_figures sf_top: cluster SLVT share over 35%)
 
 # ============================================================================
 # Macro power and sweep-window power
 # ============================================================================
 
-# The testbench's workload run with a counter of macro accesses beside it
-$(CHECKS)/power/duty.log: checks/macro_duty.sv $(TOP_RTL_FILES) $(TB_FILES)
-	@mkdir -p $(CHECKS)/power
-	@printf '%s\n' -v $(KIT_SEQ) $(TOP_RTL_FILES) $(TB_FILES) checks/macro_duty.sv > $(CHECKS)/power/duty.f
-	$(CHECK_SIM) -f $(CHECKS)/power/duty.f --top sf_tb --top macro_duty +test=workload > $@ 2>&1 \
-	  || { tail -5 $@; exit 1; }
-
-check-macro-power: $(CHECKS)/power/duty.log
-	python3 checks/power_check.py macro --report $(SIGNOFF_OUT)/sf_slice/report.json --duty-log $< \
+# The duty is read from the macro clock activity of the slice's own
+# sign-off run, over the window that its power check used.
+check-macro-power:
+	python3 checks/power_check.py macro --signoff $(SIGNOFF_OUT)/sf_slice \
 	  --config signoff/sf_slice.toml --design designs/sf_slice.json
 
-# A report that counts the macros by their Liberty view alone, without the
-# adder
-check-macro-power-negative: $(CHECKS)/power/duty.log
-	python3 checks/power_check.py macro --report tests/cases/macro_power/report.json --duty-log $< \
+# Writes the adder derived from a sign-off run of the slice into its
+# configuration. The duty depends on the RTL and the testbench alone, so a
+# power run of the same sources serves (ADDER_RUN). The slice must then be
+# signed off again, so that its figure includes the new adder.
+ADDER_RUN ?= $(SIGNOFF_OUT)/sf_slice
+
+macro-adder:
+	python3 checks/power_check.py write-adder --signoff $(ADDER_RUN) \
+	  --config signoff/sf_slice.toml --design designs/sf_slice.json
+
+# A sign-off run of the slice, cut down to its macros, whose report counts
+# them by their Liberty view alone, without the adder
+check-macro-power-negative:
+	@mkdir -p $(CHECKS)/power
+	python3 checks/power_check.py macro --signoff tests/cases/macro_power \
 	  --config signoff/sf_slice.toml --design designs/sf_slice.json > $(CHECKS)/power/macro_negative.log 2>&1 || true
 	@cat $(CHECKS)/power/macro_negative.log
-	$(call expect_fail,$(CHECKS)/power/macro_negative.log,^FAIL macro_power)
+	$(call expect_fail,$(CHECKS)/power/macro_negative.log,^FAIL macro_power: [0-9.]* mW per macro)
 
 # The slice's sweep comes from the slice's reset check on its final netlist,
 # the top's from the power cycle on the final netlists.
@@ -338,3 +395,22 @@ check-sweep-power-negative:
 	  --sweep tests/cases/sweep_power/sweep.txt > $(CHECKS)/power/sweep_negative.log 2>&1 || true
 	@cat $(CHECKS)/power/sweep_negative.log
 	$(call expect_fail,$(CHECKS)/power/sweep_negative.log,^FAIL sweep_power sf_slice)
+
+# ============================================================================
+# Power intent
+# ============================================================================
+
+check-upf:
+	$(call check_tcl,$(CHECKS)/upf/sf_slice.log,checks/upf_names.tcl,\
+	  CHECK_LEVEL=sf_slice CHECK_UPF=upf/sf_slice.upf CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_slice)
+	$(call check_tcl,$(CHECKS)/upf/sf_top.log,checks/upf_names.tcl,\
+	  CHECK_LEVEL=sf_top CHECK_UPF=upf/sf_top.upf CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS))
+
+# The top's power intent with the clamp enables named on a pin that the
+# enable registers do not have
+check-upf-negative:
+	@mkdir -p $(CHECKS)/upf
+	sed -f tests/cases/upf/wrong_pin.sed upf/sf_top.upf > $(CHECKS)/upf/wrong_pin.upf
+	$(call run_tcl,$(CHECKS)/upf/negative.log,checks/upf_names.tcl,\
+	  CHECK_LEVEL=sf_top CHECK_UPF=$(CHECKS)/upf/wrong_pin.upf CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS))
+	$(call expect_fail,$(CHECKS)/upf/negative.log,^FAIL upf_names sf_top: [0-9]* faults, first: pin u_power_ctrl)
