@@ -51,33 +51,55 @@ proc set_max_transition {args} {
 read_mode_sdc $level $mode
 
 if {![llength $clock_path_limits]} {
-    puts "N/A $check: [mode_sdc $level $mode] sets no clock-path slew limit"
-    exit 0
+    puts "FAIL $check: [mode_sdc $level $mode] sets no clock-path slew limit"
+    exit 1
 }
 set limit [tcl::mathfunc::min {*}$clock_path_limits]
 
 # ---------------------------------------------------------------- slew at every clock pin
-# Every pin that the timer counts in a clock network: tree buffers and
-# inverters, clock gates, muxes and the register and macro clock pins.
+# Every pin on a net of a clock network: the ports, tree buffers and
+# inverters, both sides of the clock gates and muxes, and the register,
+# macro and slice clock pins. The timer's is_clock property marks only the
+# sinks, so the nets are taken instead.
 set pins 0
 set over {}
 set worst 0.0
 set worst_pin ""
-foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} continue
-    incr pins
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_pin [get_full_name $pin]
+set kinds {}
+foreach net [sta::find_all_clk_nets] {
+    set objects {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+        lappend objects $pin [get_property [get_cells -of_objects $pin] ref_name]
     }
-    if {$slew > $limit} {
-        lappend over [list [get_full_name $pin] $slew]
+    foreach port [get_ports -quiet -of_objects $net] {
+        lappend objects $port port
+    }
+    foreach {object kind} $objects {
+        set name [get_full_name $object]
+        set slew [get_property $object slew_max]
+        if {![string is double -strict $slew]} {
+            puts "FAIL $check: no slew at $name"
+            exit 1
+        }
+        incr pins
+        dict incr kinds $kind
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+        if {$slew > $limit} {
+            lappend over [list $name $slew]
+        }
     }
 }
 
 file mkdir [file dirname $report]
 set out [open $report w]
+puts $out [format "%-40s %10s" cell pins]
+foreach kind [lsort [dict keys $kinds]] {
+    puts $out [format "%-40s %10d" $kind [dict get $kinds $kind]]
+}
+puts $out ""
 puts $out [format "%-60s %10s" pin slew_ps]
 foreach item [lsort -real -decreasing -index 1 $over] {
     puts $out [format "%-60s %10.1f" {*}$item]

@@ -85,6 +85,9 @@ module reset_slice_tb;
       if ($isunknown(ev_merge))   fail("ev_merge unknown");
       if ($isunknown(perr_valid)) fail("perr_valid unknown");
       answers += $countones(rsp_valid);
+      if (slice_rst_n === 1'b0 && (req_credit != '0 || rsp_valid != '0 || bi_valid !== 1'b0)) begin
+        fail("a credit, response or victim while slice_rst_n is asserted");
+      end
     end
   end
 

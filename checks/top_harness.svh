@@ -159,22 +159,26 @@
   // Resets
   // ==========================================================================
 
-  // Both resets from time 0 at their minimum lengths (4 cycles of their own
-  // clock). rst_sf_n also waits for two hclk edges with pwr_sf_ack driven.
+  // Minimum lengths of rst_sf_n and hresetn, each in cycles of its own clock
+  localparam int SF_RESET_CYCLES = 16;
+  localparam int H_RESET_CYCLES  = 4;
+
+  // Both resets from time 0 at their minimum lengths. rst_sf_n also waits
+  // for two hclk edges with pwr_sf_ack driven.
   task automatic power_on_reset();
     rst_sf_n = 1'b0;
     hresetn  = 1'b0;
     fork
       begin
         fork
-          repeat (4) @(posedge clk_sf);
+          repeat (SF_RESET_CYCLES) @(posedge clk_sf);
           repeat (2) @(posedge hclk);
         join
         @(negedge clk_sf);
         rst_sf_n = 1'b1;
       end
       begin
-        repeat (4) @(posedge hclk);
+        repeat (H_RESET_CYCLES) @(posedge hclk);
         @(negedge hclk);
         hresetn = 1'b1;
       end
@@ -184,7 +188,7 @@
   task automatic pulse_sf_reset();
     @(negedge clk_sf);
     rst_sf_n = 1'b0;
-    repeat (4) @(posedge clk_sf);
+    repeat (SF_RESET_CYCLES) @(posedge clk_sf);
     @(negedge clk_sf);
     rst_sf_n = 1'b1;
   endtask
@@ -192,7 +196,7 @@
   task automatic pulse_ahb_reset();
     @(negedge hclk);
     hresetn = 1'b0;
-    repeat (4) @(posedge hclk);
+    repeat (H_RESET_CYCLES) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
   endtask
@@ -205,9 +209,10 @@
   localparam bit [7:0] REG_STATUS     = 8'h04;
   localparam bit [7:0] REG_IRQ_STATUS = 8'h08;
 
-  localparam bit [31:0] CMD_HOLD  = 32'd1;
-  localparam bit [31:0] CMD_SLEEP = 32'd2;
-  localparam bit [31:0] CMD_WAKE  = 32'd3;
+  localparam bit [31:0] CMD_HOLD     = 32'd1;
+  localparam bit [31:0] CMD_SLEEP    = 32'd2;
+  localparam bit [31:0] CMD_WAKE     = 32'd3;
+  localparam bit [31:0] CMD_SNAPSHOT = 32'd4;
 
   task automatic ahb_transfer(bit write, bit [7:0] address, bit [31:0] wdata, output logic [31:0] rdata);
     @(negedge hclk);

@@ -11,7 +11,8 @@ Each run that decided something has a short record beside this file. The
 table below lists every run with the stage it reached. WNS and TNS are for
 clk_sf at the slow corner, hold is the worst hold slack at the fast corner,
 overflow is the global router's, and DRC counts the router's violations.
-A dash means the stage did not produce the figure.
+A dash means the stage did not produce the figure. The project's own checks
+on the final netlists of sign-off runs are recorded as ck-N.
 
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC          Area (um2)

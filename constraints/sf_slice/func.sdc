@@ -8,6 +8,9 @@ create_clock -name clk_sf -period 1000 [get_ports clk_sf]
 set_clock_uncertainty -setup 30 [get_clocks clk_sf]
 set_clock_uncertainty -hold 8 [get_clocks clk_sf]
 
+# Clock-path slew, every corner
+set_max_transition -clock_path 90 [get_clocks clk_sf]
+
 # ---------------------------------------------------------------- variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

@@ -13,6 +13,9 @@ create_clock -name hclk -period 4000 [get_ports hclk]
 set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
+# ---------------------------------------------------------------- clock-path slew
+set_max_transition -clock_path 90 [all_clocks]
+
 # ---------------------------------------------------------------- variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

@@ -10,6 +10,9 @@ create_clock -name hclk   -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock-path slew, every corner
+set_max_transition -clock_path 90 [all_clocks]
+
 # ---------------------------------------------------------------- variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
