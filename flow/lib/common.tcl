@@ -121,3 +121,35 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -digits 1 -corner $early > $build_dir/reports/$stage.hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/$stage.limits.txt
 }
+
+# ---------------------------------------------------------------- router markers
+# A few markers left in a crowded corner are cleared by routing the wires of
+# their nets anew, with another seed each round. Returns the markers left.
+proc clear_markers {markers drc_report bottom_layer top_layer seed} {
+    set round 0
+    while {$markers > 0 && $round < 2} {
+        incr round
+        set names {}
+        set in [open $drc_report r]
+        foreach line [split [read $in] \n] {
+            foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
+        }
+        close $in
+        set names [lsort -unique $names]
+        global_route -start_incremental
+        foreach name $names {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -or_seed [expr {$seed + $round}] -output_drc $drc_report -verbose 0
+        set markers [finish_route]
+        puts "router: $markers markers left after routing [llength $names] nets anew"
+    }
+    return $markers
+}

@@ -26,8 +26,9 @@ run_hook after_global_place
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+foreach tie_pin $tie_pins {
+    repair_tie_fanout -separation 2 $tie_pin
+}
 detailed_placement
 
 estimate_parasitics -placement

@@ -105,8 +105,12 @@ set scan_row_bin       2.16
 # ---------------------------------------------------------------- placement
 set place_density      0.62
 set port_buffer        BUFx2_ASAP7_75t_R
-set tie_low            {TIELOx1_ASAP7_75t_R L}
-set tie_high           {TIEHIx1_ASAP7_75t_R H}
+# Synthesis may take its tie cells from any flavour, so every flavour's
+# ties are split, one for each load.
+set tie_pins {}
+foreach flavour {R L SL} {
+    lappend tie_pins TIELOx1_ASAP7_75t_$flavour/L TIEHIx1_ASAP7_75t_$flavour/H
+}
 set setup_margin       0
 set hold_margin        10
 

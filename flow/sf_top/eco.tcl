@@ -138,10 +138,13 @@ global_route -end_incremental
 if {$changed} {
     set top_layer [lindex [split $signal_layers -] 1]
     set bottom_layer [lindex [split $signal_layers -] 0]
+    set drc_report $build_dir/reports/$eco_out.drc.rpt
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $build_dir/reports/$eco_out.drc.rpt -verbose 0
+        -output_drc $drc_report -verbose 0
     set markers [finish_route]
     puts "eco: $markers markers left"
+
+    set markers [clear_markers $markers $drc_report $bottom_layer $top_layer 3]
     if {$markers > 0} {
         error "eco: $markers router markers left"
     }

@@ -39,15 +39,18 @@ proc snap_up {value step} {
 # ---------------------------------------------------------------- spine
 # The slices of columns 0 and 1 form the western half. Each of their signal
 # nets runs along the spine to the router, the crossbar or the power
-# controller, and nets that reach several slices (the request broadcast)
-# count once.
+# controller, and nets that reach several slices count once. The request
+# broadcast reaches each column through its own copy of one spine word, so
+# only column 0's copy is counted.
 set crossing [dict create]
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
     if {$index % 4 > 1} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {[[$iterm getMTerm] getName] in {clk_sf scan_en}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {clk_sf scan_en}} continue
+        if {$index % 4 == 1 && [string match {req_data*} $pin]} continue
         dict set crossing [$net getName] 1
     }
 }

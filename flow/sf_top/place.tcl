@@ -128,8 +128,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $port_resized port buffers sized to [regsub {_ASAP7.*} $port_buffer {}], $port_moved tied ones moved to their ports"
 
-repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+foreach tie_pin $tie_pins {
+    repair_tie_fanout -separation 2 $tie_pin
+}
 detailed_placement
 
 estimate_parasitics -placement

@@ -41,12 +41,14 @@ check_antennas
 # cleared. Seed 3 closes the route.
 set top_layer [lindex [split $signal_layers -] 1]
 set bottom_layer [lindex [split $signal_layers -] 0]
+set drc_report $build_dir/reports/6_route.drc.rpt
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 3 \
-    -output_drc $build_dir/reports/6_route.drc.rpt -verbose 0
+    -output_drc $drc_report -verbose 0
 
 # Extraction in the ECO refuses a layout with a short.
 set markers [finish_route]
 puts "route: $markers markers left"
+set markers [clear_markers $markers $drc_report $bottom_layer $top_layer 3]
 if {$markers > 0} {
     error "route: $markers router markers left"
 }

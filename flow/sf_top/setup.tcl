@@ -145,8 +145,12 @@ set long_net_span      120.0
 set long_net_layers    M4-M7
 set repeater_spacing   150
 set weak_repeaters     {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_* INVx1_ASAP7_75t_* INVx2_ASAP7_75t_* INVx3_ASAP7_75t_*}
-set tie_low            {TIELOx1_ASAP7_75t_R L}
-set tie_high           {TIEHIx1_ASAP7_75t_R H}
+# Synthesis may take its tie cells from any flavour, so every flavour's
+# ties are split, one for each load.
+set tie_pins {}
+foreach flavour {R L SL} {
+    lappend tie_pins TIELOx1_ASAP7_75t_$flavour/L TIEHIx1_ASAP7_75t_$flavour/H
+}
 
 # ---------------------------------------------------------------- clock tree
 # clk_sf enters on the west edge and runs the length of the spine, so the
