@@ -85,7 +85,7 @@ chain_length = $(shell grep -F 'flops from $(2) to $(3)' $(1) 2>/dev/null | tail
         check-clock-slew check-clock-slew-one check-clock-slew-negative \
         check-level-figures check-level-figures-negative \
         check-macro-power check-macro-power-negative check-sweep-power check-sweep-power-negative \
-        macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative
+        macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative check-take-spacing-negative
 
 checks-rtl: check-reset-rtl check-power-cycle-rtl check-isolation-rtl
 
@@ -96,7 +96,7 @@ checks: check-reset-rtl check-reset-synth check-reset-final check-power-cycle-rt
 checks-negative: check-reset-negative check-power-cycle-negative check-scan-case check-scan-negative \
                  check-flat-timing-negative check-clock-slew-negative check-level-figures-negative \
                  check-macro-power-negative check-sweep-power-negative check-upf-negative \
-                 check-isolation-negative
+                 check-isolation-negative check-take-spacing-negative
 
 # ============================================================================
 # Cell models
@@ -175,6 +175,18 @@ check-isolation-rtl:
 check-isolation-negative:
 	$(call isolation_run,$(CHECKS)/isolation/negative,$(patsubst rtl/sf_clamp.sv,tests/cases/isolation/sf_clamp.sv,$(ISOLATION_FILES)))
 	$(call expect_fail,$(CHECKS)/isolation/negative/run.log,^BENCH FAIL)
+
+# A merge that takes one slice every five cycles, against the six that the
+# take spacing check of the evict run holds it to
+TAKE_SPACING_FILES := -v $(KIT_SEQ) $(patsubst rtl/sf_bi_merge.sv,tests/cases/take_spacing/sf_bi_merge.sv,$(TOP_RTL_FILES)) \
+                      tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv tb/sf_ref_model.sv tb/sf_tb.sv
+
+check-take-spacing-negative:
+	@mkdir -p $(CHECKS)/take_spacing
+	@printf '%s\n' $(TAKE_SPACING_FILES) > $(CHECKS)/take_spacing/files.f
+	@$(CHECK_SIM) -f $(CHECKS)/take_spacing/files.f --top sf_tb --timescale 1ns/1ps +test=evict +period_ns=1 \
+	  > $(CHECKS)/take_spacing/run.log 2>&1; tail -1 $(CHECKS)/take_spacing/run.log
+	$(call expect_fail,$(CHECKS)/take_spacing/run.log,victims 5 cycles apart on bi_data)
 
 # ============================================================================
 # Power cycle with unknown slice outputs
