@@ -376,9 +376,13 @@ The faults found are listed below.
      - Section 3.6 gives the sustained rate as the lowest of half a victim
        a cycle, a sixth for each slice that evicts, and the rate that the
        acknowledgements allow.
-     - Not covered. evict still holds each slice to the former quarter of a
-       victim a cycle, and no run measures the spacing of takes from one
-       slice.
+     - evict, which holds each slice to a sixth of a victim a cycle and
+       requires one or two slices evicting alone to reach it (0.167 each in
+       tp-tb1). Every run checks that two victims of one slice appear on
+       ``bi_data`` at least six cycles apart, and evict prints the smallest
+       spacing (6 in tp-tb1). A merge that chooses from the input register's
+       valid takes every five cycles and fails evict and victims on this
+       check alone.
    * - 35
      - The credit return is not registered at the top. It crosses the spine
        in one cycle from an outer slice's credit register to the counters
@@ -400,5 +404,5 @@ The faults found are listed below.
      - The gate is enabled by the clamped ``bi_valid`` while the register's
        own valid is low, so the same word loads in the same cycle, once per
        victim (specification, section 10.4).
-     - victims and evict, whose victims are unchanged at the ports, and
-       the top's sign-off power
+     - victims and evict on the RTL with the change, whose victims are
+       unchanged at the ports (tp-tb1), and the top's sign-off power

@@ -1186,10 +1186,19 @@ victims    ``bi_ready`` held low with victims queued, then LOOKUPs of the victim
            share only a victim's low tag bits. Acknowledges delayed, with
            LOOKUPs between the second beat and the acknowledge. Two-entry
            merges looked up by one member's sectors, and the victim choice
-           with every way at one level
+           with every way at one level. Acknowledges in consecutive cycles to
+           three entries of one slice and to three slices, with each victim
+           looked up in every cycle that its bank allows. A LOOKUP answered
+           before the acknowledge reports the victim, and one accepted after
+           it does not
 evict      Eviction-heavy FILLs with ``bi_ready`` low and slow acknowledges.
-           LOOKUPs from other ports keep completing, and the eviction rate stays
-           within half a victim a cycle
+           LOOKUPs from other ports keep completing, the eviction rate stays
+           within half a victim a cycle and no slice exceeds a sixth. One
+           slice and then two evict alone with quick acknowledges, and each
+           must reach 95% of a sixth of a victim a cycle. Prints ``FIGURE
+           take_spacing_cycles``, the fewest cycles between the first beats
+           of two victims of one slice on ``bi_data``, which every run holds
+           to at least six
 stream     Each port streams a 32 KB block into its own bank at one request a
            cycle. One port holds ``rsp_ready`` low while the others continue,
            and then takes the answers of four slices in round-robin order
@@ -1223,6 +1232,16 @@ random     Constrained random operations, ports, commands and resets with every
 isolation  A slice whose sweep fails, with its outputs then driven active behind
            the clamps (below). Runs among the project's checks
 ========== ========================================================================
+
+On the RTL of commit 292f710, run tp-tb1 passed all twelve runs at the top
+with 100% of lines (962) and branches (323) covered, and run sl-tb1 passed
+them for the slice with 100% of its lines (477) and branches (173)
+covered. The evict run of tp-tb1 measured 0.500 victims a cycle for the
+cluster, 0.167 for one slice evicting alone and for each of two, and a
+smallest spacing of 6 cycles. In run tp-mu1 the runs caught 28 of 30
+mutants over all modules and 20 of 20 in control logic, and the two
+survivors are those of the merge counter and the router credits listed
+below.
 
 The macro model fills every word with garbage when ``pwr_sf_ack`` falls,
 because the macros lose their contents while VDD_SF is off. A set that a

@@ -45,6 +45,10 @@ package sf_ref_model;
   // must no longer see the victim. In the same cycle the outcome is free.
   localparam int ACK_GRACE = 0;
 
+  // The top takes from one slice at most once in this many cycles, so two
+  // victims of one slice appear on bi_data at least this far apart.
+  localparam int TAKE_SPACING = 6;
+
   // One state of a set, and the operation that produced it
   class set_version;
     way_t    ways [WAYS];
@@ -204,6 +208,10 @@ package sf_ref_model;
     // Slices whose sweep failed, answered by the top until rst_sf_n
     bit [SLICES-1:0] isolated;
 
+    // First beats of victims on bi_data, per slice
+    longint     shown_cycle [SLICES];
+    longint     min_spacing;
+
     // Statistics
     longint     stat_merges_step3;
     longint     stat_merges_step4;
@@ -211,6 +219,7 @@ package sf_ref_model;
     longint     stat_hits;
 
     function new();
+      min_spacing = -1;
       reset_all();
     endfunction
 
@@ -246,6 +255,7 @@ package sf_ref_model;
       wiped = 0;
       deferred.delete();
       isolated = '0;
+      foreach (shown_cycle[s]) shown_cycle[s] = -1;
     endfunction
 
     // The rail went down: every way is swept on the way up
@@ -1191,6 +1201,20 @@ package sf_ref_model;
       end
       return $sformatf("victim id %02h region %09h level %0d holders %h bitmap %08h was never evicted",
                        id, region, level, holders, bitmap);
+    endfunction
+
+    // A victim's first beat appeared on bi_data. A held beat is not a new one.
+    function string victim_shown(int slice, longint cycle);
+      longint last;
+      last = shown_cycle[slice];
+      shown_cycle[slice] = cycle;
+      if (last < 0) return "";
+      if (min_spacing < 0 || cycle - last < min_spacing) min_spacing = cycle - last;
+      if (cycle - last < TAKE_SPACING) begin
+        return $sformatf("slice %0d victims %0d cycles apart on bi_data, at least %0d expected",
+                         slice, cycle - last, TAKE_SPACING);
+      end
+      return "";
     endfunction
 
     function void acknowledge(int id, longint cycle);

@@ -256,6 +256,14 @@ module sf_tb;
   int        ack_ids         [$];
   longint    ack_due         [$];
   int        held_acks       [$];
+  longint    ack_cycle_of    [int];
+
+  // Answers to LOOKUPs of watched regions
+  bit [35:0] watch_regions   [$];
+  bit [35:0] seen_region     [$];
+  longint    seen_accept     [$];
+  bit [3:0]  seen_holders    [$];
+  longint    seen_answer     [$];
 
   // Regulator
   int        regulator_rise;
@@ -552,6 +560,14 @@ module sf_tb;
           last_accept[port] = model.pending[key].accept_cycle;
           last_answer[port] = cycle;
           if (slice_watch[port]) slice_order[port].push_back(model.pending[key].set_index >> 9);
+          foreach (watch_regions[i]) begin
+            if (model.pending[key].op == OP_LOOKUP && model.pending[key].req.region == watch_regions[i]) begin
+              seen_region.push_back(watch_regions[i]);
+              seen_accept.push_back(model.pending[key].accept_cycle);
+              seen_holders.push_back(rsp.holders);
+              seen_answer.push_back(cycle);
+            end
+          end
         end
         last_response[port] = rsp;
         problem = model.respond(port, rsp, cycle);
@@ -572,6 +588,12 @@ module sf_tb;
     if (!checks_on) return;
     if (bi_hold && (bi_valid !== 1'b1 || bi_data !== bi_held)) begin
       fail("bi_ beat withdrawn or changed before its transfer");
+    end
+    // New first beats, taken or not, for the spacing of takes
+    if (rst_sf_n === 1'b1 && bi_valid === 1'b1 && bi_data[63] === 1'b0 && !bi_hold) begin
+      string problem;
+      problem = model.victim_shown(int'(bi_data[62:60]), cycle);
+      if (problem != "") fail(problem);
     end
     if (rst_sf_n === 1'b1 && bi_valid === 1'b1 && bi_ready === 1'b1) begin
       if ($isunknown(bi_data)) fail("bi_data unknown during a transfer");
@@ -623,6 +645,7 @@ module sf_tb;
       ack_valid_next = 1'b1;
       ack_id_next = ack_ids[chosen][6:0];
       model.acknowledge(ack_ids[chosen], cycle + 1);
+      ack_cycle_of[ack_ids[chosen]] = cycle + 1;
       ack_ids.delete(chosen);
       ack_due.delete(chosen);
     end else begin
@@ -1554,7 +1577,96 @@ module sf_tb;
     ack_hold = 0;
     pair_merges(0);
     victim_levels(0);
+    back_to_back_acks('{4, 4, 4});
+    back_to_back_acks('{1, 6, 7});
     check_counters("victims");
+  endtask
+
+  // Three victims acknowledged in consecutive cycles while ports 0 to 2 look
+  // each one up in every cycle they can. A LOOKUP answered before its
+  // victim's acknowledge reports the victim and one accepted after it does
+  // not. One accepted by then but answered later may give either answer.
+  task automatic back_to_back_acks(int slices [3]);
+    bit [35:0] regions [3];
+    bit [3:0]  holders [3];
+    int        ids     [3];
+    longint    first;
+    ack_hold = 1;
+    bi_ready_mode = READY_HIGH;
+
+    // A full set per victim, then one fill that evicts way 0
+    for (int v = 0; v < 3; v++) begin
+      int bank;
+      int set;
+      bank = v & 1;
+      set = 8'hB0 + v;
+      regions[v] = region_in(slices[v], bank, set, 0, 0);
+      holders[v] = 4'h1 << v;
+      send(0, build(OP_FILL, v[1:0], regions[v], 32'h0000_FFFF));
+      for (int block = 1; block <= WAYS; block++) begin
+        send(0, build(OP_FILL, 2'd3, region_in(slices[v], bank, set, block, 0), 32'hFFFF_0000));
+      end
+    end
+    wait_idle(8000, 0);
+    wait_victim();
+    cycles(40);
+    if (held_acks.size() != 3) fail($sformatf("%0d victims on bi_, 3 expected", held_acks.size()));
+    foreach (regions[v]) begin
+      ids[v] = -1;
+      for (int i = 0; i < model.victims[slices[v]].size(); i++) begin
+        victim_entry victim;
+        victim = model.victims[slices[v]][i];
+        if (victim.region == regions[v] && victim.sent && !victim.acked) ids[v] = victim.id;
+      end
+      if (ids[v] < 0) fail($sformatf("victim of region %09h not sent", regions[v]));
+    end
+
+    // LOOKUPs in every cycle, acknowledges in three consecutive cycles
+    foreach (regions[v]) watch_regions.push_back(regions[v]);
+    seen_region.delete();
+    seen_accept.delete();
+    seen_holders.delete();
+    seen_answer.delete();
+    first = cycle + 2;
+    for (int i = 0; i < 30; i++) begin
+      for (int v = 0; v < 3; v++) send(v, build(OP_LOOKUP, 0, regions[v], 32'hFFFF_FFFF), first + i);
+    end
+    held_acks.delete();
+    for (int v = 0; v < 3; v++) begin
+      ack_ids.push_back(ids[v]);
+      ack_due.push_back(first + 20 + v);
+    end
+    wait_idle();
+    watch_regions.delete();
+
+    foreach (regions[v]) begin
+      longint acked;
+      bit     at_previous;
+      bit     at_next;
+      acked = ack_cycle_of[ids[v]];
+      at_previous = 0;
+      at_next = 0;
+      foreach (seen_region[i]) begin
+        if (seen_region[i] != regions[v]) continue;
+        if (seen_answer[i] < acked && (seen_holders[i] & holders[v]) != holders[v]) begin
+          fail($sformatf("LOOKUP of victim %02h answered at %0d, before its acknowledge at %0d, missed it",
+                         ids[v], seen_answer[i], acked));
+        end
+        if (seen_accept[i] > acked && (seen_holders[i] & holders[v]) != 0) begin
+          fail($sformatf("LOOKUP of victim %02h accepted at %0d, after its acknowledge at %0d, reported it",
+                         ids[v], seen_accept[i], acked));
+        end
+        at_previous |= seen_answer[i] == acked - 1 || seen_answer[i] == acked - 2;
+        at_next |= seen_accept[i] == acked + 1 || seen_accept[i] == acked + 2;
+      end
+
+      // Ports 0 and 2 share a bank in one slice, so each is served every other cycle
+      if (!at_previous || !at_next) begin
+        fail($sformatf("no LOOKUP of victim %02h answered in the two cycles before its acknowledge, or accepted in the two after it",
+                       ids[v]));
+      end
+    end
+    ack_hold = 0;
   endtask
 
   // Step 4 merges of pairs at neighbouring ways and one way apart, with one
@@ -1691,14 +1803,56 @@ module sf_tb;
     cycles(1200);
     $display("FIGURE evictions_per_cycle %0.3f", real'(bi_victims - victims_before) / (cycle - start));
     if (bi_victims - victims_before > (cycle - start) / 2 + 1) fail("more than half a victim a cycle");
+    slice_rates(slice_before, start);
+    wait_idle(20000);
+
+    // One slice and then two evicting alone, with quick acknowledges
+    busy_slices(1);
+    busy_slices(2);
+    $display("FIGURE take_spacing_cycles %0d", model.min_spacing);
+    if (model.min_spacing < 0) fail("no two victims of one slice seen on bi_data");
+    check_counters("evict");
+  endtask
+
+  // No slice above a sixth of a victim a cycle
+  function automatic void slice_rates(longint slice_before [SLICES], longint start);
     foreach (slice_before[slice]) begin
-      if (bi_slice_victims[slice] - slice_before[slice] > (cycle - start) / 4 + BIQ_DEPTH) begin
+      if (bi_slice_victims[slice] - slice_before[slice] > (cycle - start) / TAKE_SPACING + 1) begin
         fail($sformatf("slice %0d sent %0d victims in %0d cycles", slice,
                        bi_slice_victims[slice] - slice_before[slice], cycle - start));
       end
     end
+  endfunction
+
+  // The acknowledges come back within 4 to 12 cycles, so the queue never
+  // fills and each busy slice should send exactly at the take spacing.
+  task automatic busy_slices(int count);
+    int     busy [2] = '{2, 5};
+    longint slice_before [SLICES];
+    longint start;
+    ack_delay_min = 4;
+    ack_delay_max = 12;
+    bi_ready_mode = READY_HIGH;
+    for (int port = 0; port < PORTS; port++) begin
+      gen_slice[port] = busy[port % count];
+      gen_bank[port] = -1;
+      stream_count[port] = 0;
+      gen_mode[port] = GEN_EVICT;
+    end
+    cycles(300);
+    foreach (slice_before[slice]) slice_before[slice] = bi_slice_victims[slice];
+    start = cycle;
+    cycles(900);
+    for (int i = 0; i < count; i++) begin
+      real rate;
+      rate = real'(bi_slice_victims[busy[i]] - slice_before[busy[i]]) / (cycle - start);
+      $display("FIGURE evictions_per_cycle_slice%0d_of_%0d %0.3f", busy[i], count, rate);
+      if (rate < 0.95 / TAKE_SPACING) begin
+        fail($sformatf("slice %0d sent %0.3f victims a cycle alone, below a sixth", busy[i], rate));
+      end
+    end
+    slice_rates(slice_before, start);
     wait_idle(20000);
-    check_counters("evict");
   endtask
 
   // ==========================================================================
