@@ -83,10 +83,71 @@ puts "eco: $port_buffers port buffers"
 
 # Setup repair runs only where setup fails, since on a met clock it trades
 # the slack in hand for area and reopens thousands of routed nets.
+# The general slew repair on extracted wires sharpens the edges of thousands
+# of nets that run over the slices, and its buffers cost more setup slack
+# than it had (+14.5 ps to -363 ps on the first column-stage layout). It is
+# kept only where it costs no setup. Otherwise each net with a pin over its
+# slew limit gets one strong buffer midway between its driver and its loads.
+set slew_buffer BUFx12f_ASAP7_75t_R
+
+proc midway_buffers {report} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set in [open $report r]
+    foreach line [split [read $in] \n] {
+        if {![string match {*VIOLATED*} $line]} continue
+        set pin [lindex $line 0]
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        dict set nets [[$iterm getNet] getName] 1
+    }
+    close $in
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getLocation]
+            } else {
+                lappend loads [[$iterm getInst] getLocation]
+            }
+        }
+        if {$driver eq {} || ![llength $loads]} continue
+        set x 0.0
+        set y 0.0
+        foreach load $loads {
+            set x [expr {$x + [lindex $load 0]}]
+            set y [expr {$y + [lindex $load 1]}]
+        }
+        set x [expr {([lindex $driver 0] + $x / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set y [expr {([lindex $driver 1] + $y / [llength $loads]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell $::slew_buffer -net $name -location [list $x $y] \
+            -buffer_name slew_buffer -net_name slew_net
+    }
+    return [dict size $nets]
+}
+
 global_route -start_incremental
 if {$functional} {
     set_dont_use $weak_repeaters
+    set late [lindex $corners 0]
+    set setup_before [worst_slack -max -corner $late]
+    begin_trial
     repair_design
+    set setup_after [worst_slack -max -corner $late]
+    if {$setup_after < min($setup_before, $setup_margin)} {
+        end_trial -undo
+        report_check_types -max_slew -violators > $build_dir/reports/$eco_out.slew.txt
+        set buffered [midway_buffers $build_dir/reports/$eco_out.slew.txt]
+        puts [format "eco: slew repair taken back (setup %.1f to %.1f ps), %d nets buffered midway" \
+            $setup_before $setup_after $buffered]
+    } else {
+        end_trial -keep
+    }
     foreach corner $corners {
         if {[worst_slack -max -corner $corner] < $setup_margin} {
             repair_timing -setup -setup_margin $setup_margin
