@@ -17,6 +17,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 repair_clock_nets
+estimate_parasitics -placement
+puts "clock: [strengthen_clock_gates $max_clock_slew] clock gates strengthened"
 run_hook after_clock_tree
 
 # ---------------------------------------------------------------- constraints again

@@ -102,6 +102,9 @@ proc midway_buffers {report} {
         if {$inst eq "NULL"} continue
         set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        # Clock nets are left to the clock gates' sizing above.
+        if {[string match {*clk*} [[$iterm getNet] getName]] || [string match {clkbuf*} [$inst getName]]
+            || [string match {ICG*} [[$inst getMaster] getName]]} continue
         dict set nets [[$iterm getNet] getName] 1
     }
     close $in
@@ -133,6 +136,7 @@ proc midway_buffers {report} {
 
 global_route -start_incremental
 if {$functional} {
+    puts "eco: [strengthen_clock_gates $max_clock_slew] clock gates strengthened"
     set_dont_use $weak_repeaters
     set late [lindex $corners 0]
     set setup_before [worst_slack -max -corner $late]
