@@ -71,11 +71,14 @@ run_hook top_long_nets
 
 estimate_parasitics -placement
 set_dont_use $weak_repeaters
-repair_design -max_wire_length $repeater_spacing
+repair_design -max_wire_length $repeater_spacing -case_ports
 
 # ---------------------------------------------------------------- repair
+# test_mode and scan_en are constant in every mode, so repair would leave
+# their nets, which reach every slice and every clamp, without buffers
+# (1 ns of slew on test_mode). -case_ports buffers them as well.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # ---------------------------------------------------------------- output port buffers
 # Output ports lie a slice row or more from the spine, where no cell can
