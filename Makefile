@@ -159,10 +159,14 @@ equiv-slice: $(SLICE)/4_place.v $(SYN_SLICE)/reference.v
 # slice run would otherwise empty build/signoff/sf_slice while the top's
 # levels check reads it.
 SIGNOFF_LOCK := $(BUILD)/signoff/.lock
+
+# A run that moves the main figures must record them (SIGNOFF_FLAGS=--record),
+# and runs/signoff.csv is then committed.
+SIGNOFF_FLAGS ?=
 signoff_turn  = $(if $(SIGNOFF_HELD),,mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK))
 
 signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef
-	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(THREADS) --out $(BUILD)/signoff/sf_slice
+	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
 
 clean-slice:
 	rm -rf $(SYN_SLICE) $(SLICE)
