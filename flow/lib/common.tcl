@@ -153,24 +153,3 @@ proc clear_markers {markers drc_report bottom_layer top_layer seed} {
     }
     return $markers
 }
-
-# ---------------------------------------------------------------- clock gates
-# The tree builder keeps the RTL's ICGx1 cells, which cannot drive the wire
-# to a sub-tree that placement left a few tens of microns away. A clock gate
-# whose output slew is over the limit is replaced by its ICGx4 twin, which
-# the repairs may not choose themselves. Returns the gates replaced.
-proc strengthen_clock_gates {limit} {
-    set swapped 0
-    foreach pin [get_pins -hierarchical -quiet */GCLK] {
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $limit} continue
-        set name [get_full_name $pin]
-        set inst [[ord::get_db_block] findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-        if {$inst eq "NULL"} continue
-        set master [[$inst getMaster] getName]
-        if {![regsub {^ICGx[0-9]+_} $master ICGx4_ stronger] || $stronger eq $master} continue
-        replace_cell [$inst getName] $stronger
-        incr swapped
-    }
-    return $swapped
-}

@@ -18,7 +18,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
-puts "clock: [strengthen_clock_gates $max_clock_slew] clock gates strengthened"
+puts "clock: [strengthen_clock_drivers $max_clock_slew] clock drivers strengthened"
 run_hook after_clock_tree
 
 # ---------------------------------------------------------------- constraints again

@@ -47,42 +47,6 @@ set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco before
 
-# ---------------------------------------------------------------- repair
-set before [net_records]
-set masters [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# A port that switches must meet a buffer or an inverter first, so that its
-# load and drive are the ones that its budget assumes. Placement leaves a few
-# ports wired straight to logic (a clamp gate, a slice pin, a scan flop), and
-# these get their buffer here.
-set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-    set plain 0
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match TIE* $master]} {
-            set plain 0
-            break
-        }
-        if {![string match BUF* $master] && ![string match INV* $master]} {
-            set plain 1
-        }
-    }
-    if {$plain} {
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
-        incr port_buffers
-    }
-}
-puts "eco: $port_buffers port buffers"
-
-# Setup repair runs only where setup fails, since on a met clock it trades
-# the slack in hand for area and reopens thousands of routed nets.
 # The general slew repair on extracted wires sharpens the edges of thousands
 # of nets that run over the slices, and its buffers cost more setup slack
 # than it had (+14.5 ps to -363 ps on the first column-stage layout). It is
@@ -134,91 +98,147 @@ proc midway_buffers {report} {
     return [dict size $nets]
 }
 
-global_route -start_incremental
-if {$functional} {
-    puts "eco: [strengthen_clock_gates $max_clock_slew] clock gates strengthened"
-    set_dont_use $weak_repeaters
-    set late [lindex $corners 0]
-    set setup_before [worst_slack -max -corner $late]
-    begin_trial
-    repair_design
-    set setup_after [worst_slack -max -corner $late]
-    if {$setup_after < min($setup_before, $setup_margin)} {
-        end_trial -undo
-        report_check_types -max_slew -violators > $build_dir/reports/$eco_out.slew.txt
-        set buffered [midway_buffers $build_dir/reports/$eco_out.slew.txt]
-        puts [format "eco: slew repair taken back (setup %.1f to %.1f ps), %d nets buffered midway" \
-            $setup_before $setup_after $buffered]
-    } else {
-        end_trial -keep
+# ---------------------------------------------------------------- repair
+# The functional pass repairs in up to two rounds, each routed and extracted
+# again, since the second route of a few thousand nets can take back the
+# few picoseconds that the first repair gained. Setup repair aims at a small
+# margin for the same reason.
+set eco_setup_margin 5
+set rounds [expr {$functional ? 2 : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+    if {$round > 1} {
+        set open 0
+        foreach corner $corners {
+            if {[worst_slack -max -corner $corner] < $setup_margin || [worst_slack -min -corner $corner] < 0} {
+                set open 1
+            }
+        }
+        if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+            set open 1
+        }
+        if {!$open} break
     }
-    foreach corner $corners {
-        if {[worst_slack -max -corner $corner] < $setup_margin} {
-            repair_timing -setup -setup_margin $setup_margin
-            break
+    set before [net_records]
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    # A port that switches must meet a buffer or an inverter first, so that its
+    # load and drive are the ones that its budget assumes. Placement leaves a few
+    # ports wired straight to logic (a clamp gate, a slice pin, a scan flop), and
+    # these get their buffer here.
+    set port_buffers 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+        set plain 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match TIE* $master]} {
+                set plain 0
+                break
+            }
+            if {![string match BUF* $master] && ![string match INV* $master]} {
+                set plain 1
+            }
+        }
+        if {$plain} {
+            insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+            incr port_buffers
         }
     }
-    unset_dont_use $weak_repeaters
-}
+    puts "eco: $port_buffers port buffers"
 
-# The shift pass repairs the hold of paths from the ports alone, since only
-# the ports' checks differ in shift. Any other change there would spend
-# functional setup slack, which its session cannot see, and with scan enable
-# left free it also times functional paths against the shift budgets.
-if {!$functional} {
-    set_false_path -hold -from [all_registers]
-}
-repair_timing -hold -hold_margin $hold_margin
-
-# Cells that the repair left as they were stay where they are, so that only
-# new and resized cells move and few routed nets are opened.
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-set after [net_records]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Setup repair runs only where setup fails, since on a met clock it trades
+    # the slack in hand for area and reopens thousands of routed nets.
+    global_route -start_incremental
+    if {$functional} {
+        puts "eco: [strengthen_clock_drivers $max_clock_slew] clock drivers strengthened"
+        set_dont_use $weak_repeaters
+        set late [lindex $corners 0]
+        set setup_before [worst_slack -max -corner $late]
+        begin_trial
+        repair_design
+        set setup_after [worst_slack -max -corner $late]
+        if {$setup_after < min($setup_before, $setup_margin)} {
+            end_trial -undo
+            report_check_types -max_slew -violators > $build_dir/reports/$eco_out.slew.txt
+            set buffered [midway_buffers $build_dir/reports/$eco_out.slew.txt]
+            puts [format "eco: slew repair taken back (setup %.1f to %.1f ps), %d nets buffered midway" \
+                $setup_before $setup_after $buffered]
+        } else {
+            end_trial -keep
+        }
+        foreach corner $corners {
+            if {[worst_slack -max -corner $corner] < $setup_margin} {
+                repair_timing -setup -setup_margin $eco_setup_margin
+                break
+            }
+        }
+        unset_dont_use $weak_repeaters
     }
-    incr changed
-}
-puts "eco: $changed nets to route again"
 
-# ---------------------------------------------------------------- route again
-global_route -end_incremental
-if {$changed} {
-    set top_layer [lindex [split $signal_layers -] 1]
-    set bottom_layer [lindex [split $signal_layers -] 0]
-    set drc_report $build_dir/reports/$eco_out.drc.rpt
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-        -output_drc $drc_report -verbose 0
-    set markers [finish_route]
-    puts "eco: $markers markers left"
-
-    set markers [clear_markers $markers $drc_report $bottom_layer $top_layer 3]
-    if {$markers > 0} {
-        error "eco: $markers router markers left"
+    # The shift pass repairs the hold of paths from the ports alone, since only
+    # the ports' checks differ in shift. Any other change there would spend
+    # functional setup slack, which its session cannot see, and with scan enable
+    # left free it also times functional paths against the shift budgets.
+    if {!$functional} {
+        set_false_path -hold -from [all_registers]
     }
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Cells that the repair left as they were stay where they are, so that only
+    # new and resized cells move and few routed nets are opened.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set after [net_records]
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr changed
+    }
+    puts "eco: $changed nets to route again"
+
+    # ---------------------------------------------------------------- route again
+    global_route -end_incremental
+    if {$changed} {
+        set top_layer [lindex [split $signal_layers -] 1]
+        set bottom_layer [lindex [split $signal_layers -] 0]
+        set drc_report $build_dir/reports/$eco_out.drc.rpt
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+            -output_drc $drc_report -verbose 0
+        set markers [finish_route]
+        puts "eco: $markers markers left"
+
+        set markers [clear_markers $markers $drc_report $bottom_layer $top_layer 3]
+        if {$markers > 0} {
+            error "eco: $markers router markers left"
+        }
+    }
+    extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+    report_eco "round $round"
 }
 
 run_hook after_eco
 save_stage $eco_out
-
-extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco after
 report_stage $eco_out
 report_cell_classes $eco_out

@@ -368,3 +368,40 @@ proc spine_band {} {
     }
     return [list $y0 $y1]
 }
+
+# ---------------------------------------------------------------- clock drivers
+# The tree builder keeps the RTL's ICGx1 cells, which cannot drive the wire
+# to a sub-tree that placement left a few tens of microns away, and routing
+# detours in the crowded spine can leave a tree buffer's wire too slow. The
+# driver of each clock net with a pin over the limit becomes its ICGx4 or
+# BUFx12f twin, which the repairs may not choose themselves. Returns the
+# drivers replaced.
+proc strengthen_clock_drivers {limit} {
+    set block [ord::get_db_block]
+    set replaced [dict create]
+    foreach pin [get_pins -hierarchical -quiet -filter "is_clock == 1" *] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} continue
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver "NULL"
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || [dict exists $replaced [$driver getName]]} continue
+        set master [[$driver getMaster] getName]
+        if {[regsub {^ICGx[0-9]+_} $master ICGx4_ stronger] || [regsub {^BUFx[0-9]+f?_} $master BUFx12f_ stronger]} {
+            if {$stronger ne $master} {
+                replace_cell [$driver getName] $stronger
+                dict set replaced [$driver getName] 1
+            }
+        }
+    }
+    return [dict size $replaced]
+}
