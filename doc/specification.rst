@@ -805,21 +805,22 @@ outline is planned at 57%, within the two points allowed.
 ====================================== ================= =========
 Item                                   Value             State
 ====================================== ================= =========
-Synthesized cell area                  3,809 um2         measured
-Cells after routing, 1.27 times        4,837 um2         planned
+Synthesized cell area                  3,813 um2         measured
+Cells after routing, 1.27 times        4,842 um2         planned
 Macros, 10 x 16.72 x 42.0 um           7,022 um2
-Core at 57% utilization                20,807 um2
-Core, 438 rows at 1.49:1               175.986 x 118.260 um
+Core at 57% utilization                20,814 um2
+Core, 438 rows at 1.49:1               176.040 x 118.260 um
 Margin on each side                    1.08 um
-Outline                                178.146 x 120.420 um
-Die area, goal at most 21,550 um2      21,452 um2
-Cells after routing                    4,875 um2         sl-ol1
-Utilization after routing              57.2%             sl-ol1
+Outline                                178.200 x 120.420 um
+Die area, goal at most 21,550 um2      21,459 um2
+Cells after routing                    4,865 um2         sl-so2
+Utilization after routing              57.1%             sl-so2
 ====================================== ================= =========
 
-The outline follows the synthesized area, so it can move by one site. The
-slice of run sl-bt1, synthesized against the budgets of section 9, measures
-178.092 x 120.420 um (21,446 um2) at 56.5% after routing.
+The outline follows the synthesized area, so it can move by one site when
+the RTL or the budgets change. The figures measured above are those of the
+slice of run sl-so2, synthesized with five-entry request queues against the
+budgets of section 9.
 
 The long south edge carries the ports and faces the spine. Each bank's five
 macros stand in three columns (two, two and one) at its end of the slice,
@@ -844,24 +845,24 @@ below.
 Item                                   Value             State
 ====================================== ================= =========
 Channel, 19 placement sites            8.21 um
-Width, 4 outlines, 3 channels, edges   727.1 um
-Nets crossing west of the centre       1,065
-Spine at 70% of the M4 and M6 tracks   42.1 um
-Height, 2 outlines, spine, edges       281.9 um
-Die                                    727.1 x 281.9 um
+Width, 4 outlines, 3 channels, edges   741.7 um
+Nets crossing west of the centre       1,077
+Spine at 70% of the M4 and M6 tracks   42.7 um
+Height, 2 outlines, spine, edges       287.8 um
+Die                                    741.7 x 287.8 um
 ====================================== ================= =========
 
-The spine's height is set by its routing, not by its cells. The 1,065 nets
+The spine's height is set by its routing, not by its cells. The 1,077 nets
 of the four western slices cross the spine west of its centre (request
-broadcast counted once, credits, responses, victims and the western fabric
+broadcast counted once, at column 0's copy, credits, responses, victims and the western fabric
 ports). M4 and M6 give 36.5 tracks per um of spine height, and the spine is
 sized so that these nets take 70% of them. The router and crossbar sit at the spine's centre,
 each clamp, response buffer and slice interface register beside its slice,
 and the AHB-Lite block and power controller at the west end.
 
 The request broadcast and the victims cross the spine in two cycles. The
-die's edge margin is (727.1 - 4 x 174.5 - 3 x 8.21) / 2 = 2.24 um, so the
-columns stand 182.71 um apart and the die's centre is at x = 363.55 um. The
+die's edge margin is (741.7 - 4 x 178.2 - 3 x 8.21) / 2 = 2.16 um, so the
+columns stand 186.41 um apart and the die's centre is at x = 370.87 um. The
 positions below follow from these figures and set where the registers of
 the two cycles stand.
 
@@ -869,10 +870,10 @@ the two cycles stand.
 Column Slices   Column centre (x)  Centre to column   Column to farthest
                                    centre             slice pin
 ====== ======== ================== ================== ====================
-0      0 and 4  89.49 um           274.1 um           87.3 + 21.1 um
-1      1 and 5  272.20 um          91.4 um            87.3 + 21.1 um
-2      2 and 6  454.91 um          91.4 um            87.3 + 21.1 um
-3      3 and 7  637.62 um          274.1 um           87.3 + 21.1 um
+0      0 and 4  91.26 um           279.6 um           89.1 + 21.3 um
+1      1 and 5  277.67 um          93.2 um            89.1 + 21.3 um
+2      2 and 6  464.08 um          93.2 um            89.1 + 21.3 um
+3      3 and 7  650.48 um          279.6 um           89.1 + 21.3 um
 ====== ======== ================== ================== ====================
 
 The spine registers (``u_router.g_port[*].spine_word``) stay at the centre.
@@ -882,11 +883,11 @@ the floorplan keeps it in a box 60 um wide about the column centre of the
 table, between the two interface bands. The
 cycle that ends at a slice pin leaves the slice its own half of the input
 budget, so it is kept to half a slice's width and half the spine's height,
-87.3 + 21.1 = 108.4 um. The cycle from the centre, at most 274.1 um, ends at
+89.1 + 21.3 = 110.4 um. The cycle from the centre, at most 279.6 um, ends at
 a register and has the whole period. The single crossing that it replaces
-ran from the centre to the far corner of an outer slice, 361.3 + 21.1 um,
+ran from the centre to the far corner of an outer slice, 368.7 + 21.3 um,
 and ended inside the slice, so the longest crossing that ends at a slice pin
-is 274.0 um shorter.
+is 279.6 um shorter.
 
 Each slice's victim registers (``u_bi_merge.g_input[s].*``) and its
 acknowledge registers (``u_bi_merge.ack_valid[s]`` and
@@ -1090,36 +1091,37 @@ plus the period less the latest time at which the top requires the data at
 the pin. The worst of the eight slices is taken for each pin group, 50 ps
 (5% of the period) is added for changes of the top's routing and repair
 between runs and for the views against flat timing, and the sum is rounded
-up to 10 ps. The budgets from the top of run tp-rt3 at the slow corner are
-given below, with the setup slack of the slice layout of run sl-ol1 at
-each group under them.
+up to 10 ps. The budgets from the top of run tp-bt2 at the slow corner,
+which carries the column stage of section 3 and the slice outline of
+section 7.1, are given below.
 
-=========== ============================== ====== =========== ========= ===========
-Group       Ports                          Dir    Worst (ps)  Budget    Slice slack
-=========== ============================== ====== =========== ========= ===========
-request     req_valid, req_data            in     806.3       860 ps    -346.3 ps
-credit      rsp_credit                     in     434.8       490 ps    +131.6 ps
-credit      req_credit                     out    735.2       790 ps    -96.8 ps
-response    rsp_valid, rsp_data            out    680.9       740 ps    -20.9 ps
-victim      bi_take, bi_ack_valid,         in     638.5       690 ps    -135.5 ps
+=========== ============================== ====== =========== ========= ============
+Group       Ports                          Dir    Worst (ps)  Budget    tp-rt3 budget
+=========== ============================== ====== =========== ========= ============
+request     req_valid, req_data            in     359.8       410 ps    860 ps
+credit      rsp_credit                     in     327.1       380 ps    490 ps
+credit      req_credit                     out    585.5       640 ps    790 ps
+response    rsp_valid, rsp_data            out    675.7       730 ps    740 ps
+victim      bi_take, bi_ack_valid,         in     305.7       360 ps    690 ps
             bi_ack_entry
-victim      bi_valid, bi_data              out    816.5       870 ps    -234.0 ps
-power       slice_rst_n                    in     706.4       760 ps    -42.6 ps
-power       bi_idle, sweep_done            out    539.5       590 ps    -4.9 ps
-status      ev_merge, perr_valid,          out    696.8       750 ps    -58.0 ps
+victim      bi_valid, bi_data              out    329.2       380 ps    870 ps
+power       slice_rst_n                    in     577.6       630 ps    760 ps
+power       bi_idle, sweep_done            out    492.5       550 ps    590 ps
+status      ev_merge, perr_valid,          out    447.7       500 ps    750 ps
             perr_info
-scan        scan_en, scan_in, scan_out     both   \-          500, 300  \-
-=========== ============================== ====== =========== ========= ===========
+scan        scan_en, scan_in, scan_out     both   \-          500, 300  500, 300
+=========== ============================== ====== =========== ========= ============
 
-The two levels do not fit in one cycle at these budgets. The tp-rt3 top
-spends up to 816 ps of the cycle on a slice's pin paths, because its
-request broadcast and victim merge run across the spine in one cycle. The
-column register and the merge's input register of section 3 shorten the
-request and victim paths, and the budgets are derived again from the top
-that carries them. The scan ports have no functional path and keep the
-first budgets in the functional modes. Early budgets stay at 0 ps, since
-the earliest arrival at the fast corner is 38 ps after the mean register
-arrival (``rsp_credit``).
+The last column gives the budgets from the top of run tp-rt3, before the
+column stage, at which the two levels did not fit in one cycle: that top
+spent up to 816 ps of the cycle on a slice's pin paths, because its request
+broadcast and victim merge crossed the spine in one cycle. With the column
+and victim registers beside the slices, the request and victim groups need
+less than half of their former budgets, and the slice of run sl-so2 meets
+every budget at sign-off. The response group keeps most of its budget,
+because each response buffer stands between its slice and its port's
+arbiter. The scan ports have no functional path and keep the first budgets
+in the functional modes. Early budgets stay at 0 ps.
 
 10 Verification
 ===============

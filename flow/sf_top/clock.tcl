@@ -17,6 +17,33 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 repair_clock_nets
+
+# The tree builder puts the root buffer of a gated sub-tree at the centre of
+# its sinks, which for a response buffer's entry lay up to 63 um from the
+# clock gate, and an ICGx1 drove that wire with 190 to 300 ps of slew after
+# routing. Each such root buffer is moved beside its clock gate, and drives
+# the longer wire to its leaves itself.
+set block [ord::get_db_block]
+set moved 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set root [lindex $loads 0]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    lassign [$gate getLocation] x y
+    $root setLocation $x $y
+    incr moved
+}
+detailed_placement
+puts "clock: $moved gated sub-tree roots moved beside their clock gates"
 estimate_parasitics -placement
 puts "clock: [strengthen_clock_drivers $max_clock_slew] clock drivers strengthened"
 run_hook after_clock_tree
