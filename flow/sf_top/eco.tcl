@@ -52,6 +52,46 @@ report_eco before
 # than it had (+14.5 ps to -363 ps on the first column-stage layout). It is
 # kept only where it costs no setup. Otherwise each net with a pin over its
 # slew limit gets one strong buffer midway between its driver and its loads.
+# Clock nets over the clock path limit on extracted wires get a stronger
+# driver: a clock gate its ICGx4 twin and a tree buffer its BUFx12f twin.
+# The pins are read from the timer's list of slew violators, whose limit
+# tells a clock path from a data path.
+set clock_path_slew_limit 90
+proc strengthen_slow_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set report $::build_dir/reports/clock_slew_violators.txt
+    report_check_types -max_slew -violators > $report
+    set in [open $report r]
+    set lines [split [read $in] \n]
+    close $in
+    set replaced [dict create]
+    foreach line $lines {
+        if {![string match {*VIOLATED*} $line]} continue
+        set pin [lindex $line 0]
+        if {[lindex $line 1] > $limit} continue
+        set slash [string last / $pin]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver "NULL"
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL" || [dict exists $replaced [$driver getName]]} continue
+        set master [[$driver getMaster] getName]
+        if {[regsub {^ICGx[0-9]+_} $master ICGx4_ stronger] || [regsub {^BUFx[0-9]+f?_} $master BUFx12f_ stronger]} {
+            if {$stronger ne $master} {
+                replace_cell [$driver getName] $stronger
+                dict set replaced [$driver getName] 1
+            }
+        }
+    }
+    return [dict size $replaced]
+}
+
 set slew_buffer BUFx12f_ASAP7_75t_R
 
 proc midway_buffers {report} {
@@ -155,7 +195,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # the slack in hand for area and reopens thousands of routed nets.
     global_route -start_incremental
     if {$functional} {
-        puts "eco: [strengthen_clock_drivers $max_clock_slew] clock drivers strengthened"
+        puts "eco: [strengthen_slow_clock_nets $clock_path_slew_limit] clock drivers strengthened"
         set_dont_use $weak_repeaters
         set late [lindex $corners 0]
         set setup_before [worst_slack -max -corner $late]
