@@ -35,26 +35,30 @@ define layout
 endef
 
 # ---------------------------------------------------------------- equivalence
-# The placed netlist against the RTL, with scan held off and the scan output
-# taken off both sides. In the netlist the port becomes a plain wire, since
-# its buffer stays. eqcheck refuses inputs in its own folder and paths
-# through links, so it runs one folder above its inputs, in the real path.
-# $(call prove,WORK_DIR,TOP,REFERENCE,NETLIST,CLOCK,SCAN_OUT)
-define prove
+# The placed netlist against the synthesized one, register by register, with
+# scan held off and the scan output taken off both sides. Synthesis drops
+# registers that are constant from reset on. With the five-entry request
+# queues the placed netlist against the RTL ended INCONCLUSIVE after 827 s,
+# and with the reset named it had not ended after 900 s. The synthesized
+# netlist is proved against the RTL by sign-off's equivalence check.
+# $(call prove_placed,WORK_DIR,TOP,SYNTHESIZED,BOXES,NETLIST,CLOCK,SCAN_OUT)
+define prove_placed
 	rm -rf $(1) && mkdir -p $(1)/in
-	cp $(3) $(3).boxes $(1)/in/
-	sed -e '/^ *$(6),$$/d' -e 's/^ *output $(6);/ wire $(6);/' $(4) > $(1)/in/netlist.v
+	cp $(4) $(1)/in/boxes
+	sed -e 's/, $(7));/);/' -e '/^ *$(7),$$/d' -e 's/^ *output $(7);/ wire $(7);/' $(3) > $(1)/in/golden.v
+	sed -e 's/, $(7));/);/' -e '/^ *$(7),$$/d' -e 's/^ *output $(7);/ wire $(7);/' $(5) > $(1)/in/netlist.v
 	printf '%s\n' \
 	  "input_paths:" \
-	  "  - ['in/$(notdir $(3))', 'in/$(notdir $(3)).boxes']" \
-	  "  - ['in/netlist.v', 'in/$(notdir $(3)).boxes']" \
+	  "  - ['in/golden.v', 'in/boxes']" \
+	  "  - ['in/netlist.v', 'in/boxes']" \
 	  "verilog_design1_top: '$(2)'" \
 	  "verilog_design2_top: '$(2)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
+	  "mode: strict" \
+	  "registers: paired" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: ['$(5)']" \
+	  "clock: ['$(6)']" \
 	  "constants: {scan_en: 0}" \
 	  "control_rule: off" \
 	  "budget_wall_s: 1800" \
