@@ -151,8 +151,8 @@ check-slice: $(SLICE)/4_place.def
 early-slice: $(SLICE)/4_place.def
 	signoff run signoff/sf_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_slice.early
 
-equiv-slice: $(SLICE)/4_place.v $(SYN_SLICE)/reference.v
-	$(call prove,$(SLICE)/equiv,sf_slice,$(SYN_SLICE)/reference.v,$(SLICE)/4_place.v,clk_sf,scan_out)
+equiv-slice: $(SLICE)/4_place.v $(SYN_SLICE)/sf_slice.v $(SYN_SLICE)/reference.v
+	$(call prove_placed,$(SLICE)/equiv,sf_slice,$(SYN_SLICE)/sf_slice.v,$(SYN_SLICE)/reference.v.boxes,$(SLICE)/4_place.v,clk_sf,scan_out)
 
 # Whole sign-off runs in one build folder take turns on this lock, and make
 # signoff holds it from the slice's flow to the last check. Another call's

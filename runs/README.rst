@@ -38,4 +38,7 @@ sl-ho3   sf_slice  313464a route        0         0         10.7      -        0
 sl-ho4   sf_slice  313464a route        0         0         10.0      -        0            20,812 core, 58.4% used
 sl-ol1   sf_slice  313464a final        0         0         16.3      -        0            20,812 core, 57.2% used
 sl-bt1   sf_slice  313464a sign-off     -247.8    -347.6    0.3       -        0            20,806 core, 56.5% used
+tp-rt4   sf_top    56395e9 route        +15.0     0         10.3      0        0            213,986 die, 18.5% spine
+tp-bt2   sf_top    99a48df final        +0.3      0         10.8      0        0            213,364 die, 14.8% spine
+sl-so2   sf_slice  e1ec6fc sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
