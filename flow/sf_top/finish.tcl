@@ -4,7 +4,7 @@
 # ============================================================================
 
 source flow/sf_top/setup.tcl
-load_top_stage 6_eco 1
+load_top_stage 6_fix 1
 
 # ---------------------------------------------------------------- fill
 # Rows exist only in the spine, so fill stays there.

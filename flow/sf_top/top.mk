@@ -23,7 +23,8 @@ $(TOP)/stamps/4_place.hash:     $(TOP_FLOW) flow/sf_top/place.tcl $(TOP)/3_pdn.o
 $(TOP)/stamps/5_cts.hash:       $(TOP_FLOW) flow/sf_top/clock.tcl $(TOP)/4_place.odb FORCE
 $(TOP)/stamps/6_route.hash:     $(TOP_FLOW) flow/sf_top/route.tcl $(TOP)/5_cts.odb FORCE
 $(TOP)/stamps/6_eco.hash:       $(TOP_FLOW) flow/sf_top/eco.tcl constraints/sf_top/shift.sdc $(TOP)/6_route.odb FORCE
-$(TOP)/stamps/7_final.hash:     $(TOP_FLOW) flow/sf_top/finish.tcl $(TOP)/6_eco.odb FORCE
+$(TOP)/stamps/6_fix.hash:       $(TOP_FLOW) flow/sf_top/eco.tcl $(TOP)/6_eco.odb FORCE
+$(TOP)/stamps/7_final.hash:     $(TOP_FLOW) flow/sf_top/finish.tcl $(TOP)/6_fix.odb FORCE
 $(TOP)/stamps/%.hash:
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -42,6 +43,11 @@ $(TOP)/6_route.odb: $(TOP)/stamps/6_route.hash
 $(TOP)/6_eco.odb: $(TOP)/stamps/6_eco.hash
 	SF_TOP_ECO_OUT=6_eco_func $(call layout,flow/sf_top/eco.tcl,$(TOP)/6_eco_func.log)
 	SF_TOP_ECO_IN=6_eco_func SF_TOP_SDC=constraints/sf_top/shift.sdc $(call layout,flow/sf_top/eco.tcl,$(TOP)/6_eco.log)
+# The shift pass's hold buffers on port paths can spend the functional
+# bound of a reset-gated output (fab0_rsp_valid, -15.6 ps against 600 ps), so
+# a last functional pass closes what the shift pass opened.
+$(TOP)/6_fix.odb: $(TOP)/stamps/6_fix.hash
+	SF_TOP_ECO_IN=6_eco SF_TOP_ECO_OUT=6_fix $(call layout,flow/sf_top/eco.tcl,$(TOP)/6_fix.log)
 $(TOP)/7_final.odb: $(TOP)/stamps/7_final.hash
 	$(call layout,flow/sf_top/finish.tcl,$(TOP)/7_final.log)
 
