@@ -24,15 +24,15 @@ what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-The RTL is frozen at commit 0c0ad1c. The slice is **signed off**: its whole
-sign-off run gave SIGNOFF PASS. The top, and so the design, is **not signed
-off**: setup at the slow corner misses by 39 ps on paths that cross the
-spine, which calls for one more register stage there (specification,
-section 10.4). Every open item stands in [signoff/pending](signoff/pending)
-with its figure and cause. The table below gives each target against its
-measured figure, with the run that produced it. Runs are described in
-[runs/README.rst](runs/README.rst), and the sign-off figures of the last
-whole runs are kept in [runs/signoff.csv](runs/signoff.csv).
+The slice is **signed off**: its whole sign-off run from a clean clone
+(sl-so2, commit e1ec6fc) gave SIGNOFF PASS with 28 checks, at an outline of
+178.2 x 120.4 um and 57.1% utilization. The top's layout on the column stage
+(commit 62cae74) passes slack in every mode and corner (setup +7.8 ps, hold
++8.9 ps), electrical, clocks, LVS and equivalence in its whole sign-off run
+tp-so2, whose remaining checks are still running, so the design is not yet
+marked signed off here. The project's own checks on the final netlists pass
+(ck-2), flat timing included (setup +17.0 ps, hold +5.8 ps). The table below
+still gives the figures of the earlier runs where it names them.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
