@@ -17,11 +17,10 @@ regulator switches through the power handshake. VSS is common. Ports,
 registers and behaviour are given in *ANORTHITE-SF interface*, and the
 design and its budgets in *ANORTHITE-SF specification*.
 
-Unless stated otherwise, the figures in these notes come from the layouts of
-runs sl-so1 (slice) and tp-so1 (top). Run tp-ho1 is the IR check of sign-off
-run again on the tp-so1 layout, with each slice's power from sl-so1. The
-design is not signed off at the top (README, status), so the views are
-those of the best routed database.
+Unless stated otherwise, the figures in these notes come from the release
+layouts of runs sl-so2 (slice) and tp-so2 (top, commit 62cae74). The slice
+is signed off. The top is not, because the static IR check of tp-so2 did
+not run (section 3.2), so its views are those of its routed database.
 
 2 Outline and pins
 ==================
@@ -34,53 +33,61 @@ The outline and pin layers of ``sf_top`` are listed below.
 =============================== ==========================================
 Item                            Value
 =============================== ==========================================
-Outline                         727.056 x 281.88 um, class BLOCK
+Outline                         741.744 x 287.82 um, class BLOCK
 Signal layers                   M1 to M7
 Supply layers                   M8 and M9, pins on M9
-North edge pins                 570 on M7 (fabric ports and ``bi_``)
-West edge pins                  108 on M4 (clocks, resets, test, scan,
+North edge pins                 579 on M7 (fabric ports, ``bi_``,
+                                rst_sf_n, scan ports of chains 0 to 3)
+South edge pins                 8 on M7 (scan ports of chains 4 to 7)
+West edge pins                  91 on M4 (clocks, hresetn, test_mode,
+                                scan_en, scan ports of chains 8 and 9,
                                 AHB-Lite, power handshake)
 =============================== ==========================================
 
 The pins of fabric port n lie on the north edge above slice column n, and
-the ``bi_`` pins at the centre of that edge. Every other pin is on the west
-edge, with ``clk_sf`` at the spine. The pin order files in ``flow/sf_top``
-list every pin with its edge, layer and position in the order that the
-floorplan places them, and the hand-off carries them beside the LEF.
+the ``bi_`` pins and rst_sf_n at the centre of that edge. The scan ports of
+each slice's chain lie on the die edge beside that slice. Every other pin is
+on the west edge, with ``clk_sf`` at the spine. The pin order files in
+``flow/sf_top`` list every pin with its edge, layer and position in the
+order that the floorplan places them, and the hand-off carries them beside
+the LEF.
 
 2.2 Slice
 ---------
 
-``sf_slice`` is 174.474 x 117.72 um (sl-so1). Its 503 signal pins lie on M5
+``sf_slice`` is 178.2 x 120.42 um (sl-so2). Its 503 signal pins lie on M5
 along the long south edge, which faces the spine, and its supply pins VDD
-and VSS are 21 M6 straps each. The slice routes on M1 to M6 only, so M7 and
+and VSS are 22 M6 straps each. The slice routes on M1 to M6 only, so M7 and
 above are free over it. The pin order file in ``flow/sf_slice`` lists the
 slice's pins in edge order.
 
 2.3 Placement of the slices
 ---------------------------
 
-The slices stand in two rows of four about the spine, with 8.21 um
-channels that hold no logic. The origins used by tp-so1 are listed below.
+The slices stand in two rows of four about a spine 42.66 um high. The
+channels between the columns hold no logic and are 7.992, 8.424 and
+7.992 um wide from west to east. The origins in the layout of tp-so2
+are listed below.
 
-=========== ============== ==============
-Instance    Origin (um)    Orientation
-=========== ============== ==============
-u_slice_0   2.160, 162.000 R0
-u_slice_1   184.896, 162.0 R0
-u_slice_2   367.632, 162.0 R0
-u_slice_3   550.368, 162.0 R0
-u_slice_4   2.160, 2.160   MX
-u_slice_5   184.896, 2.160 MX
-u_slice_6   367.632, 2.160 MX
-u_slice_7   550.368, 2.160 MX
-=========== ============== ==============
+=========== ================ ==============
+Instance    Origin (um)      Orientation
+=========== ================ ==============
+u_slice_0   2.160, 165.240   R0
+u_slice_1   188.352, 165.240 R0
+u_slice_2   374.976, 165.240 R0
+u_slice_3   561.168, 165.240 R0
+u_slice_4   2.160, 2.160     MX
+u_slice_5   188.352, 2.160   MX
+u_slice_6   374.976, 2.160   MX
+u_slice_7   561.168, 2.160   MX
+=========== ================ ==============
 
 The north row is placed in R0 with its pins facing south, and the south row
-in MX with its pins facing north. Each origin is a multiple of 0.432 um, a
-common multiple of the site width and the M3 to M5 pitches, so every copy's
-pins land on the top's tracks. The slice abstract blocks M1 to M6 over the
-whole outline, with openings on M5 over each pin at the south edge.
+in MX with its pins facing north. Each x origin is a multiple of 0.432 um, a
+common multiple of the site width and the M3 to M5 pitches, and each y
+origin lies on the row grid, so every copy's pins land on the top's tracks.
+The slice abstract blocks M1 to M6 over the whole outline, with openings on
+M5 over each pin at the south edge.
 
 3 Power
 =======
@@ -95,9 +102,9 @@ listed below.
 ======== ========= ================= =====================================
 Rail     Bumps     Pin shapes on M9  Placement
 ======== ========= ================= =====================================
-VDD      7         14                Over the spine
-VDD_SF   26        52                Over the slice rows
-VSS      32        96                Over both, alternating
+VDD      8         16                Over the spine
+VDD_SF   30        60                Over the slice rows
+VSS      37        111               Over both, alternating
 ======== ========= ================= =====================================
 
 Every bump must be connected, because sign-off fed each rail only at these
@@ -109,39 +116,29 @@ the die.
 3.2 Static IR drop
 ------------------
 
-The static drop at the merge-heavy workload is given below for each rail
-and level. The specification (section 8.2) allows 3% at 1.25 times that
-workload, summed over both levels, and drop is linear in the load current.
+The specification (section 8.2) allows 3% on each rail at 1.25 times the
+merge-heavy workload, summed over both levels, and drop is linear in the
+load current. The slice's static drop at the workload is given below.
 
 ======== ======== ============ ================================ ============
 Rail     Level    Drop (%)     Worst point                      Run
 ======== ======== ============ ================================ ============
-VDD      top      1.277        rebuffer4444 (182.6, 160.7)      tp-ho1
-VDD_SF   top      1.556        u_slice_4 pin (89.4, 61.7)       tp-ho1
-VSS      top      1.096        clkbuf_leaf_0__06822_            tp-ho1
-                               (365.6, 145.8)
-VDD_SF   slice    0.288        input215 (50.5, 1.4)             sl-so1
-VSS      slice    0.231        clkbuf_2_1__f_clk_sf             sl-so1
-                               (125.7, 31.3)
+VDD_SF   slice    0.165        clkbuf_leaf_14_clk_sf            sl-so2
+                               (81.8, 25.7)
+VSS      slice    0.179        clkbuf_leaf_14_clk_sf            sl-so2
+                               (81.8, 25.9)
 ======== ======== ============ ================================ ============
 
-The sums at 1.25 times the workload are listed below.
-
-======== ============ ============ ========
-Rail     Sum at 1x    At 1.25x     Limit
-======== ============ ============ ========
-VDD      1.277%       1.60%        3%
-VDD_SF   1.844%       2.30%        3%
-VSS      1.327%       1.66%        3%
-======== ============ ============ ========
-
-The slice's worst point is added to the top's worst point, which need not
-lie above it, so the sums are an upper bound. Both levels count the SRAM
-macros by their abstract power view and the specification's rule, so all
-IR figures are estimates. The whole sign-off run tp-so1 read the slices'
-power while the slice's own run was being redone, and so reported 0% on
-VDD_SF and left the slices' current out of VSS. tp-ho1 was run to replace
-those two figures.
+The top's drop has not been measured on the release layout. Sign-off reads
+its feed points under the bumps from the sources file of the top's
+configuration, which still holds those of the earlier die (727.1 x 281.9
+um), and in tp-so2 none of them lay on the grid of this one, so the check
+stopped on every rail. The file must be written again from this grid, and
+the top's IR check run again, before the rails' sums at 1.25 times the
+workload can be given. Until then ``make handoff`` stops at the IR summary.
+On the earlier die the top read 1.28% on VDD, 1.56% on VDD_SF and 1.10% on
+VSS (run tp-ho1). Both levels count the SRAM macros by their abstract power
+view and the specification's rule, so all IR figures are estimates.
 
 3.3 Clamps and power sequence
 -----------------------------
@@ -272,17 +269,16 @@ lengths as placement stitched them.
 ========== ========================= ========= ========= ==============
 Chain      Ports                     Domain    Clock     Flops
 ========== ========================= ========= ========= ==============
-0 to 7     scan_in[n], scan_out[n]   VDD_SF    clk_sf    6,872 each
-8          scan_in[8], scan_out[8]   VDD       clk_sf    5,143
+0 to 7     scan_in[n], scan_out[n]   VDD_SF    clk_sf    7,504 each
+8          scan_in[8], scan_out[8]   VDD       clk_sf    7,051
 9          scan_in[9], scan_out[9]   VDD       hclk      255
 ========== ========================= ========= ========= ==============
 
-The slice chain length is that of sl-so1 and the top's that of tp-so1. The
+The lengths are those that placement stitched in sl-so2 and tp-so2. The
 project's scan shift simulation passed a pattern through all ten chains of
-the final netlists (own check on tp-rt3). ASAP7's scan flop has only an
-inverted output, and repair may add inverters, so a chain may return the
-pattern inverted. The test program must take each chain's polarity from
-its netlist.
+their final netlists (run ck-2). ASAP7's scan flop has only an inverted
+output, and repair may add inverters, so a chain may return the pattern
+inverted. The test program must take each chain's polarity from its netlist.
 
 7 Timing
 ========
@@ -336,24 +332,25 @@ corner then replaces the reference as follows:
 
 Inputs are then timed exactly as sign-off times them. Outputs lose the
 credit for the clock path that the launching register shares with the
-reference register, so they read worse than at sign-off. At ``bi_data[3]``
-this was 70 ps at the slow corner (tp-so1), while the inputs read the same
-slack as before resolving. The
-arrivals used are listed below, in ps.
+reference register, so they read worse than at sign-off. Every file states
+its reference register and that register's early and late arrival in its
+first lines. Times are in ps and loads in fF.
 
-======== ======= ============= ============= =============
-Level    Clock   Slow          Typical       Fast
-======== ======= ============= ============= =============
-sf_top   clk_sf  668.7, 775.7  486.6, 562.5  382.7, 441.3
-sf_top   hclk    202.2, 235.3  147.4, 170.7  116.2, 134.2
-sf_slice clk_sf  242.1, 286.4  166.9, 198.7  127.2, 147.7
-======== ======= ============= ============= =============
+The mean clock arrival at the registers, from which the budgets count, is
+listed below in ps for the functional mode, as sign-off read it in tp-so2
+and sl-so2.
 
-Each pair is early, late at the reference register of func and shift
-(tp-so1, sl-so1). sf_off picks its own register, whose arrivals lie within
-about 10 ps of these. Every
-file states its own figures in its first lines. Times are in ps and loads in
-fF.
+======== ======= ======= ======= =======
+Level    Clock   Slow    Typical Fast
+======== ======= ======= ======= =======
+sf_top   clk_sf  805.4   580.6   450.6
+sf_top   hclk    215.3   155.6   121.8
+sf_slice clk_sf  286.0   198.6   149.7
+======== ======= ======= ======= =======
+
+sf_off reads within 2 ps of these, and shift the same. The hand-off of the
+release layouts cannot complete until the top's IR check has run, so no
+delivered file has been written for them yet.
 
 7.3 Timing views
 ----------------

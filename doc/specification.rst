@@ -991,6 +991,13 @@ Top (bumps to slice pins)           2.5%          2.0%
 Slice (pins to cells)               0.5%          0.4%
 =================================== ============= =============
 
+The slice of run sl-so2 drops 0.165% on VDD_SF and 0.179% on VSS at the
+workload's power, within its 0.4%. The top's drop has not been measured on
+its release layout (tp-so2), because sign-off's IR check found its feed
+points off the grid and did not run, so the limit is not yet shown to be
+met at the top. The drops per rail are given in *ANORTHITE-SF integration
+notes*, section 3.2.
+
 8.3 Macro power
 ---------------
 
@@ -1023,7 +1030,9 @@ The adder is written into the slice's sign-off configuration from the duty
 of the slice's own sign-off run: the toggle rate of each macro's gated clock
 pin over that of clk_sf, in the activity that its power check counted over
 the merge-heavy window. At the current sources d = 0.291 and the adder is
-0.465 mW (run ck-1). The view also counts a small energy for each toggle of
+0.465 mW (run ck-1). Sign-off run sl-so2 counted over the same window, 4,640
+to 6,140 ns, and so used the adder of its own activity (section 10.3). The
+view also counts a small energy for each toggle of
 an input pin, below 0.1 pJ an access, which the rule leaves out. All macro power figures are estimates
 (section 4.4).
 
@@ -1065,19 +1074,22 @@ corner. Over their Liberty tables the kit's clock buffers (BUFx4, BUFx8 and
 BUFx12f) give 1.43 to 1.60 times their typical output slew at the slow
 corner, so 60 ps at typical corresponds to 90 ps at the slow corner, and the
 one limit is held at every corner. The Liberty limits, 320 ps for the cells
-and 227 ps for the macro, lie far above it. The worst slews measured on the
-signed-off layouts are listed below. They are the same in all three modes.
+and 227 ps for the macro, lie far above it. The worst slews that the
+project's check measured on the release layouts (run ck-2, on sl-so2 and
+tp-so2) are listed below for func and shift, which give the same figures.
 
-========= ====== ======= ======= ====== =================================
-Level     Slow   Typical Fast    Pins   Worst pin
-========= ====== ======= ======= ====== =================================
-sf_slice  56.6   39.6    31.8    8,897  clkbuf_2_4__f__07547_/A (sl-so1)
-sf_top    70.4   60.3    56.4    7,256  clkbuf_7_3_0_clk_sf/A (tp-rt3)
-========= ====== ======= ======= ====== =================================
+========= ====== ======= ======= ====== ==================================
+Level     Slow   Typical Fast    Pins   Worst pin, slow corner
+========= ====== ======= ======= ====== ==================================
+sf_slice  63.3   43.6    34.4    9,873  clkbuf_leaf_0__08213_/A
+sf_top    80.3   73.4    70.4    9,986  clkbuf_leaf_2__08909_/A
+========= ====== ======= ======= ====== ==================================
 
-The figures are in ps. The worst pins are inputs of trunk buffers. At the
-register clock pins, which sign-off's rule counts, the worst slews at the
-typical corner are 32.4 ps in the slice and 39.5 ps in the top.
+The figures are in ps. The worst pins are inputs of leaf buffers. sf_off
+reads up to 10 ps less (53.4 ps in the slice and 79.5 ps in the top at the
+slow corner). At the register clock pins, which sign-off's rule counts, the
+worst slews at the typical corner are 32.4 ps in the slice (sl-so2) and
+33.9 ps in the top (tp-so2).
 
 The slice's port budgets count from the mean register arrival inside the
 slice. They are derived from the routed top by the script
@@ -1235,15 +1247,18 @@ isolation  A slice whose sweep fails, with its outputs then driven active behind
            the clamps (below). Runs among the project's checks
 ========== ========================================================================
 
-On the RTL of commit 292f710, run tp-tb1 passed all twelve runs at the top
-with 100% of lines (962) and branches (323) covered, and run sl-tb1 passed
-them for the slice with 100% of its lines (477) and branches (173)
-covered. The evict run of tp-tb1 measured 0.500 victims a cycle for the
-cluster, 0.167 for one slice evicting alone and for each of two, and a
-smallest spacing of 6 cycles. In run tp-mu1 the runs caught 28 of 30
-mutants over all modules and 20 of 20 in control logic, and the two
-survivors are those of the merge counter and the router credits listed
-below.
+On the RTL of commit 292f710 and the testbench of d36499b, the release
+sign-off runs passed all twelve runs on the RTL and on the synthesized and
+final netlists of both levels. The top's run (tp-so2) covered 100% of its
+lines (962) and branches (323), with one point left out in
+``sf_power_ctrl`` (the recovery from the undefined state code 7), and the
+slice's run (sl-so2) 100% of its lines (477) and branches (173). The
+workload run measured 4.0 lookups a cycle and a longest uncontended lookup
+of 11 cycles. The evict run measured 0.500 victims a cycle for the cluster,
+0.167 for one slice evicting alone and for each of two, and a smallest
+spacing of 6 cycles. The runs caught 28 of 30 mutants at the top and 29 of
+30 in the slice, and 20 of 20 in control logic at each level. The three
+survivors are listed below.
 
 The macro model fills every word with garbage when ``pwr_sf_ack`` falls,
 because the macros lose their contents while VDD_SF is off. A set that a
@@ -1296,7 +1311,7 @@ the router's request credits        which resets the credits itself, or in
 10.3 Sign-off and the project's scripts
 ---------------------------------------
 
-Both levels are signed off by the installed sign-off command in all three
+Each level is judged by the installed sign-off command in all three
 modes. It covers the testbench on RTL and netlists, coverage and mutants,
 equivalence, crossings, timing, electrical rules, placement, routing,
 the power grid, static IR drop, DRC and LVS. The project's scripts
@@ -1344,6 +1359,38 @@ Power intent names          Every instance, pin, port and supply that the UPF of
                             each level names is in the final netlist and DEF, with
                             the direction that the UPF implies
 =========================== ========================================================
+
+The slice passed sign-off in run sl-so2. The top's run tp-so2 passed 28
+checks and failed the static IR check, which found its feed points off the
+grid of the release die and did not run, so the top is not signed off. The
+project's scripts passed on the final netlists and layouts of both runs
+(run ck-2), with the figures below.
+
+=========================== ========================================================
+Script                      Result in ck-2
+=========================== ========================================================
+Flat timing                 Setup +17.0 ps at the slow corner (func and sf_off), hold
+                            +5.8 ps at the fast corner (func and shift)
+Scan shift simulation       Ten chains, the longest 7,504 flops
+Four-state reset check      Control outputs known at 1,407 samples in the slice and
+                            14,118 at the top
+Gate-level power cycle      7,310 top registers and every port known, 16 of 16
+                            LOOKUPs miss after the sweep
+Clock-tree slew             Within 90 ps at every corner and mode (section 9)
+Utilization and SLVT share  Slice 57.1%. SLVT 2.6% of the slice, 4.6% of the top
+                            and 2.8% of the cluster
+Sweep-window power          Slice 12.30 mW against 20.01 mW, cluster 99.54 mW
+                            against 179.12 mW
+Macro power                 1.392 mW per macro against 1.377 mW by the rule
+                            (+1.1%), adder 0.465 mW
+Power intent names          Every name found, 12 commands in the slice and 170 at
+                            the top
+=========================== ========================================================
+
+The sweep check printed 339.18 mW as the cluster's workload power, because
+it adds the eight slices' own figures to a top figure that already holds
+them. Its verdict does not change. The isolation run is not part of this
+set and was not run on the release netlists.
 
 10.4 RTL freeze
 ---------------

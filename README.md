@@ -9,62 +9,118 @@ visible to lookups until the node acknowledges it.
 
 It is built in ASAP7 at 1.0 GHz as two levels: `sf_slice`, a hardened slice
 with two banks of five 256x64 SRAM macros, placed eight times on the switched
-rail VDD_SF, and `sf_top`, which holds the fabric router, the response
-crossbar, the back-invalidation merge, the power controller, the AHB-Lite
-registers and the clamps on the always-on rail VDD. The cluster holds 80
-macros and about 175,000 cells at synthesis (20,091 per slice and 14,668 in
-the top).
+rail VDD_SF, and `sf_top`, which holds the fabric router with its column
+registers, the response crossbar, the back-invalidation merge, the power
+controller, the AHB-Lite registers and the clamps on the always-on rail VDD.
+The cluster holds 80 macros and about 186,000 cells at synthesis (20,921 per
+slice and 18,497 in the top), and 239,834 cells after routing.
 
 ![sf_top layout, M2 to M7](runs/sf_top.png)
 
 The design is described in the [ANORTHITE-SF specification](doc/specification.rst),
 its ports and registers in the [ANORTHITE-SF interface](doc/interface.rst),
-the review of its plan in the [design review](doc/design_review.rst), and
-what chip integration needs in the [integration notes](doc/integration.rst).
+the review of its plan and of the column stage in the [design review](doc/design_review.rst),
+and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-The slice is **signed off**: its whole sign-off run from a clean clone
-(sl-so2, commit e1ec6fc) gave SIGNOFF PASS with 28 checks, at an outline of
-178.2 x 120.4 um and 57.1% utilization. The top's layout on the column stage
-(commit 62cae74) passes slack in every mode and corner (setup +7.8 ps, hold
-+8.9 ps), electrical, clocks, LVS and equivalence in its whole sign-off run
-tp-so2, whose remaining checks are still running, so the design is not yet
-marked signed off here. The project's own checks on the final netlists pass
-(ck-2), flat timing included (setup +17.0 ps, hold +5.8 ps). The table below
-still gives the figures of the earlier runs where it names them.
+The slice is **signed off**: its whole sign-off run from a clean clone of
+main (sl-so2) gave SIGNOFF PASS with 28 checks, at an outline of 178.2 x
+120.4 um and 57.1% utilization. The top, and so the design, is **not signed
+off**: its whole run on the release layout (tp-so2) passed 28 checks, timing
+in every mode and corner among them, and failed only the static IR check,
+which could not run because the committed feed points under the bumps
+belonged to the earlier, smaller die. With the feed points regenerated, the
+IR check alone on the same layout (tp-ir2) reads 1.02% on VDD, 1.49% on
+VDD_SF and 1.17% on VSS against 2.0%. A second whole run of the top
+(tp-so3) is under way, and the top is signed off only if it passes. The
+project's own checks on the final netlists pass (ck-2), flat timing
+included. The RTL changed after its freeze at 0c0ad1c only for the reasons
+listed in section 10.4 of the specification (the column stage on the spine
+and its review).
+
+The table below gives each target against its measured figure, with the
+run and commit that produced it. Runs are described in
+[runs/README.rst](runs/README.rst), and the sign-off figures of the recorded
+runs are kept in [runs/signoff.csv](runs/signoff.csv). Every open item stands
+in [signoff/pending](signoff/pending) with its figure and cause.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 | bench workload, d7b2d03 | met |
-| Uncontended lookup latency | at most 12 cycles | 10 | bench workload, d7b2d03 | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sl-so1, d7b2d03 | met |
-| Top sign-off | SIGNOFF PASS | 27 checks pass; slack open; levels read before the slice's run ended, passes alone | tp-rt3 section 6, d7b2d03 | open |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +41.1 ps | sl-so1 | met |
-| Slice hold, fast corner | 0 ps | +8.9 ps | sl-so1 | met |
-| Slice clock-pin slew | 60 ps | 32.4 ps | sl-so1 | met |
-| Slice static IR (share of 3%) | 0.4% | 0.288% | sl-so1 | met |
-| Slice outline | about 1.5:1 at 56% | 174.5 x 117.7 um, 1.49:1; 59.0% after routing | sl-so1, own check | utilization open |
-| Slice cells | at most 48,000 | 20,091 synthesized, 26,523 placed | sl-so1 | met |
-| Top setup, slow corner | 0 ps | -39.0 ps (func), -38.6 ps (sf_off) | tp-rt3, d7b2d03 | open |
-| Top hold, fast corner | 0 ps | +12.5 ps | tp-rt3, 0c0ad1c | met |
-| Flat timing across the levels | 0 ps | setup -41.8 ps, hold +8.9 ps | own check on tp-rt3 | open |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.28%, VDD_SF 1.56%, VSS 1.10% | tp-rt3, d7b2d03 | met |
-| Sweep power against the workload | below | 97.9 mW against 175.9 mW (cluster) | own check on tp-rt3 | met |
-| Top cells, own logic | at most 32,000 | 14,668 synthesized | tp-rt3 | met |
-| Channels between slices | at most 10 um | 8.21 um | tp-rt3 | met |
-| SLVT share per level | at most 35% | slice 2.6% | own check on sl-so1 | met |
-| Mutants caught (all, control) | 85%, 70% | top 93.3%, 100%; slice 93.3%, 95% | d7b2d03 | met |
-| Coverage, lines and branches | 90% | 100%, 100% | d7b2d03 | met |
-| Macro power against the rule | the rule, 0.3 + 3.7d mW | 1.318 mW against 1.216 mW (+8.5%) | own check on sl-so1 | open |
-| Router violations | none | 0 at both levels | sl-so1, tp-rt3 | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 6,872 flops | own check on tp-rt3 | met |
-| Gate-level power cycle | no unknown top flop or port | 5,402 top registers known, 16 of 16 lookups miss after the sweep | own check on tp-rt3 | met |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 | tp-so2 bench, 62cae74 | met |
+| Uncontended lookup latency | at most 12 cycles | 11 | tp-so2 bench, 62cae74 | met |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sl-so2, e1ec6fc | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, IR not run on stale feed points | tp-so2, 62cae74 | open |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps | sl-so2 | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps | sl-so2 | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps | sl-so2 | met |
+| Slice static IR (share of 3%) | 0.4% | 0.179% | sl-so2 | met |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% after routing | sl-so2, ck-2 | met |
+| Slice cells | at most 48,000 | 20,921 synthesized, 25,840 placed (planned 24,000) | sl-so2 | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) | tp-so2 | met |
+| Top hold, fast corner | 0 ps | +8.9 ps | tp-so2 | met |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps | ck-2 on sl-so2, tp-so2 | met |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps (slow) | ck-2 | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17%; at 1.25x with the slice's share 1.28%, 2.07%, 1.68% of 3% | tp-ir2, 934e490 | met in the IR check alone |
+| Sweep power against the workload | below | slice 12.30 mW against 20.01 mW; top passes, but its cluster figure counts the slices twice | ck-2 | met, top figure open |
+| Top cells, own logic | at most 32,000 | 18,497 synthesized (planned 16,000), 33,114 after routing | tp-so2, ck-2 | met |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um | tp-so2 | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% | ck-2 | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | sl-so2, tp-so2 | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | sl-so2, tp-so2 | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | 1.392 mW against 1.377 mW (+1.1%) at d = 0.291 | ck-2 on sl-so2 | met |
+| Router violations | none | 0 at both levels | sl-so2, tp-so2 | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops | ck-2 | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) | ck-2 | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep | ck-2 | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) | ck-2 | met |
+| CI, `.ci/run` in a fresh clone | passes | 10 of 10 steps in 1,342 s at 6 threads, beside the top's sign-off | 62cae74 | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
 listed in [checks](checks), each with a bad input under tests/cases that
-makes it fail.
+makes it fail. No installed tool reads UPF, so sign-off does not judge the
+power intent; the project's names check stands in (the `tool:` row in
+signoff/pending).
+
+The items below stay open or were not judged, each with its reason.
+
+- No installed tool reads UPF, so sign-off does not judge the power intent.
+  The project's names check stands in (the `tool:` row in signoff/pending).
+- Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
+  request queues grew to five entries, because synthesis drops registers that
+  are constant from reset on. CI proves the placed netlist against the
+  synthesized one register by register, and sign-off's equivalence check
+  proves the synthesized netlist against the RTL.
+- Three mutants are not caught and are listed in section 10.2 of the
+  specification: the free flag one cycle late (its timing is free, so it is
+  equivalent at the ports), bit 27 of the merge counter and a reset term of
+  the router's credits (neither reachable by any test).
+- The slice is planned at 57% utilization, within the two points allowed,
+  because 56% of its routed area would break the die goal.
+- The top's sweep-window check passes, but its cluster figure adds the
+  slices' power a second time (339 mW where the top's sign-off counts
+  179 mW with the slices), since sign-off now counts each slice with its
+  own run's power.
+- The flow's clock-driver step after the tree found no pin in the final run
+  and left the gated sub-trees to the ECO's step, which reads the timer's
+  list of slew violators.
+- Every figure that touches the SRAM macros is an estimate, as said above.
+
+## Release 1.0
+
+Release 1.0 is commit 62cae74, with the runs sl-so2 and tp-so2 and the
+project's checks ck-2. It is **not signed off** as a whole, because tp-so2
+failed its IR check, as said above. These ran by `make` in a clean clone of main:
+`make signoff SIGNOFF_FLAGS=--record` built and signed off the slice at
+e1ec6fc, whose slice files equal those of 62cae74. The top's flow changed
+after that clone was made, so the top was built and signed off there at
+62cae74 (`make gds-top`, `make signoff-top SIGNOFF_FLAGS=--record`) with
+the slice's views marked as made, and `make checks` and `make handoff`
+followed in the same build. The hand-off was not written, since its IR
+summary reads the top's IR reports, which tp-so2 could not produce. The
+recorded figures of both runs are in runs/signoff.csv. Its open items are
+those listed above, and signoff/pending lists them.
 
 ## Building
 
@@ -90,10 +146,11 @@ its floorplan check, equivalence and early sign-off, the top's early sign-off
 on its own synthesis, and the project's checks that need no layout. These run
 in four groups side by side, which share `THREADS` (8 in CI) between them.
 
-CI time: 16.9 minutes (1,011 s) for `.ci/run` in a fresh clone at
-`THREADS=6` on a shared machine, with 10 steps passed and none failed. The
-top's sign-off on the sources is the longest group, and its mutants check
-alone took 1,008 s.
+CI time: 22.4 minutes (1,342 s) for `.ci/run` in a fresh clone of 62cae74
+at `THREADS=6`, with 10 steps passed and none failed, while the top's
+sign-off ran beside it on the same machine. The top's sign-off on the
+sources is the longest group. An earlier trial on an idle share of the
+machine took 16.9 minutes (1,011 s).
 
 `build/` holds every generated file and is never committed.
 
