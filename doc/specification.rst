@@ -844,7 +844,7 @@ below.
 ====================================== ================= =========
 Item                                   Value             State
 ====================================== ================= =========
-Channel, 19 placement sites            8.21 um
+Channels, 18.5 to 19.5 sites           7.99 to 8.42 um
 Width, 4 outlines, 3 channels, edges   741.7 um
 Nets crossing west of the centre       1,077
 Spine at 70% of the M4 and M6 tracks   42.7 um
@@ -861,8 +861,8 @@ each clamp, response buffer and slice interface register beside its slice,
 and the AHB-Lite block and power controller at the west end.
 
 The request broadcast and the victims cross the spine in two cycles. The
-die's edge margin is (741.7 - 4 x 178.2 - 3 x 8.21) / 2 = 2.16 um, so the
-columns stand 186.41 um apart and the die's centre is at x = 370.87 um. The
+die's west edge margin is 2.16 um and the channels average 8.14 um, so the
+columns stand 186.2 to 186.6 um apart and the die's centre is at x = 370.87 um. The
 positions below follow from these figures and set where the registers of
 the two cycles stand.
 
@@ -871,9 +871,9 @@ Column Slices   Column centre (x)  Centre to column   Column to farthest
                                    centre             slice pin
 ====== ======== ================== ================== ====================
 0      0 and 4  91.26 um           279.6 um           89.1 + 21.3 um
-1      1 and 5  277.67 um          93.2 um            89.1 + 21.3 um
+1      1 and 5  277.45 um          93.4 um            89.1 + 21.3 um
 2      2 and 6  464.08 um          93.2 um            89.1 + 21.3 um
-3      3 and 7  650.48 um          279.6 um           89.1 + 21.3 um
+3      3 and 7  650.27 um          279.4 um           89.1 + 21.3 um
 ====== ======== ================== ================== ====================
 
 The spine registers (``u_router.g_port[*].spine_word``) stay at the centre.
