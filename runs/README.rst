@@ -14,7 +14,8 @@ overflow is the global router's, and DRC counts the router's violations.
 A dash means the stage did not produce the figure. The project's own checks
 on the final netlists of sign-off runs are recorded as ck-N (ck-2 judged
 sl-so2 and tp-so2). tp-ir2 is the IR check alone on the layout of tp-so2,
-with the feed points regenerated for its die.
+with the feed points regenerated for its die, and tp-so3 the whole run on
+that layout and those feed points.
 
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC          Area (um2)
@@ -44,4 +45,5 @@ tp-rt4   sf_top    56395e9 route        +15.0     0         10.3      0        0
 tp-bt2   sf_top    99a48df final        +0.3      0         10.8      0        0            213,364 die, 14.8% spine
 sl-so2   sf_slice  e1ec6fc sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so2   sf_top    62cae74 sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
+tp-so3   sf_top    934e490 sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================

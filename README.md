@@ -24,20 +24,17 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-The slice is **signed off**: its whole sign-off run from a clean clone of
-main (sl-so2) gave SIGNOFF PASS with 28 checks, at an outline of 178.2 x
-120.4 um and 57.1% utilization. The top, and so the design, is **not signed
-off**: its whole run on the release layout (tp-so2) passed 28 checks, timing
-in every mode and corner among them, and failed only the static IR check,
-which could not run because the committed feed points under the bumps
-belonged to the earlier, smaller die. With the feed points regenerated, the
-IR check alone on the same layout (tp-ir2) reads 1.02% on VDD, 1.49% on
-VDD_SF and 1.17% on VSS against 2.0%. A second whole run of the top
-(tp-so3) is under way, and the top is signed off only if it passes. The
-project's own checks on the final netlists pass (ck-2), flat timing
-included. The RTL changed after its freeze at 0c0ad1c only for the reasons
-listed in section 10.4 of the specification (the column stage on the spine
-and its review).
+Both levels are **signed off** at their targets, and release 1.0 is built
+from them. The slice's whole sign-off run from a clean clone of main
+(sl-so2) gave SIGNOFF PASS with 28 checks, at an outline of 178.2 x 120.4 um
+and 57.1% utilization. The top's whole run on the release layout (tp-so3)
+gave SIGNOFF PASS with 29 checks, after its first run (tp-so2) had failed
+only the IR check on feed points that belonged to the earlier die. The
+project's own checks on the final netlists pass (ck-2), flat timing across
+the levels included, and the hand-off views were built from the same build.
+The RTL changed after its freeze at 0c0ad1c only for the reasons listed in
+section 10.4 of the specification (the column stage on the spine and its
+review).
 
 The table below gives each target against its measured figure, with the
 run and commit that produced it. Runs are described in
@@ -47,29 +44,29 @@ in [signoff/pending](signoff/pending) with its figure and cause.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 | tp-so2 bench, 62cae74 | met |
-| Uncontended lookup latency | at most 12 cycles | 11 | tp-so2 bench, 62cae74 | met |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 | tp-so3 bench, 62cae74 | met |
+| Uncontended lookup latency | at most 12 cycles | 11 | tp-so3 bench, 62cae74 | met |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | sl-so2, e1ec6fc | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, IR not run on stale feed points | tp-so2, 62cae74 | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (tp-so2 before it: IR not run on stale feed points) | tp-so3, 62cae74 with the feed points of 934e490 | met |
 | Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps | sl-so2 | met |
 | Slice hold, fast corner | 0 ps | +14.9 ps | sl-so2 | met |
 | Slice clock-pin slew (typical) | 60 ps | 32.4 ps | sl-so2 | met |
 | Slice static IR (share of 3%) | 0.4% | 0.179% | sl-so2 | met |
 | Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% after routing | sl-so2, ck-2 | met |
 | Slice cells | at most 48,000 | 20,921 synthesized, 25,840 placed (planned 24,000) | sl-so2 | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) | tp-so2 | met |
-| Top hold, fast corner | 0 ps | +8.9 ps | tp-so2 | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) | tp-so3 | met |
+| Top hold, fast corner | 0 ps | +8.9 ps | tp-so3 | met |
 | Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps | ck-2 on sl-so2, tp-so2 | met |
 | Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps (slow) | ck-2 | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17%; at 1.25x with the slice's share 1.28%, 2.07%, 1.68% of 3% | tp-ir2, 934e490 | met in the IR check alone |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17%; at 1.25x with the slice's share 1.28%, 2.07%, 1.68% of 3% | tp-so3 | met |
 | Sweep power against the workload | below | slice 12.30 mW against 20.01 mW; top passes, but its cluster figure counts the slices twice | ck-2 | met, top figure open |
 | Top cells, own logic | at most 32,000 | 18,497 synthesized (planned 16,000), 33,114 after routing | tp-so2, ck-2 | met |
 | Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um | tp-so2 | met |
 | SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% | ck-2 | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | sl-so2, tp-so2 | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | sl-so2, tp-so2 | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | sl-so2, tp-so3 | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | sl-so2, tp-so3 | met |
 | Macro power against the rule | within 5% of 0.3 + 3.7d mW | 1.392 mW against 1.377 mW (+1.1%) at d = 0.291 | ck-2 on sl-so2 | met |
-| Router violations | none | 0 at both levels | sl-so2, tp-so2 | met |
+| Router violations | none | 0 at both levels | sl-so2, tp-so3 | met |
 | Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops | ck-2 | met |
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) | ck-2 | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep | ck-2 | met |
@@ -109,18 +106,21 @@ The items below stay open or were not judged, each with its reason.
 
 ## Release 1.0
 
-Release 1.0 is commit 62cae74, with the runs sl-so2 and tp-so2 and the
-project's checks ck-2. It is **not signed off** as a whole, because tp-so2
-failed its IR check, as said above. These ran by `make` in a clean clone of main:
-`make signoff SIGNOFF_FLAGS=--record` built and signed off the slice at
-e1ec6fc, whose slice files equal those of 62cae74. The top's flow changed
-after that clone was made, so the top was built and signed off there at
-62cae74 (`make gds-top`, `make signoff-top SIGNOFF_FLAGS=--record`) with
-the slice's views marked as made, and `make checks` and `make handoff`
-followed in the same build. The hand-off was not written, since its IR
-summary reads the top's IR reports, which tp-so2 could not produce. The
-recorded figures of both runs are in runs/signoff.csv. Its open items are
-those listed above, and signoff/pending lists them.
+Release 1.0 is commit 62cae74, signed off by the runs sl-so2 and tp-so3 and
+the project's checks ck-2, with the top's IR feed points of commit 934e490
+(a generated file that the first top run had left stale). These ran by
+`make` in a clean clone of main: `make signoff SIGNOFF_FLAGS=--record`
+built and signed off the slice at e1ec6fc, whose slice files equal those of
+62cae74. The top's flow changed after that clone was made, so the top was
+built there at 62cae74 (`make gds-top`) with the slice's views marked as
+made, signed off (`make signoff-top SIGNOFF_FLAGS=--record`, tp-so2, then
+tp-so3 on the regenerated feed points), and `make checks` and `make
+handoff` followed in the same build. The hand-off holds 53 files, 17 of
+them marked as estimates because they rest on the SRAM macro's typical-only
+views, and its IR summary gives 1.28%, 2.07% and 1.68% on VDD, VDD_SF and
+VSS at 1.25 times the workload, summed over both levels, against 3%. The
+recorded figures of the runs are in runs/signoff.csv, and the open items are
+those listed above and in signoff/pending.
 
 ## Building
 
