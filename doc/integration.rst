@@ -18,9 +18,9 @@ registers and behaviour are given in *ANORTHITE-SF interface*, and the
 design and its budgets in *ANORTHITE-SF specification*.
 
 Unless stated otherwise, the figures in these notes come from the release
-layouts of runs sl-so2 (slice) and tp-so2 (top, commit 62cae74). The slice
-is signed off. The top is not, because the static IR check of tp-so2 did
-not run (section 3.2), so its views are those of its routed database.
+layouts of runs sl-so2 (slice) and tp-so3 (top, commit 62cae74 with the IR
+feed points of 934e490). Both levels are signed off, and the top's layout
+is that of tp-so2, whose IR check had not run on stale feed points.
 
 2 Outline and pins
 ==================
@@ -129,15 +129,11 @@ VSS      slice    0.179        clkbuf_leaf_14_clk_sf            sl-so2
                                (81.8, 25.9)
 ======== ======== ============ ================================ ============
 
-The top's drop has not been measured on the release layout. Sign-off reads
-its feed points under the bumps from the sources file of the top's
-configuration, which still holds those of the earlier die (727.1 x 281.9
-um), and in tp-so2 none of them lay on the grid of this one, so the check
-stopped on every rail. The file must be written again from this grid, and
-the top's IR check run again, before the rails' sums at 1.25 times the
-workload can be given. Until then ``make handoff`` stops at the IR summary.
-On the earlier die the top read 1.28% on VDD, 1.56% on VDD_SF and 1.10% on
-VSS (run tp-ho1). Both levels count the SRAM macros by their abstract power
+The top's drops of run tp-so3 are 1.02% on VDD (at load_slew2789, 182.0,
+152.6 um), 1.49% on VDD_SF (at u_slice_7, 650.3, 61.7 um) and 1.17% on VSS
+(at u_slice_5, 277.5, 62.1 um), within 2.0%. Summed with the slice's and
+scaled to 1.25 times the workload, the rails read 1.28%, 2.07% and 1.68%
+against 3%, as the hand-off's IR summary gives them. Both levels count the SRAM macros by their abstract power
 view and the specification's rule, so all IR figures are estimates.
 
 3.3 Clamps and power sequence

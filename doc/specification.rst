@@ -992,10 +992,9 @@ Slice (pins to cells)               0.5%          0.4%
 =================================== ============= =============
 
 The slice of run sl-so2 drops 0.165% on VDD_SF and 0.179% on VSS at the
-workload's power, within its 0.4%. The top's drop has not been measured on
-its release layout (tp-so2), because sign-off's IR check found its feed
-points off the grid and did not run, so the limit is not yet shown to be
-met at the top. The drops per rail are given in *ANORTHITE-SF integration
+workload's power, within its 0.4%. The top of run tp-so3 drops 1.02% on
+VDD, 1.49% on VDD_SF and 1.17% on VSS, within its 2.0%, so the sums at 1.25
+times the workload are 1.28%, 2.07% and 1.68% against 3%. The drops per rail are given in *ANORTHITE-SF integration
 notes*, section 3.2.
 
 8.3 Macro power
@@ -1362,7 +1361,8 @@ Power intent names          Every instance, pin, port and supply that the UPF of
 
 The slice passed sign-off in run sl-so2. The top's run tp-so2 passed 28
 checks and failed the static IR check, which found its feed points off the
-grid of the release die and did not run, so the top is not signed off. The
+grid of the release die and did not run. With the feed points written again
+for that die, the top's run tp-so3 on the same layout gave SIGNOFF PASS. The
 project's scripts passed on the final netlists and layouts of both runs
 (run ck-2), with the figures below.
 
