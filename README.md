@@ -71,7 +71,7 @@ in [signoff/pending](signoff/pending) with its figure and cause.
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) | ck-2 | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep | ck-2 | met |
 | UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) | ck-2 | met |
-| CI, `.ci/run` in a fresh clone | passes | 10 of 10 steps in 1,342 s at 6 threads, beside the top's sign-off | 62cae74 | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 843 s at 8 threads | 82ead46 | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -146,11 +146,11 @@ its floorplan check, equivalence and early sign-off, the top's early sign-off
 on its own synthesis, and the project's checks that need no layout. These run
 in four groups side by side, which share `THREADS` (8 in CI) between them.
 
-CI time: 22.4 minutes (1,342 s) for `.ci/run` in a fresh clone of 62cae74
-at `THREADS=6`, with 10 steps passed and none failed, while the top's
-sign-off ran beside it on the same machine. The top's sign-off on the
-sources is the longest group. An earlier trial on an idle share of the
-machine took 16.9 minutes (1,011 s).
+CI time: 14.1 minutes (843 s) for `.ci/run` in a fresh clone of 82ead46 at
+`THREADS=8` with an empty HOME, with 10 steps passed and none failed. The
+top's sign-off on the sources, whose mutants check is the longest step, sets
+the time. At `THREADS=6`, beside the top's sign-off on the same machine, it
+took 22.4 minutes (1,342 s).
 
 `build/` holds every generated file and is never committed.
 
