@@ -250,13 +250,10 @@ def sweep(args):
     swept = float(values["sweep_power_mw"])
     workload = level["power_mw"]
 
-    # The top's own figure leaves the hardened slices out, while the sweep
-    # window counts the whole cluster, so each slice adds its own run's power
-    if args.block_report:
-        block = figures(check, args.block_report)
-        if "power_mw" not in block:
-            fail(check, f"no figure power_mw in {args.block_report}")
-        workload += args.block_copies * block["power_mw"]
+    # At the top, sign-off's workload figure already holds each slice at its
+    # own run's power (its macro power is eight times the slice's figure), as
+    # the sweep figure holds the slices' cells and macros, so the two compare
+    # the same cluster.
     figure = f"{swept:.2f} mW over the sweep against {workload:.2f} mW over the workload"
     if swept >= workload:
         fail(check, figure)
@@ -289,8 +286,6 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--report", required=True)
     command.add_argument("--sweep", required=True)
-    command.add_argument("--block-report")
-    command.add_argument("--block-copies", type=int, default=0)
     command.set_defaults(run=sweep)
 
     command = commands.add_parser("adder")
