@@ -398,7 +398,7 @@ check-sweep-power: $(CHECKS)/power/sweep_slice.txt $(CHECKS)/power/sweep_top.txt
 	python3 checks/power_check.py sweep --level sf_slice --report $(SIGNOFF_OUT)/sf_slice/report.json \
 	  --sweep $(CHECKS)/power/sweep_slice.txt
 	python3 checks/power_check.py sweep --level sf_top --report $(SIGNOFF_OUT)/sf_top/report.json \
-	  --block-report $(SIGNOFF_OUT)/sf_slice/report.json --block-copies 8 --sweep $(CHECKS)/power/sweep_top.txt
+	  --sweep $(CHECKS)/power/sweep_top.txt
 
 # A workload figure below the sweep's
 check-sweep-power-negative:
