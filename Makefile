@@ -4,6 +4,9 @@
 # ============================================================================
 
 THREADS   ?= 4
+# The whole sign-off runs may take more threads than the layout, whose
+# results hold only at a fixed thread count.
+SIGNOFF_THREADS ?= $(THREADS)
 .DEFAULT_GOAL := all
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -166,7 +169,7 @@ SIGNOFF_FLAGS ?=
 signoff_turn  = $(if $(SIGNOFF_HELD),,mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK))
 
 signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef
-	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
+	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
 
 clean-slice:
 	rm -rf $(SYN_SLICE) $(SLICE)

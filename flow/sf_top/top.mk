@@ -107,7 +107,7 @@ early-top: $(TOP)/4_place.def
 	signoff run signoff/sf_top.toml --early $< --out $(BUILD)/signoff/sf_top.early
 
 signoff-top: $(TOP)/7_final.gds
-	signoff run signoff/sf_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_top
+	signoff run signoff/sf_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_top
 
 clean-top:
 	rm -rf $(TOP)
