@@ -18,9 +18,11 @@ registers and behaviour are given in *ANORTHITE-SF interface*, and the
 design and its budgets in *ANORTHITE-SF specification*.
 
 Unless stated otherwise, the figures in these notes come from the release
-layouts of runs sl-so2 (slice) and tp-so3 (top, commit 62cae74 with the IR
-feed points of 934e490). Both levels are signed off, and the top's layout
-is that of tp-so2, whose IR check had not run on stale feed points.
+1.0 build (commit 4ce009e), which one ``make signoff`` made and signed off
+in a clean clone (runs sl-so3 and tp-so4, project checks ck-3), followed by
+``make handoff`` in the same build. Its netlists and layouts equal those of
+the earlier runs sl-so2 (slice) and tp-so3 (top), whose names some tables
+below keep, and every figure of those runs was found again.
 
 2 Outline and pins
 ==================
@@ -272,7 +274,7 @@ Chain      Ports                     Domain    Clock     Flops
 
 The lengths are those that placement stitched in sl-so2 and tp-so2. The
 project's scan shift simulation passed a pattern through all ten chains of
-their final netlists (run ck-2). ASAP7's scan flop has only an inverted
+their final netlists (runs ck-2 and ck-3). ASAP7's scan flop has only an inverted
 output, and repair may add inverters, so a chain may return the pattern
 inverted. The test program must take each chain's polarity from its netlist.
 

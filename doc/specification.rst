@@ -1362,12 +1362,15 @@ Power intent names          Every instance, pin, port and supply that the UPF of
 The slice passed sign-off in run sl-so2. The top's run tp-so2 passed 28
 checks and failed the static IR check, which found its feed points off the
 grid of the release die and did not run. With the feed points written again
-for that die, the top's run tp-so3 on the same layout gave SIGNOFF PASS. The
-project's scripts passed on the final netlists and layouts of both runs
-(run ck-2), with the figures below.
+for that die, the top's run tp-so3 on the same layout gave SIGNOFF PASS.
+Release 1.0 (commit 4ce009e) was then built and signed off by one ``make
+signoff`` in a clean clone, with sign-off's release bars: runs sl-so3 and
+tp-so4 gave SIGNOFF PASS at both levels, on the same netlists and layouts
+as sl-so2 and tp-so3, and the project's scripts passed on their final
+netlists and layouts in the same call (run ck-3), with the figures below.
 
 =========================== ========================================================
-Script                      Result in ck-2
+Script                      Result in ck-3
 =========================== ========================================================
 Flat timing                 Setup +17.0 ps at the slow corner (func and sf_off), hold
                             +5.8 ps at the fast corner (func and shift)
@@ -1387,10 +1390,11 @@ Power intent names          Every name found, 12 commands in the slice and 170 a
                             the top
 =========================== ========================================================
 
-The sweep check printed 339.18 mW as the cluster's workload power, because
-it adds the eight slices' own figures to a top figure that already holds
-them. Its verdict does not change. The isolation run is not part of this
-set and was not run on the release netlists.
+Before commit 6fc9d23 the sweep check added the eight slices' own figures
+to a top figure that already holds them, and printed 339.18 mW as the
+cluster's workload power in ck-2. It now compares the cluster once. The
+isolation run is not part of this set and was not run on the release
+netlists.
 
 10.4 RTL freeze
 ---------------

@@ -15,7 +15,10 @@ A dash means the stage did not produce the figure. The project's own checks
 on the final netlists of sign-off runs are recorded as ck-N (ck-2 judged
 sl-so2 and tp-so2). tp-ir2 is the IR check alone on the layout of tp-so2,
 with the feed points regenerated for its die, and tp-so3 the whole run on
-that layout and those feed points.
+that layout and those feed points. sl-so3, tp-so4 and ck-3 are release 1.0:
+one ``make signoff`` with sign-off's release bars in a clean clone of
+4ce009e, which rebuilt both levels from the RTL and found every figure of
+sl-so2 and tp-so3 again.
 
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC          Area (um2)
@@ -46,4 +49,6 @@ tp-bt2   sf_top    99a48df final        +0.3      0         10.8      0        0
 sl-so2   sf_slice  e1ec6fc sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so2   sf_top    62cae74 sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
 tp-so3   sf_top    934e490 sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
+sl-so3   sf_slice  4ce009e sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so4   sf_top    4ce009e sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
