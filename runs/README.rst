@@ -52,3 +52,29 @@ tp-so3   sf_top    934e490 sign-off     +7.8      0         8.9       0        0
 sl-so3   sf_slice  4ce009e sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so4   sf_top    4ce009e sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
+
+Draws of the DRC windows
+========================
+
+Sign-off's DRC reads a sample of each die's 10 um windows in a run, a fifth
+of them (47 of the slice's 234, 435 of the top's 2,175), and ``--seed``
+draws others. On the release 1.0 GDS of both levels, further draws ran with
+``signoff run signoff/NAME.toml --only drc --seed N`` beside the release
+run, and each passed with no marker in the rules that sign-off judges.
+``flow/lib/drc_windows.py`` counts the distinct windows that the runs read
+together:
+
+========= ========================================= ==================== =========
+Level     Runs (seeds)                              Windows read         Result
+========= ========================================= ==================== =========
+sf_slice  sl-so3 and 17 draws (2 to 4, 6, 8, 10     150 of 234 (64.1%)   all pass
+          to 21)
+sf_top    tp-so4 and 6 draws (2 to 7)               1,356 of 2,175       all pass
+                                                    (62.3%)
+========= ========================================= ==================== =========
+
+The draws are not uniform over the die: 18 draws of a fifth of the slice
+reached about two thirds of its windows. The remaining windows (84 of the
+slice, 819 of the top) were not read by the deck. The router's own check,
+which covers each whole die, found no violation at either level.
+

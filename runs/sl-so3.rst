@@ -63,8 +63,8 @@ Router violations              0
 4 Not checked
 =============
 
-Sign-off's DRC reads a fifth of the die's 10 um windows in each run. Other
-draws of windows were run with ``--only drc --seed N`` on the same GDS and
-are listed in runs/README.rst; the windows that no draw reached were not
-checked by the deck. Figures on paths through the macros rest on their
+Sign-off's DRC reads a fifth of the die's 10 um windows in each run. With
+17 further draws (``--only drc --seed N``) on the same GDS, all passing,
+the deck read 150 of the 234 windows (runs/README.rst); the other 84 were
+not checked by the deck. Figures on paths through the macros rest on their
 typical-only views and are estimates.

@@ -11,8 +11,8 @@
 #
 # Each window file holds the layout clipped to the window with a margin, but
 # some long shapes (rails, straps) are kept whole, and a window over a macro
-# holds few cells. A window's place is the centre of the largest layer box
-# that is at most one and a half windows wide and high.
+# holds few cells. A window's place is the median of the box centres of the
+# layers whose box is between half and one and a half windows wide and high.
 #
 #   $PYTHON_EXE flow/lib/drc_windows.py --die 178.2 120.42 RUN_DIR...
 
@@ -31,17 +31,22 @@ def window_of(path, pitch):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    best = None
+    xs, ys = [], []
     for layer in layout.layer_indexes():
         box = db.Region(top.begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
-        if box.empty() or box.width() > 1.5 * pitch[0] or box.height() > 1.5 * pitch[1]:
+        if box.empty():
             continue
-        if best is None or box.area() > best.area():
-            best = box
-    if best is None:
+        if not (0.5 * pitch[0] <= box.width() <= 1.5 * pitch[0]):
+            continue
+        if not (0.5 * pitch[1] <= box.height() <= 1.5 * pitch[1]):
+            continue
+        xs.append(box.center().x)
+        ys.append(box.center().y)
+    if not xs:
         return None
-    centre = best.center()
-    return (int(math.floor(centre.x / pitch[0])), int(math.floor(centre.y / pitch[1])))
+    xs.sort()
+    ys.sort()
+    return (int(math.floor(xs[len(xs) // 2] / pitch[0])), int(math.floor(ys[len(ys) // 2] / pitch[1])))
 
 
 def main():

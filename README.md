@@ -84,11 +84,12 @@ The items below stay open or were not judged, each with its reason.
 - Sign-off does not judge UPF, and no installed tool reads it (OpenROAD's
   reader stops at the standard's supply commands). The project's names
   check stands in; this is the `tool:` row in signoff/pending.
-- Sign-off's DRC reads a fifth of each die's 10 um windows in a run. Further
-  draws with other seeds ran on the release GDS and passed (runs/README.rst
-  gives how many windows they reached); the windows that no draw reached
-  were not checked by the deck. The router's own check, which covers the
-  whole die, found no violation at either level.
+- Sign-off's DRC reads a fifth of each die's 10 um windows in a run. With
+  further draws on the release GDS, all passing, the deck read 150 of the
+  slice's 234 windows (18 runs) and 1,356 of the top's 2,175 (7 runs), as
+  runs/README.rst lists; the other windows were not checked by the deck.
+  The router's own check, which covers each whole die, found no violation
+  at either level.
 - Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
   request queues grew to five entries, because synthesis drops registers that
   are constant from reset on. CI proves the placed netlist against the
