@@ -36,7 +36,9 @@ Figure                         sl-so3
 Outline                        178.2 x 120.42 um, die 21,459 um2
 Utilization after routing      57.1%
 Synthesized cells              20,921
-Placed cells                   25,840
+Cells at placement             22,547 (taps left out, counted on the
+                               placement database)
+Cells after routing            25,840 (sign-off's count, taps left out)
 Setup, slow corner             +7.8 ps (func), +40.1 ps (sf_off)
 Hold, fast corner              +14.9 ps
 Clock-pin slew, typical        32.4 ps

@@ -54,7 +54,7 @@ in [signoff/pending](signoff/pending) with its figure and cause.
 | Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% | sl-so3, 4ce009e | met |
 | Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways (5 taken by the WAYS rule of specification section 4.2) | 185,748 logic cells synthesized, 239,834 after routing, 80 macros | tp-so4, ck-3 | sized by the WAYS rule; 15% above 208,000 after routing |
 | Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% after routing | sl-so3, 4ce009e; ck-3 | met |
-| Slice cells | plan of 48,000 in the limits (twice the 24,000 estimate), synthesized logic at most 1.5 times the plan | 20,919 logic cells synthesized (20,921 in all), 25,840 after routing, taps left out | sl-so3, 4ce009e | met |
+| Slice cells | plan of 48,000 in the limits (twice the 24,000 estimate), synthesized logic at most 1.5 times the plan | 20,919 logic cells synthesized (20,921 in all), 22,547 at placement and 25,840 after routing, taps left out | sl-so3, 4ce009e | met |
 | Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) | tp-so4, 4ce009e | met |
 | Top hold, fast corner | 0 ps | +8.9 ps | tp-so4, 4ce009e | met |
 | Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps | ck-3, 4ce009e | met |
