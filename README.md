@@ -39,8 +39,10 @@ the specification (the column stage on the spine and its review).
 The table below gives each target against its measured figure, with the
 run and commit that produced it. Runs are described in
 [runs/README.rst](runs/README.rst), and the sign-off figures of the recorded
-runs are kept in [runs/signoff.csv](runs/signoff.csv). Every open item stands
-in [signoff/pending](signoff/pending) with its figure and cause.
+runs are kept in [runs/signoff.csv](runs/signoff.csv). The one open item of
+sign-off, the power intent that no installed tool reads, stands in
+[signoff/pending](signoff/pending) with its cause, and the weaknesses listed
+below the table give theirs.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -127,8 +129,9 @@ handoff` in the same build then wrote 53 files with their manifest, 17 of
 them marked as estimates because they rest on the SRAM macro's typical-only
 views, and its IR summary gives 1.28%, 2.07% and 1.68% on VDD, VDD_SF and
 VSS at 1.25 times the workload, summed over both levels, against 3%. Every
-figure in the table above is that call's. The open items are those listed
-above and in signoff/pending.
+figure in the table above comes from that call, CI's time aside. The open
+items are those listed above and in signoff/pending. The repository marks
+the commit with the tag `release-1.0`.
 
 The layouts are those of the earlier release runs sl-so2 and tp-so3 (commit
 62cae74 with the feed points of 934e490), which were signed off step by step
