@@ -67,14 +67,14 @@ together:
 ========= ========================================= ==================== =========
 Level     Runs (seeds)                              Windows read         Result
 ========= ========================================= ==================== =========
-sf_slice  sl-so3 and 17 draws (2 to 4, 6, 8, 10     150 of 234 (64.1%)   all pass
-          to 21)
-sf_top    tp-so4 and 6 draws (2 to 7)               1,356 of 2,175       all pass
-                                                    (62.3%)
+sf_slice  sl-so3 and 22 draws (2 to 4, 6, 8, 10     159 of 234 (67.9%)   all pass
+          to 26)
+sf_top    tp-so4 and 9 draws (2 to 10)              1,607 of 2,175       all pass
+                                                    (73.9%)
 ========= ========================================= ==================== =========
 
-The draws are not uniform over the die: 18 draws of a fifth of the slice
-reached about two thirds of its windows. The remaining windows (84 of the
-slice, 819 of the top) were not read by the deck. The router's own check,
+The draws are not uniform over the die: 23 runs of a fifth of the slice
+reached about two thirds of its windows. The remaining windows (75 of the
+slice, 568 of the top) were not read by the deck. The router's own check,
 which covers each whole die, found no violation at either level.
 

@@ -66,7 +66,7 @@ Router violations              0
 =============
 
 Sign-off's DRC reads a fifth of the die's 10 um windows in each run. With
-17 further draws (``--only drc --seed N``) on the same GDS, all passing,
-the deck read 150 of the 234 windows (runs/README.rst); the other 84 were
+22 further draws (``--only drc --seed N``) on the same GDS, all passing,
+the deck read 159 of the 234 windows (runs/README.rst); the other 75 were
 not checked by the deck. Figures on paths through the macros rest on their
 typical-only views and are estimates.

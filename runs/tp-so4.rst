@@ -93,8 +93,8 @@ scan_en free, so shift paths are repaired with the functional ones.
 =============
 
 Sign-off's DRC reads a fifth of the die's 10 um windows in each run. With
-six further draws on this GDS, all passing, the deck read 1,356 of the
-2,175 windows (runs/README.rst); the other 819 were not checked by the
+nine further draws on this GDS, all passing, the deck read 1,607 of the
+2,175 windows (runs/README.rst); the other 568 were not checked by the
 deck. LVS traced the slices to their
 pins only, without device extraction. Equivalence holds scan_en and
 test_mode at 0 and leaves out the ten ``scan_out`` ports. The crossings of

@@ -87,8 +87,8 @@ The items below stay open or were not judged, each with its reason.
   reader stops at the standard's supply commands). The project's names
   check stands in; this is the `tool:` row in signoff/pending.
 - Sign-off's DRC reads a fifth of each die's 10 um windows in a run. With
-  further draws on the release GDS, all passing, the deck read 150 of the
-  slice's 234 windows (18 runs) and 1,356 of the top's 2,175 (7 runs), as
+  further draws on the release GDS, all passing, the deck read 159 of the
+  slice's 234 windows (23 runs) and 1,607 of the top's 2,175 (10 runs), as
   runs/README.rst lists; the other windows were not checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
