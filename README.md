@@ -74,7 +74,7 @@ below the table give theirs.
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) | ck-3, 4ce009e | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep | ck-3, 4ce009e | met |
 | UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) | ck-3, 4ce009e | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 843 s at 8 threads (82ead46); 1,199 s at 6 threads beside the release run (4ce009e) | 82ead46, 4ce009e | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0); 1,199 s at 6 threads beside the release run (4ce009e) | 2d78bc0, 4ce009e | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -162,8 +162,9 @@ its floorplan check, equivalence and early sign-off, the top's early sign-off
 on its own synthesis, and the project's checks that need no layout. These run
 in four groups side by side, which share `THREADS` (8 in CI) between them.
 
-CI time: 14.1 minutes (843 s) for `.ci/run` in a fresh clone of 82ead46 at
-`THREADS=8` with an empty HOME, with 10 steps passed and none failed. The
+CI time: 13.8 minutes (830 s) for `.ci/run` in a fresh clone of 2d78bc0 at
+`THREADS=8` with an empty HOME, with 10 steps passed and none failed (843 s
+for 82ead46 before it). The
 top's sign-off on the sources, whose mutants check is the longest step, sets
 the time. At `THREADS=6`, beside the top's sign-off on the same machine, it
 took 22.4 minutes (1,342 s). A fresh clone of 4ce009e, with an empty HOME at
