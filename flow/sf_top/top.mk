@@ -89,6 +89,28 @@ $(TOP)/%.png: $(TOP)/%.def flow/sf_top/picture.tcl
 
 picture-top: $(TOP)/7_final.png
 
+# ---------------------------------------------------------------- hold and repeater records
+# Hold cells traced to the skew behind them, the flow's hold slack against
+# sign-off's at the fast corner, and repeaters by the nets they drive. Each
+# reads the routed top and, where it needs them, sign-off's parasitics.
+TOP_SIGNOFF_SPEF ?= $(BUILD)/signoff/sf_top/parasitics/FF.spef
+CELL_LEF_FILES   := $(foreach f,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+
+hold-causes-top: $(TOP)/7_final.odb
+	SF_TOP_CAUSES_SPEF=$(TOP_SIGNOFF_SPEF) $(call layout,flow/sf_top/hold_causes.tcl,$(TOP)/hold_causes.log)
+	head -12 $(TOP)/reports/hold_causes.txt
+
+hold-gap-top: $(TOP)/7_final.odb
+	$(call layout,flow/sf_top/hold_gap.tcl,$(TOP)/hold_gap_flow.log)
+	SF_TOP_GAP_SPEF=$(TOP_SIGNOFF_SPEF) $(call layout,flow/sf_top/hold_gap.tcl,$(TOP)/hold_gap_signoff.log)
+	python3 flow/sf_top/hold_gap.py $(TOP)/reports/hold_gap.flow.txt $(TOP)/reports/hold_gap.signoff.txt
+
+repeaters-top: $(TOP)/7_final.def
+	python3 flow/sf_top/repeaters.py $< $(CELL_LEF_FILES) $(SLICE_LEF) > $(TOP)/reports/repeaters.txt
+	cat $(TOP)/reports/repeaters.txt
+
+.PHONY: hold-causes-top hold-gap-top repeaters-top
+
 # ---------------------------------------------------------------- checks
 check-top: $(TOP)/4_place.def
 	openroad -no_init -no_splash -exit -threads 1 flow/sf_top/check.tcl 2>&1 | tee $(TOP)/check.log | grep -E '^(check|FAIL)'
