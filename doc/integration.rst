@@ -40,16 +40,19 @@ Signal layers                   M1 to M7
 Supply layers                   M8 and M9, pins on M9
 North edge pins                 579 on M7 (fabric ports, ``bi_``,
                                 rst_sf_n, scan ports of chains 0 to 3)
-South edge pins                 8 on M7 (scan ports of chains 4 to 7)
-West edge pins                  91 on M4 (clocks, hresetn, test_mode,
+South edge pins                 9 on M7 (clk_sf, scan ports of chains 4
+                                to 7)
+West edge pins                  90 on M4 (hclk, hresetn, test_mode,
                                 scan_en, scan ports of chains 8 and 9,
                                 AHB-Lite, power handshake)
 =============================== ==========================================
 
 The pins of fabric port n lie on the north edge above slice column n, and
 the ``bi_`` pins and rst_sf_n at the centre of that edge. The scan ports of
-each slice's chain lie on the die edge beside that slice. Every other pin is
-on the west edge, with ``clk_sf`` at the spine. The pin order files in
+each slice's chain lie on the die edge beside that slice. ``clk_sf`` enters
+at the centre of the south edge, in the channel between slice columns 1 and
+2, where its way to the farthest slice is shortest. Every other pin is on
+the west edge. The pin order files in
 ``flow/sf_top`` list every pin with its edge, layer and position in the
 order that the floorplan places them, and the hand-off carries them beside
 the LEF.
@@ -191,7 +194,7 @@ The block needs the two clocks below. They are asynchronous to each other.
 ====== ========== ========= ===============================================
 Clock  Functional Shift     Pin
 ====== ========== ========= ===============================================
-clk_sf 1.0 GHz    100 MHz   West edge, at the spine
+clk_sf 1.0 GHz    100 MHz   South edge, at the die's centre line
 hclk   250 MHz    100 MHz   West edge
 ====== ========== ========= ===============================================
 

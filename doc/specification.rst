@@ -546,9 +546,12 @@ hclk   250 MHz    100 MHz                 AHB-Lite registers, power handshake, h
                                           ends of the crossings
 ====== ========== ======================= ==========================================
 
-The two clocks are asynchronous. clk_sf enters on the west edge at the spine
-and is distributed along the spine to the top's registers and to each
-slice's clock pin. Each slice has its own tree, and the top's tree is
+The two clocks are asynchronous. clk_sf enters at the centre of the south
+edge, rises through the channel between slice columns 1 and 2 to the
+spine's centre, and is distributed along the spine to the top's registers
+and to each slice's clock pin. From the port no slice's clock pin is more
+than about 400 um of wire away, against 670 um from the west end of the
+spine. Each slice has its own tree, and the top's tree is
 balanced to the slices' insertion delay from their timing views. hclk clocks
 only the west end of the top. Clock gates (``sf_clock_gate``) cover the
 macros, the read data registers, the queue entries and the register banks,
@@ -939,7 +942,8 @@ n = 4 to 7
 ahb\_           West, M4     Spine, -19 to -5 um     Read data and responses,
                                                      then address phase and
                                                      write data
-clk_sf, hclk    West, M4     Spine, 0 and 4 um
+clk_sf          South, M7    Centre, 0 um
+hclk            West, M4     Spine, 3 um
 pwr\_           West, M4     Spine, 6 to 7 um        pwr_sf_req, pwr_sf_ack
 hresetn,        West, M4     Spine, 9 to 12 um
 test_mode,

@@ -86,6 +86,9 @@ proc clock_tree_order {net position} {
             lappend flops $inst
             continue
         }
+        # A register without a scan twin (one with an asynchronous reset)
+        # ends the walk, which would otherwise follow its data.
+        if {![regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} continue
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                 lappend branches [list $inst [$out getNet]]

@@ -7,8 +7,8 @@ source flow/sf_top/setup.tcl
 load_top_stage 4_place
 
 # ---------------------------------------------------------------- trees
-# One tree a clock from its west-edge port. Each slice's clock pin is a sink
-# of the clk_sf tree with the insertion delay of the slice's view.
+# One tree a clock from its port. Each slice's clock pin is a sink of the
+# clk_sf tree with the insertion delay of the slice's view.
 set_wire_rc -clock -layer $clock_wire_layer
 run_hook top_estimates
 set_max_transition $max_clock_slew -clock_path [all_clocks]
@@ -48,6 +48,30 @@ estimate_parasitics -placement
 puts "clock: [strengthen_clock_drivers $max_clock_slew] clock drivers strengthened"
 run_hook after_clock_tree
 
+# ---------------------------------------------------------------- scan chains again
+# Each chain is stitched again in the order of its tree, starting beside its
+# scan input, so that most links join two flops of one leaf net. Stitched
+# in snake order, 4,109 of the release 1.0 layout's 7,357 hold cells sat on
+# scan inputs. The last link runs back to the west edge, and repair_design
+# buffers it.
+set chained 0
+foreach {clock ports} $scan_chains {
+    lassign $ports in_port out_port
+    set start [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
+    set order [clock_tree_order [[$block findBTerm $clock] getNet] [list [$start xMin] [$start yMin]]]
+    set order [keep_sync_pairs $order $sync_first_stage]
+    restitch_scan_chain $order $in_port $out_port
+    incr chained [llength $order]
+}
+if {$chained != [llength [scan_flops]]} {
+    error "clock: the chains hold $chained of [llength [scan_flops]] scan flops"
+}
+estimate_parasitics -placement
+set_dont_use $weak_repeaters
+repair_design -max_wire_length $repeater_spacing
+unset_dont_use $weak_repeaters
+detailed_placement
+
 # ---------------------------------------------------------------- constraints again
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
@@ -62,7 +86,7 @@ estimate_parasitics -placement
 set_dont_use $weak_repeaters
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $weak_repeaters
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 

@@ -227,7 +227,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {!$functional} {
         set_false_path -hold -from [all_registers]
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold
 
     # Cells that the repair left as they were stay where they are, so that only
     # new and resized cells move and few routed nets are opened.

@@ -22,7 +22,7 @@ report_slack "global route"
 set_dont_use $weak_repeaters
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $weak_repeaters
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 report_slack "repaired on global route"
 detailed_placement
 check_placement

@@ -48,6 +48,12 @@ set sdc_file [setting SF_TOP_SDC constraints/sf_top/func.sdc]
 
 set dont_use_cells {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG* SDF*}
 
+# The HB delay cells match *xp* and are freed for hold repair alone. At the
+# fast corner HB4xp67 delays about 34 ps in the width of a BUFx4, where a
+# BUFx2 gives 13 ps. Freed for every repair, they were taken as repeaters
+# too (979 HB1xp67 on long wires and slow pins in one trial layout).
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 # ---------------------------------------------------------------- floorplan
 # Slice origins lie on a common multiple of the site width and the M3, M4
 # and M5 pitches, so every copy's pins land on the top's tracks.
@@ -153,17 +159,23 @@ foreach flavour {R L SL} {
 }
 
 # ---------------------------------------------------------------- clock tree
-# clk_sf enters on the west edge and runs the length of the spine, so the
-# tree is estimated on M5, where it is routed, not by the kit's mean figure.
-# The tree is balanced to the insertion delay that each slice's view states
-# at its clock pin.
-set clock_buffers          {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_root_buffer      BUFx12f_ASAP7_75t_R
+# clk_sf enters at the centre of the south edge and reaches the spine through
+# the channel between columns 1 and 2. The tree is estimated on M5, where it
+# is routed, not by the kit's mean figure, and is balanced to the insertion
+# delay that each slice's view states at its clock pin. Its buffers are LVT,
+# which cuts the delay of each level by about a fifth at the slow corner for
+# a few microwatts of leakage.
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer      BUFx12f_ASAP7_75t_L
 set clock_wire_layer       M5
 set max_clock_slew         60
 set clock_cluster_size     12
 set clock_cluster_diameter 25
-set hold_margin            10
+# Hold repair aims 7 ps above the constraints' own 8 ps of uncertainty. On
+# the release 1.0 layout the flow's extraction read the fast corner's hold
+# slack of 6,847 endpoints within 40 ps at most 6.7 ps higher than
+# sign-off's parasitics did (median 0.6 ps, 99th percentile 3.2 ps).
+set hold_margin            7
 
 # ---------------------------------------------------------------- routing
 # M2 takes part of the spine's long wiring beside M4 and M6.
@@ -325,6 +337,12 @@ proc report_cell_classes {stage} {
     puts $file [format "%-12s %7d" total $total]
     close $file
     puts "cells: $stage [join [dict values $counts] { }] (logic repeaters clock_tree hold ties taps), $total in all"
+}
+
+proc repair_hold {} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use $::hold_delay_cells
 }
 
 proc report_slack {label} {
