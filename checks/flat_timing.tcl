@@ -66,32 +66,46 @@ report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
 report_check_types -violators >> $report
 
-# ---------------------------------------------------------------- clock arrival by level
-# Insertion delay is the clock arrival at register clock pins, top registers
-# against those inside the slices.
-set top_arrivals   {}
-set slice_arrivals {}
-foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-    if {[string match "u_slice_*" [get_full_name $pin]]} {
-        lappend slice_arrivals $arrival
-    } else {
-        lappend top_arrivals $arrival
+# ---------------------------------------------------------------- clock arrival by clock and level
+# Insertion delay is the clock arrival at register clock pins. It is taken
+# for each clock on its own, since hclk and clk_sf are asynchronous, and for
+# clk_sf at the top's registers, at the slices' registers and over both.
+proc spread {values} {
+    if {![llength $values]} {
+        return "none"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    return [format "%.1f/%.1f/%.1f ps (skew %.1f ps, %d pins)" $low $mean $high [expr {$high - $low}] [llength $values]]
+}
+
+set arrivals [dict create]
+foreach clock {clk_sf hclk} {
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -cells] -filter "is_register_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set level [expr {[string match "u_slice_*" [get_full_name $pin]] ? "slices" : "top"}]
+        dict lappend arrivals "$clock $level" $arrival
+        dict lappend arrivals "$clock both" $arrival
     }
 }
 
-proc mean {values} {
-    if {![llength $values]} { return 0.0 }
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 set figures [format "setup %.1f ps, hold %.1f ps" $setup $hold]
-if {[llength $top_arrivals] && [llength $slice_arrivals]} {
-    set all [concat $top_arrivals $slice_arrivals]
-    append figures [format ", insertion top %.1f ps slices %.1f ps, skew across levels %.1f ps" \
-        [mean $top_arrivals] [mean $slice_arrivals] \
-        [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+set lines {}
+foreach key {{clk_sf top} {clk_sf slices} {clk_sf both} {hclk top}} {
+    set values [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {}}]
+    lappend lines [format "%-6s %-6s insertion min/mean/max %s" {*}$key [spread $values]]
+    if {$key eq {clk_sf both}} {
+        append figures ", clk_sf insertion [spread $values]"
+    }
+}
+set handle [open $report a]
+puts $handle "\nClock insertion at register clock pins, late arrival"
+puts $handle [join $lines \n]
+close $handle
+foreach line $lines {
+    puts "  $line"
 }
 
 if {$setup < 0 || $hold < 0} {

@@ -15,6 +15,22 @@ synth = "build/synth/sf_top/sf_top.v"
 def   = "build/sf_top/7_final.def"
 gds   = "build/sf_top/7_final.gds"
 
+# ---------------------------------------------------------------- release 1.1 goals
+# Area and power recovered at the top, with the clock brought in from the
+# south edge's centre. Power is the cluster's at the workload, and may not
+# rise above release 1.0's 179.12 mW.
+[[goal]]
+figure = "cell_area_um2"
+max    = 4800
+
+[[goal]]
+figure = "clock_arrival_clk_sf_func_SS_ns"
+max    = 0.650
+
+[[goal]]
+figure = "power_mw"
+max    = 179.12
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
