@@ -85,18 +85,19 @@ chain_length = $(shell grep -F 'flops from $(2) to $(3)' $(1) 2>/dev/null | tail
         check-clock-slew check-clock-slew-one check-clock-slew-negative \
         check-level-figures check-level-figures-negative \
         check-macro-power check-macro-power-negative check-sweep-power check-sweep-power-negative \
-        macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative check-take-spacing-negative
+        macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative check-take-spacing-negative \
+        check-hold-cells check-hold-cells-negative
 
 checks-rtl: check-reset-rtl check-power-cycle-rtl check-isolation-rtl
 
 checks: check-reset-rtl check-reset-synth check-reset-final check-power-cycle-rtl check-power-cycle-final \
         check-scan-final check-flat-timing check-clock-slew check-level-figures check-macro-power check-sweep-power \
-        check-upf
+        check-upf check-hold-cells
 
 checks-negative: check-reset-negative check-power-cycle-negative check-scan-case check-scan-negative \
                  check-flat-timing-negative check-clock-slew-negative check-level-figures-negative \
                  check-macro-power-negative check-sweep-power-negative check-upf-negative \
-                 check-isolation-negative check-take-spacing-negative
+                 check-isolation-negative check-take-spacing-negative check-hold-cells-negative
 
 # ============================================================================
 # Cell models
@@ -347,6 +348,26 @@ check-level-figures-negative: $(SIGNOFF_OUT)/sf_slice/layout/final.def
 	  CHECK_LEVEL=sf_top CHECK_SIGNOFF=$(SIGNOFF_OUT)/sf_top SLICE_VIEWS=$(SLICE_VIEWS) \
 	  SLICE_COUNTS=$(CHECKS)/level_figures/negative/sf_slice.counts)
 	$(call expect_fail,$(CHECKS)/level_figures/negative_top.log,^FAIL level_figures sf_top: cluster SLVT share over 35%)
+
+# ============================================================================
+# Hold cells of the top
+# ============================================================================
+
+# Release 1.1 allows the top 2,500 hold cells, 500 of them on scan inputs.
+HOLD_CELL_LEFS := $(CELL_LEFS) $(SLICE_VIEWS)/sf_slice.lef
+
+check-hold-cells:
+	@mkdir -p $(CHECKS)/hold_cells
+	python3 checks/hold_cells.py $(SIGNOFF_OUT)/sf_top/layout/final.def 2500 500 $(HOLD_CELL_LEFS) \
+	  > $(CHECKS)/hold_cells/final.log 2>&1; cat $(CHECKS)/hold_cells/final.log
+	@grep -q '^PASS' $(CHECKS)/hold_cells/final.log
+
+# The same layout against ceilings of one cell
+check-hold-cells-negative:
+	@mkdir -p $(CHECKS)/hold_cells
+	-python3 checks/hold_cells.py $(SIGNOFF_OUT)/sf_top/layout/final.def 1 1 $(HOLD_CELL_LEFS) \
+	  > $(CHECKS)/hold_cells/negative.log 2>&1
+	$(call expect_fail,$(CHECKS)/hold_cells/negative.log,^FAIL hold_cells: [0-9]* hold cells (at most 1))
 
 # ============================================================================
 # Macro power and sweep-window power
