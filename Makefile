@@ -274,4 +274,11 @@ FORCE:
 runs/%.png: $(BUILD)/%/7_final.gds flow/lib/gds_picture.py
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py -rd gds=$< -rd png=$@ -rd width=900
 
-pictures: runs/sf_top.png runs/sf_slice.png
+# The README's floorplan of the top, committed with its generator,
+# flow/sf_top/floorplan_picture.py
+runs/sf_top_floorplan.png: $(BUILD)/sf_top/7_final.def $(BUILD)/sf_slice/7_final.def flow/sf_top/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/sf_top/floorplan_picture.py -rd def=$< \
+	  -rd slice_def=$(BUILD)/sf_slice/7_final.def -rd png=$@ -rd width=900 \
+	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS) $(BUILD)/sf_slice/abstract/sf_slice.lef"
+
+pictures: runs/sf_top.png runs/sf_slice.png runs/sf_top_floorplan.png
