@@ -105,11 +105,16 @@ hold-gap-top: $(TOP)/7_final.odb
 	SF_TOP_GAP_SPEF=$(TOP_SIGNOFF_SPEF) $(call layout,flow/sf_top/hold_gap.tcl,$(TOP)/hold_gap_signoff.log)
 	python3 flow/sf_top/hold_gap.py $(TOP)/reports/hold_gap.flow.txt $(TOP)/reports/hold_gap.signoff.txt
 
+cells-top: $(TOP)/7_final.odb
+	for stage in 4_place 5_cts 6_route 7_final; do \
+	  CLASS_STAGE=$$stage $(call layout,flow/sf_top/cell_classes.tcl,$(TOP)/cell_classes.log); \
+	  echo "$$stage"; cat $(TOP)/reports/$$stage.cell_area.txt; done
+
 repeaters-top: $(TOP)/7_final.def
 	python3 flow/sf_top/repeaters.py $< $(CELL_LEF_FILES) $(SLICE_LEF) > $(TOP)/reports/repeaters.txt
 	cat $(TOP)/reports/repeaters.txt
 
-.PHONY: hold-causes-top hold-gap-top repeaters-top
+.PHONY: hold-causes-top hold-gap-top repeaters-top cells-top
 
 # ---------------------------------------------------------------- checks
 check-top: $(TOP)/4_place.def
