@@ -52,8 +52,10 @@ run_hook after_clock_tree
 # Each chain is stitched again in the order of its tree, starting beside its
 # scan input, so that most links join two flops of one leaf net. Stitched
 # in snake order, 4,109 of the release 1.0 layout's 7,357 hold cells sat on
-# scan inputs. The last link runs back to the west edge, and repair_design
-# buffers it.
+# scan inputs. A link longer than the repeater spacing, such as the last
+# one back to the west edge, gets evenly spaced buffers. repair_design would
+# do it too, but also buffers again the long nets that timing repair left
+# bare on purpose (497 buffers in one trial).
 set chained 0
 foreach {clock ports} $scan_chains {
     lassign $ports in_port out_port
@@ -66,10 +68,49 @@ foreach {clock ports} $scan_chains {
 if {$chained != [llength [scan_flops]]} {
     error "clock: the chains hold $chained of [llength [scan_flops]] scan flops"
 }
-estimate_parasitics -placement
-set_dont_use $weak_repeaters
-repair_design -max_wire_length $repeater_spacing
-unset_dont_use $weak_repeaters
+set links {}
+foreach inst [scan_flops] {
+    lappend links [[$inst findITerm SI] getNet]
+}
+foreach {clock ports} $scan_chains {
+    set net [[$block findBTerm [lindex $ports 1]] getNet]
+    lappend links $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend links [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+}
+set link_buffers 0
+foreach net $links {
+    if {[net_span $net] <= $repeater_spacing} continue
+    set start ""
+    set end ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set start [[$iterm getInst] getLocation]
+        } else {
+            set end [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set end [list [$box xMin] [$box yMin]]
+    }
+    if {$start eq "" || $end eq ""} continue
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set count [expr {int(ceil([net_span $net] / $repeater_spacing)) - 1}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [um [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]]
+        set y [um [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]]
+        set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+            -buffer_name scan_link -net_name scan_link]
+        set net [[$buffer findITerm Y] getNet]
+        incr link_buffers
+    }
+}
+puts "clock: $link_buffers buffers on long scan links"
 detailed_placement
 
 # ---------------------------------------------------------------- constraints again

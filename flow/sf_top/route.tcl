@@ -19,8 +19,11 @@ global_route -congestion_iterations 100 \
 # ---------------------------------------------------------------- repair on routed estimates
 estimate_parasitics -global_routing
 report_slack "global route"
+# Sizing alone is allowed here. Its buffering step once spent 1,026 buffers
+# to take -9.5 ps to +26.8 ps where sizing had reached +5.6 ps, and the ECO
+# repairs on extracted wires whatever is left.
 set_dont_use $weak_repeaters
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 unset_dont_use $weak_repeaters
 repair_hold
 report_slack "repaired on global route"
