@@ -246,10 +246,24 @@ proc restitch_scan_chain {order in_port out_port} {
     if {$driver eq "" || [[$driver getMaster] findMTerm SI] ne "NULL"} {
         $out_term disconnect
         $out_term connect $previous
-    } else {
+    } elseif {[llength [[$out_term getNet] getITerms]] == 1} {
         set input [$driver findITerm A]
         $input disconnect
         $input connect $previous
+    } else {
+        # Repair may have buffered the old last flop's output for its
+        # functional loads and the port together. That buffer stays with
+        # them, and the port gets a buffer of its own.
+        set name [regsub -all {\W} $out_port _]
+        set net [odb::dbNet_create $block ${name}_net]
+        $out_term disconnect
+        $out_term connect $net
+        set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $net
+        set box [[lindex [$out_term getBPins] 0] getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
     }
 
     # buffers left without a load

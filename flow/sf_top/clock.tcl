@@ -68,45 +68,40 @@ foreach {clock ports} $scan_chains {
 if {$chained != [llength [scan_flops]]} {
     error "clock: the chains hold $chained of [llength [scan_flops]] scan flops"
 }
+# Each link is known by the pin at its far end, so that a buffer drives that
+# pin alone and never the functional loads of the same flop.
 set links {}
 foreach inst [scan_flops] {
-    lappend links [[$inst findITerm SI] getNet]
+    lappend links [$inst findITerm SI]
 }
 foreach {clock ports} $scan_chains {
-    set net [[$block findBTerm [lindex $ports 1]] getNet]
-    lappend links $net
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$block findBTerm [lindex $ports 1]] getNet] getITerms] {
         if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            lappend links [[[$iterm getInst] findITerm A] getNet]
+            lappend links [[$iterm getInst] findITerm A]
         }
     }
 }
 set link_buffers 0
-foreach net $links {
-    if {[net_span $net] <= $repeater_spacing} continue
-    set start ""
-    set end ""
-    foreach iterm [$net getITerms] {
+foreach load $links {
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            set start [[$iterm getInst] getLocation]
-        } else {
-            set end [[$iterm getInst] getLocation]
+            set driver [$iterm getInst]
         }
     }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        set end [list [$box xMin] [$box yMin]]
-    }
-    if {$start eq "" || $end eq ""} continue
-    lassign $start x0 y0
-    lassign $end x1 y1
-    set count [expr {int(ceil([net_span $net] / $repeater_spacing)) - 1}]
-    for {set step 1} {$step <= $count} {incr step} {
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [[$load getInst] getLocation] x1 y1
+    set span [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$span <= $repeater_spacing} continue
+    set count [expr {int(ceil($span / $repeater_spacing)) - 1}]
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    for {set step $count} {$step >= 1} {incr step -1} {
         set x [um [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]]
         set y [um [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]]
-        set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+        set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $pin] -location [list $x $y] \
             -buffer_name scan_link -net_name scan_link]
-        set net [[$buffer findITerm Y] getNet]
+        set pin "[$buffer getName]/A"
         incr link_buffers
     }
 }
