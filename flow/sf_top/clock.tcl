@@ -120,7 +120,9 @@ run_hook top_estimates
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 set_dont_use $weak_repeaters
+hold_port_buffers 1
 repair_timing -setup -setup_margin $setup_margin
+hold_port_buffers 0
 unset_dont_use $weak_repeaters
 repair_hold
 detailed_placement

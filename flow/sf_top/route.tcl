@@ -23,7 +23,9 @@ report_slack "global route"
 # to take -9.5 ps to +26.8 ps where sizing had reached +5.6 ps, and the ECO
 # repairs on extracted wires whatever is left.
 set_dont_use $weak_repeaters
+hold_port_buffers 1
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
+hold_port_buffers 0
 unset_dont_use $weak_repeaters
 repair_hold
 report_slack "repaired on global route"

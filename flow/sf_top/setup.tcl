@@ -339,6 +339,21 @@ proc report_cell_classes {stage} {
     puts "cells: $stage [join [dict values $counts] { }] (logic repeaters clock_tree hold ties taps), $total in all"
 }
 
+# Buffers that stand alone between a port and its logic. Setup repair on
+# estimated wires may remove them, and the ECO must then put them back on
+# routed wires, where one trial lost 28 ps of setup to 123 of them.
+proc hold_port_buffers {keep} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch $keep
+        }
+    }
+}
+
 proc repair_hold {} {
     unset_dont_use $::hold_delay_cells
     repair_timing -hold -hold_margin $::hold_margin
