@@ -170,8 +170,10 @@ def main():
             return "spine broadcast"
         if source_master.startswith("TIE"):
             return "ties"
-        if re.match(r"_\d+_$", source_inst):
+        if re.match(r"(_\d+_|remap\d+|rebuffer\d+|split\d+)$", source_inst):
             return "logic fanout"
+        if source_inst.startswith("hold"):
+            return "hold chains"
         return source_inst.split(".")[0].split("[")[0]
 
     # ---------------------------------------------------------------- chains
