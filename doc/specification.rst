@@ -961,6 +961,49 @@ check holds every placed pin to the pin order file.
 
 Top signals use M1 to M7.
 
+7.3 Top clock tree and hold repair
+----------------------------------
+
+The top's clk_sf tree serves the eight slice clock pins and about 7,050
+top registers, most of them behind clock gates. A top register must see
+the edge as late as the registers inside a slice, so the tree reaches the
+slice pins first and the top's registers one slice insertion delay later.
+The slice's view gives that delay as 288 to 305 ps at the slow corner.
+The tree's own length therefore sets the top's arrival, and it is kept
+short by the choices below.
+
+=============================== ===============================================
+Item                            Choice and reason
+=============================== ===============================================
+Port                            Centre of the south edge. The farthest slice pin
+                                is 400 um of wire from it, against 670 um from
+                                the west end of the spine
+Buffers                         BUFx4, BUFx8 and BUFx12f in LVT. At the slow
+                                corner their delay is 0.79 times that of the RVT
+                                cells over the Liberty tables
+Estimates                       M5's resistance, on which the tree is routed
+Gated sub-trees                 The root buffer of each gated sub-tree stands
+                                beside its clock gate
+Scan chains                     Stitched again in the order of the tree once it
+                                is built, with synchroniser pairs kept together
+Hold repair                     HB1xp67 to HB4xp67 delay cells allowed, for hold
+                                repair alone, with a margin of 7 ps over the
+                                8 ps uncertainty
+=============================== ===============================================
+
+The hold margin is the largest gap measured between the flow's extraction
+and sign-off's parasitics at the fast corner: over 6,847 endpoints within
+40 ps of hold slack on the release 1.0 layout, the flow read at most 6.7 ps
+more (median 0.6 ps), and on the release 1.1 layout of run tp-rt7 at most
+5.8 ps. Sign-off's hold slack can thus lie up to 7 ps below the
+flow's margin, and never below the uncertainty. The release 1.0 layout had
+used 10 ps, which no measurement derived.
+
+A scan link between two flops of one leaf net sees only the skew inside the
+leaf, while a snake order over the placement joins flops whose clock paths
+part near the root. In release 1.0, with the snake order, 4,109 of the
+top's 7,357 hold cells sat on scan inputs.
+
 8 Power grid and IR drop
 ========================
 
