@@ -79,10 +79,11 @@ Hold cells, on scan inputs       7,357, 4,109   2,485, 60
 4 What changed next
 ===================
 
-The delay cells are freed for hold repair alone. The trees' repair of long
-nets after the restitch also buffered again 497 long functional nets that
-timing repair had left bare on purpose, so only the long scan links get
-buffers now (tp-rt6). The hold cells by cause on this layout:
+The delay cells are freed for hold repair alone from tp-rt6 on. The repair
+of long nets after the restitch also buffered again long functional nets
+that timing repair had left bare on purpose (497 in tp-rt6), so only the
+long scan links get buffers from tp-rt7 on. The hold cells by cause on this
+layout:
 
 ============ ================= =====
 Endpoint     Cause             Cells
