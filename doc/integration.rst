@@ -18,11 +18,14 @@ registers and behaviour are given in *ANORTHITE-SF interface*, and the
 design and its budgets in *ANORTHITE-SF specification*.
 
 Unless stated otherwise, the figures in these notes come from the release
-1.0 build (commit 4ce009e), which one ``make signoff`` made and signed off
-in a clean clone (runs sl-so3 and tp-so4, project checks ck-3), followed by
-``make handoff`` in the same build. Its netlists and layouts equal those of
-the earlier runs sl-so2 (slice) and tp-so3 (top), whose names some tables
-below keep, and every figure of those runs was found again.
+1.1 build (commit deecb80), which one ``make signoff`` made and signed off
+in a clean clone (runs sl-so5 and tp-so6, project checks ck-4), followed by
+``make handoff`` in the same build. The slice's netlist and layout equal
+those of release 1.0 and of the earlier run sl-so2, whose name some tables
+below keep. Against release 1.0 (commit 4ce009e) the top moved clk_sf to
+the centre of the south edge and changed its clock tree, the order of its
+two chains and its hold repair; its outline, the other pins and the
+interfaces are unchanged.
 
 2 Outline and pins
 ==================
@@ -134,11 +137,12 @@ VSS      slice    0.179        clkbuf_leaf_14_clk_sf            sl-so2
                                (81.8, 25.9)
 ======== ======== ============ ================================ ============
 
-The top's drops of run tp-so3 are 1.02% on VDD (at load_slew2789, 182.0,
-152.6 um), 1.49% on VDD_SF (at u_slice_7, 650.3, 61.7 um) and 1.17% on VSS
+The top's drops of run tp-so6 are 0.92% on VDD (at _20753_, 244.5,
+152.0 um), 1.49% on VDD_SF (at u_slice_7, 650.3, 61.7 um) and 1.17% on VSS
 (at u_slice_5, 277.5, 62.1 um), within 2.0%. Summed with the slice's and
-scaled to 1.25 times the workload, the rails read 1.28%, 2.07% and 1.68%
-against 3%, as the hand-off's IR summary gives them. Both levels count the SRAM macros by their abstract power
+scaled to 1.25 times the workload, the rails read 1.15%, 2.07% and 1.68%
+against 3%, as the hand-off's IR summary gives them (release 1.0: 1.28%,
+2.07% and 1.68%). Both levels count the SRAM macros by their abstract power
 view and the specification's rule, so all IR figures are estimates.
 
 3.3 Clamps and power sequence
@@ -275,9 +279,11 @@ Chain      Ports                     Domain    Clock     Flops
 9          scan_in[9], scan_out[9]   VDD       hclk      255
 ========== ========================= ========= ========= ==============
 
-The lengths are those that placement stitched in sl-so2 and tp-so2. The
+The lengths are those that placement stitched in sl-so2 and tp-so2. Chains
+8 and 9 are stitched again in the order of the top's clock tree once it is
+built, so their order follows the tree and the final netlist gives it. The
 project's scan shift simulation passed a pattern through all ten chains of
-their final netlists (runs ck-2 and ck-3). ASAP7's scan flop has only an inverted
+the final netlists (runs ck-2, ck-3 and ck-4). ASAP7's scan flop has only an inverted
 output, and repair may add inverters, so a chain may return the pattern
 inverted. The test program must take each chain's polarity from its netlist.
 
@@ -338,14 +344,15 @@ its reference register and that register's early and late arrival in its
 first lines. Times are in ps and loads in fF.
 
 The mean clock arrival at the registers, from which the budgets count, is
-listed below in ps for the functional mode, as sign-off read it in tp-so2
-and sl-so2.
+listed below in ps for the functional mode, as sign-off read it in tp-so5
+and sl-so2 (release 1.1, whose clk_sf enters at the centre of the south
+edge). Release 1.0 read 805.4, 580.6 and 450.6 ps for the top's clk_sf.
 
 ======== ======= ======= ======= =======
 Level    Clock   Slow    Typical Fast
 ======== ======= ======= ======= =======
-sf_top   clk_sf  805.4   580.6   450.6
-sf_top   hclk    215.3   155.6   121.8
+sf_top   clk_sf  562.8   415.9   332.9
+sf_top   hclk    167.6   127.0   103.9
 sf_slice clk_sf  286.0   198.6   149.7
 ======== ======= ======= ======= =======
 

@@ -1404,7 +1404,17 @@ Macro power                 Sign-off's macro power is within 5% of 0.3 + 3.7d mW
 Power intent names          Every instance, pin, port and supply that the UPF of
                             each level names is in the final netlist and DEF, with
                             the direction that the UPF implies
+Top hold cells              The routed top holds at most 2,500 hold cells, and at
+                            most 500 of them end on a scan input (release 1.1)
 =========================== ========================================================
+
+Flat timing also reports the clock insertion at register clock pins for
+each clock, as minimum, mean and maximum with their spread, and for clk_sf
+at the top's registers, at the slices' and over both. The release 1.1 goals
+that sign-off has figures for (top cell area at most 4,800 um2, mean clk_sf
+arrival at the top's registers at most 650 ps at the slow corner, cluster
+power not above release 1.0's 179.12 mW) stand as goals in the top's
+sign-off configuration.
 
 The slice passed sign-off in run sl-so2. The top's run tp-so2 passed 28
 checks and failed the static IR check, which found its feed points off the
@@ -1436,6 +1446,17 @@ Macro power                 1.392 mW per macro against 1.377 mW by the rule
 Power intent names          Every name found, 12 commands in the slice and 170 at
                             the top
 =========================== ========================================================
+
+Release 1.1 (commit deecb80) was built the same way: sl-so5 and tp-so6
+gave SIGNOFF PASS at both levels with every release 1.1 goal met, and the
+project's scripts passed in the same call (run ck-4) except flat timing,
+whose hold slack in shift mode at the fast corner is -0.2 ps on the path
+from ``scan_in[8]`` into chain 8, against +5.2 ps in the top's own
+sign-off. Flat timing reads setup +26.6 ps and hold +4.3 ps in func, the
+top's clock-tree slew is 84.8 ps at the slow corner, the top holds 1,625
+hold cells (47 on scan inputs), SLVT is 2.5% of the top and of the cluster,
+and the sweep window's cluster power is 99.56 mW against 178.06 mW. The
+other results equal those of ck-3.
 
 Before commit 6fc9d23 the sweep check added the eight slices' own figures
 to a top figure that already holds them, and printed 339.18 mW as the

@@ -18,7 +18,17 @@ with the feed points regenerated for its die, and tp-so3 the whole run on
 that layout and those feed points. sl-so3, tp-so4 and ck-3 are release 1.0:
 one ``make signoff`` with sign-off's release bars in a clean clone of
 4ce009e, which rebuilt both levels from the RTL and found every figure of
-sl-so2 and tp-so3 again.
+sl-so2 and tp-so3 again. tp-an1 read the release 1.0 top for the causes
+of its hold cells. tp-rt5 to tp-rt8 are the release 1.1 layouts on the
+way, of which tp-rt5 was signed off whole and tp-rt7 in part (the flow's
+own figures stand where sign-off did not read them), and tp-so5 the layout
+whose figures were recorded for release 1.1. tp-rt5 ran on 1309b8f with
+the flow changes of 9f2c686 in their first form, which freed the delay
+cells for every repair. sl-so5, tp-so6 and ck-4 are
+release 1.1, one ``make signoff`` with the release bars in a clean clone
+of deecb80 (record tp-so6.rst), which passed sign-off at both levels and
+missed the project's flat timing by 0.2 ps. The release 1.1 top's hold figure is the shift mode's, the
+smallest; its functional hold reads +9.6 ps.
 
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC          Area (um2)
@@ -51,6 +61,14 @@ tp-so2   sf_top    62cae74 sign-off     +7.8      0         8.9       0        0
 tp-so3   sf_top    934e490 sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
 sl-so3   sf_slice  4ce009e sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so4   sf_top    4ce009e sign-off     +7.8      0         8.9       0        0            213,489 die, 14.8% spine
+tp-rt5   sf_top    1309b8f sign-off     +1.0      0         10.7      0        0            4,834.7 cells, taps left out
+tp-rt6   sf_top    9f2c686 final        +12.9     0         8.8       0        0            4,782.8 cells, flow's reading
+tp-rt7   sf_top    bead8b5 sign-off     +35.7     0         6.2       0        0            4,775.9 cells, flow's reading
+tp-rt8   sf_top    9906fa7 final        -51.2     -         14.1      0        0            -
+sl-so4   sf_slice  da5dfb3 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so5   sf_top    da5dfb3 sign-off     +49.1     0         5.2       0        0            4,797.6 cells, taps left out
+sl-so5   sf_slice  deecb80 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so6   sf_top    deecb80 sign-off     +49.1     0         5.2       0        0            4,797.6 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

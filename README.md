@@ -12,10 +12,21 @@ with two banks of five 256x64 SRAM macros, placed eight times on the switched
 rail VDD_SF, and `sf_top`, which holds the fabric router with its column
 registers, the response crossbar, the back-invalidation merge, the power
 controller, the AHB-Lite registers and the clamps on the always-on rail VDD.
-The cluster holds 80 macros and about 186,000 cells at synthesis (20,921 per
-slice and 18,489 in the top), and 239,834 cells after routing.
+The cluster holds 80 macros, ten to a slice, and about 186,000 cells at
+synthesis (20,921 per slice and 18,489 in the top), 204,753 as placed and
+234,681 after routing, taps left out.
 
-![sf_top layout, M2 to M7](runs/sf_top.png)
+![sf_top floorplan](runs/sf_top_floorplan.png)
+
+The floorplan of the top as routed in release 1.1: the eight slices in two
+rows with their ten macros each, the spine between them with the column
+registers (green), router and ingress (blue), response crossbar (red),
+back-invalidation merge (purple), register block, power controller and
+counters (brown) and clock tree (cyan), the fabric pins on the north edge
+(orange), the bi_ pins at its centre, clk_sf at the centre of the south
+edge (magenta), the AHB-Lite, handshake and test pins on the west edge, and
+the M8 and M9 supply straps as a pale ground. The routed layout is drawn in
+[runs/sf_top.png](runs/sf_top.png).
 
 The design is described in the [ANORTHITE-SF specification](doc/specification.rst),
 its ports and registers in the [ANORTHITE-SF interface](doc/interface.rst),
@@ -24,57 +35,66 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-Both levels are **signed off** at their targets, and release 1.0 is commit
-4ce009e. One `make signoff` in a clean clone of that commit, with an empty
-build folder and sign-off's release bars, built both levels from the RTL and
-gave SIGNOFF PASS for the slice (sl-so3, 29 checks) and for the top (tp-so4,
-30 checks, its levels check on sl-so3 of the same call). The project's own
-checks on the final netlists passed in the same call (ck-3), flat timing
-across the levels included, and `make handoff` then built the hand-off views
-from that build. The netlists and layouts equal those of the earlier runs
-sl-so2 and tp-so3, and every figure below was found again. The RTL changed
-after its freeze at 0c0ad1c only for the reasons listed in section 10.4 of
-the specification (the column stage on the spine and its review).
+Release 1.1, commit deecb80, recovers area and power at the top. One `make
+signoff` in a clean clone of that commit, with an empty build folder and
+sign-off's release bars, built both levels from the RTL and gave **SIGNOFF
+PASS** for the slice (sl-so5, 29 checks) and for the top (tp-so6, 30
+checks, its levels check on sl-so5 of the same call), with every release
+1.1 goal met. The project's own checks on the final netlists (ck-4) then
+passed **except flat timing**, which reads a hold slack of **-0.2 ps** in
+shift mode at the fast corner on the path from `scan_in[8]` into the first
+flop of chain 8, where the top's own sign-off reads +5.2 ps. Release 1.1 is
+therefore not signed off as a whole; the miss stands in
+[signoff/pending](signoff/pending) with its cause. Release 1.0, commit
+4ce009e, remains signed off in full. The RTL and the slice's layout are
+those of release 1.0; the top's clock, scan chains and hold repair changed,
+as section 7.3 of the specification describes. `make handoff` built the
+hand-off views of release 1.1 from the same build.
 
-The table below gives each target against its measured figure, with the
-run and commit that produced it. Runs are described in
+The table below gives each target against its measured figure in both
+releases, with the run and commit that produced it. Runs are described in
 [runs/README.rst](runs/README.rst), and the sign-off figures of the recorded
-runs are kept in [runs/signoff.csv](runs/signoff.csv). The one open item of
-sign-off, the power intent that no installed tool reads, stands in
-[signoff/pending](signoff/pending) with its cause, and the weaknesses listed
-below the table give theirs.
+runs are kept in [runs/signoff.csv](runs/signoff.csv). The open items, the
+flat timing miss of release 1.1 and the power intent that no installed tool
+reads, stand in [signoff/pending](signoff/pending) with their causes, and
+the weaknesses listed below the table give theirs.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (deecb80) | State |
 |---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 | tp-so4 bench, 4ce009e | met |
-| Uncontended lookup latency | at most 12 cycles | 11 | tp-so4 bench, 4ce009e | met |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars | sl-so3, 4ce009e | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, release bars | tp-so4, 4ce009e | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) | sl-so3, 4ce009e | met |
-| Slice hold, fast corner | 0 ps | +14.9 ps | sl-so3, 4ce009e | met |
-| Slice clock-pin slew (typical) | 60 ps | 32.4 ps | sl-so3, 4ce009e | met |
-| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% | sl-so3, 4ce009e | met |
-| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways (5 taken by the WAYS rule of specification section 4.2) | 185,748 logic cells synthesized, 239,834 after routing, 80 macros | tp-so4, ck-3 | sized by the WAYS rule; 15% above 208,000 after routing |
-| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% after routing | sl-so3, 4ce009e; ck-3 | met |
-| Slice cells | plan of 48,000 in the limits (twice the 24,000 estimate), synthesized logic at most 1.5 times the plan | 20,919 logic cells synthesized (20,921 in all), 22,547 at placement and 25,840 after routing, taps left out | sl-so3, 4ce009e | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) | tp-so4, 4ce009e | met |
-| Top hold, fast corner | 0 ps | +8.9 ps | tp-so4, 4ce009e | met |
-| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps | ck-3, 4ce009e | met |
-| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps (slow) | ck-3, 4ce009e | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17%; at 1.25x with the slice's share 1.28%, 2.07%, 1.68% of 3% | tp-so4, 4ce009e; hand-off IR summary | met |
-| Sweep power against the workload | below | slice 12.30 mW against 20.01 mW, cluster 99.54 mW against 179.12 mW | ck-3, 4ce009e | met |
-| Top cells, own logic | plan of 32,000 in the limits (twice the 16,000 estimate), synthesized logic at most 1.5 times the plan | 18,396 logic cells synthesized (18,489 in all), 24,497 at placement and 33,114 after routing, taps left out | tp-so4, 4ce009e | met |
-| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um | tp-so4, 4ce009e | met |
-| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% | ck-3, 4ce009e | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | sl-so3, tp-so4 | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | sl-so3, tp-so4 | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | 1.392 mW against 1.377 mW (+1.1%) at d = 0.291 | ck-3, 4ce009e | met |
-| Router violations | none | 0 at both levels | sl-so3, tp-so4 | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops | ck-3, 4ce009e | met |
-| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) | ck-3, 4ce009e | met |
-| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep | ck-3, 4ce009e | met |
-| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) | ck-3, 4ce009e | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0); 1,199 s at 6 threads beside the release run (4ce009e) | 2d78bc0, 4ce009e | met |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so6) | met |
+| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so6) | met |
+| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so5) | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so6) | met |
+| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,625 (tp-so6, ck-4) | met |
+| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 47 (tp-so6, ck-4) | met |
+| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,797.6 um2 (tp-so6) | met |
+| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.8 ps (tp-so6) | met |
+| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so6) | met |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so5) | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so5) | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so5) | met |
+| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so5) | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +49.1 ps (func), +49.8 ps (sf_off) (tp-so6) | met |
+| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +9.6 ps (func), +9.3 ps (sf_off), +5.2 ps (shift) (tp-so6) | met, smaller by the derived margin |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +26.6 ps; hold +4.3 ps (func), -0.2 ps (shift, fast) (ck-4) | **missed by 0.2 ps** (signoff/pending) |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-4) | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17%; at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (tp-so6) | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-4) | met |
+| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,681 routed, 80 macros | placed count 1.6% below 208,000 |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so5, ck-4) | met |
+| Slice cells | plan of 48,000, synthesized logic at most 1.5 times the plan | 20,919 logic synthesized, 22,547 placed, 25,840 routed (sl-so3) | same (sl-so5) | met |
+| Top cells, own logic | plan of 32,000, synthesized logic at most 1.5 times the plan | 18,396 logic synthesized, 24,497 placed, 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed, 27,961 routed (tp-so6) | met |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so6) | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-4) | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so5, tp-so6) | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so5, tp-so6) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-4) | met |
+| Router violations | none | 0 at both levels | 0 at both levels | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-4) | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-4) | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-4) | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-4) | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,322 s at 6 threads beside the release run, fresh clone of deecb80 | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -83,13 +103,22 @@ makes it fail.
 
 The items below stay open or were not judged, each with its reason.
 
+- Flat timing of release 1.1 misses hold by 0.2 ps in shift mode at the
+  fast corner, from `scan_in[8]` into the first flop of chain 8 (ck-4). The
+  top's own sign-off reads +5.2 ps on the path, but in the flat netlist the
+  port's budget counts from a reference register 5.3 ps earlier, and the
+  top's hold repair keeps 7 ps over the uncertainty, measured against the
+  top alone. The port paths need that difference as further margin, and
+  the top is to be built and released again (runs/tp-so6.rst).
 - Sign-off does not judge UPF, and no installed tool reads it (OpenROAD's
   reader stops at the standard's supply commands). The project's names
   check stands in; this is the `tool:` row in signoff/pending.
 - Sign-off's DRC reads a fifth of each die's 10 um windows in a run. With
-  further draws on the release GDS, all passing, the deck read 159 of the
-  slice's 234 windows (23 runs) and 1,607 of the top's 2,175 (10 runs), as
-  runs/README.rst lists; the other windows were not checked by the deck.
+  further draws on the release 1.0 GDS, all passing, the deck read 159 of
+  the slice's 234 windows (23 runs) and 1,607 of the top's 2,175 (10 runs),
+  as runs/README.rst lists. The release 1.1 slice is the same layout; on
+  the release 1.1 top only the release run's own draw of 435 windows ran.
+  The other windows were not checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
 - Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
@@ -98,22 +127,61 @@ The items below stay open or were not judged, each with its reason.
   synthesized one register by register. Sign-off proves the final netlist
   against the synthesized one and against the RTL, where one of 23,448
   compare points of the slice rests on 20,000 random cycles instead of a
-  proof (sl-so3).
+  proof (sl-so3, sl-so5).
 - Three mutants are not caught and are listed in section 10.2 of the
   specification: the free flag one cycle late (its timing is free, so it is
   equivalent at the ports), bit 27 of the merge counter and a reset term of
   the router's credits (neither reachable by any test).
 - The slice is planned at 57% utilization, within the two points allowed,
   because 56% of its routed area would break the die goal.
-- The top carries 7,357 hold cells after routing, 4,109 of them on scan
-  shift paths (tp-so4); shift paths are repaired with the functional ones.
-- The flow's clock-driver step after the tree found no pin in the final run:
-  on placement estimates no clock pin was over the flow's 60 ps aim (worst
-  58.0 ps, read again on the tree stage's database of tp-so4). Routed wires
-  raise the clock slews (80.3 ps at worst at sign-off, against 90 ps), and
-  the ECO's step, which reads the timer's list of slew violators on
-  extracted wires, does that work. The tree-stage step stays as a guard.
+- The top carries 1,625 hold cells after routing (7,357 in release 1.0).
+  Traced to their paths on the layout of tp-so5, most sit on paths from the
+  slices into the response buffers, whose setup is the top's tightest, and
+  on paths behind clock gates; see runs/tp-an1.rst and runs/tp-rt5.rst. The
+  chains cross between gated sub-trees at a few links, which carry the
+  remaining 47 hold cells on scan inputs. A lockup latch at those
+  crossings would replace them, but the chains hold no latch, and the
+  equivalence and structure checks have not been tried with one.
+- The top's hold slack at the fast corner is smaller than in release 1.0
+  (+5.2 ps in shift against +8.9 ps), because hold repair now aims 7 ps above the
+  uncertainty, the largest gap measured between the flow's extraction and
+  sign-off, where release 1.0 aimed 10 ps. The top's cell area lies
+  2.4 um2 under its goal of 4,800 um2.
+- The ECO puts a buffer midway on each net over its slew limit without
+  timing it; in run tp-rt8 this took setup from -1.6 ps to -51.2 ps over
+  two rounds. Release 1.1 is not exposed to it (setup +21.3 ps after the
+  ECO), but the step stays a risk for other layouts.
+- The slice's early input budgets stay at 0 ps. On the layout of tp-rt6 the
+  earliest arrival at a slice input lay 25.4 ps (requests), 36.2 ps
+  (credits), 37.3 ps (victim acknowledges) and 94.9 ps (slice_rst_n) after
+  the slice's mean register arrival at the fast corner. With the 30 ps kept
+  for the difference between a block alone and in the flat timing, only
+  slice_rst_n would gain a budget, so the slice's port hold cells stay and
+  the slice was not built again.
+- The flow's clock-driver step after the tree finds no pin in release 1.1
+  either, since no clock pin is over the flow's 60 ps aim on placement
+  estimates. The ECO's step, which reads the timer's slew violators on
+  extracted wires, strengthened one driver; the top's worst clock-path slew
+  is 84.8 ps at sign-off against 90 ps (ck-4).
 - Every figure that touches the SRAM macros is an estimate, as said above.
+
+## Release 1.1
+
+Release 1.1 is commit deecb80. It was built by one call, `make signoff
+THREADS=4 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release`, in a clean clone
+with an empty build folder, as release 1.0 was, in 65 minutes: the slice
+(sl-so5, SIGNOFF PASS), the top (tp-so6, SIGNOFF PASS) and the project's
+checks (ck-4), of which flat timing failed by 0.2 ps, so the call ended
+with status 2. The main figures were recorded from run tp-so5 before the
+release with `signoff run --record`, and the release bars held every figure
+within 2% of them; the release's layouts equal tp-so5's. `make handoff` in
+the same build then wrote 53 files with their manifest, which reads PASS
+for both sign-offs. Against release 1.0 the top moved its clock port
+to the centre of the south edge, built its tree from LVT buffers, stitched
+both chains again in the order of the tree, kept the HB delay cells for
+hold repair alone at a margin of 7 ps, and buffers only long scan links
+after the restitch. The records runs/tp-an1.rst, tp-rt5.rst to tp-rt8.rst
+and tp-so5.rst give the reasons and the runs that failed on the way.
 
 ## Release 1.0
 
@@ -128,15 +196,9 @@ within 2% of runs/signoff.csv; both levels gave SIGNOFF PASS. `make
 handoff` in the same build then wrote 53 files with their manifest, 17 of
 them marked as estimates because they rest on the SRAM macro's typical-only
 views, and its IR summary gives 1.28%, 2.07% and 1.68% on VDD, VDD_SF and
-VSS at 1.25 times the workload, summed over both levels, against 3%. Every
-figure in the table above comes from that call, CI's time aside. The open
-items are those listed above and in signoff/pending. The repository marks
-the commit with the tag `release-1.0`.
-
-The layouts are those of the earlier release runs sl-so2 and tp-so3 (commit
-62cae74 with the feed points of 934e490), which were signed off step by step
-in a clone whose flow changed between the slice and the top; the single
-call above replaces them as the release's sign-off.
+VSS at 1.25 times the workload, summed over both levels, against 3%. The
+release 1.0 column of the table above comes from that call. The commit
+still builds release 1.0 as it was.
 
 ## Building
 
@@ -169,7 +231,9 @@ top's sign-off on the sources, whose mutants check is the longest step, sets
 the time. At `THREADS=6`, beside the top's sign-off on the same machine, it
 took 22.4 minutes (1,342 s). A fresh clone of 4ce009e, with an empty HOME at
 `THREADS=6` beside the release run, passed 10 of 10 steps in 20.0 minutes
-(1,199 s).
+(1,199 s). A fresh clone of deecb80 (release 1.1), with an empty HOME at
+`THREADS=6` and a lower priority beside that release run, passed 10 of 10
+steps in 22.0 minutes (1,322 s).
 
 `build/` holds every generated file and is never committed.
 
