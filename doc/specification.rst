@@ -989,6 +989,9 @@ Scan chains                     Stitched again in the order of the tree once it
 Hold repair                     HB1xp67 to HB4xp67 delay cells allowed, for hold
                                 repair alone, with a margin of 7 ps over the
                                 8 ps uncertainty
+Port paths                      Repaired last, in shift mode, timed at the fast
+                                corner alone, by delay cells in front of each
+                                endpoint under a margin of 13 ps
 =============================== ===============================================
 
 The hold margin is the largest gap measured between the flow's extraction
@@ -998,6 +1001,18 @@ more (median 0.6 ps), and on the release 1.1 layout of run tp-rt7 at most
 5.8 ps. Sign-off's hold slack can thus lie up to 7 ps below the
 flow's margin, and never below the uncertainty. The release 1.0 layout had
 used 10 ps, which no measurement derived.
+
+The port budgets count from the register whose clock arrival lies nearest
+to clk_sf's mean. With both corners loaded, as the flow's stages run, that
+register is the one nearest at both corners, and on the release 1.1 layout
+its fast-corner arrival lay 23.6 ps after the fast corner's own choice, so
+the flow read every port path that much better than sign-off does. The
+last repair of the port paths therefore loads the fast corner alone, and
+its margin adds 6 ps for the 5.0 ps by which that reading still exceeded
+flat timing's on the path from scan_in[8] (there flat timing required the
+data 7.0 ps later and saw it arrive 2.0 ps later). Each endpoint under the margin gets its own delay cells,
+so that no other path is slowed: the flow's own hold repair, timed at the
+fast corner alone, buffered 223 paths where 5 were short (run tp-rt9).
 
 A scan link between two flops of one leaf net sees only the skew inside the
 leaf, while a snake order over the placement joins flops whose clock paths

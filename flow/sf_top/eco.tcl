@@ -10,6 +10,22 @@ source flow/sf_top/setup.tcl
 # their hold checks. Each run starts from the one before it.
 set eco_in  [setting SF_TOP_ECO_IN 6_route]
 set eco_out [setting SF_TOP_ECO_OUT 6_eco]
+set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
+
+# The shift pass times the fast corner alone, as sign-off does. The port
+# budgets count from the register whose clock arrival lies nearest to
+# clk_sf's mean, and with both corners loaded that is the register nearest
+# at both, whose fast-corner arrival lies well after the fast corner's own
+# choice: every port path then reads that much more hold slack than
+# sign-off gives it (runs/tp-rt9.rst).
+if {!$functional} {
+    set corners {fast}
+}
+
+# Port paths keep 6 ps more than the flow's hold margin there: at the fast
+# corner alone the flow read the path from scan_in[8] 5.0 ps better than
+# flat timing did (+4.8 against -0.2 ps on the layout of tp-so5).
+set port_hold_margin [expr {$hold_margin + 6}]
 load_top_stage $eco_in 1
 
 # ---------------------------------------------------------------- net records
@@ -43,7 +59,6 @@ proc report_eco {label} {
 # ---------------------------------------------------------------- extracted timing
 # Extraction reaches timing only with -for_timing, and both passes repair on
 # the extracted wires.
-set functional [expr {$sdc_file eq "constraints/sf_top/func.sdc"}]
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_eco before
 
@@ -138,6 +153,47 @@ proc midway_buffers {report} {
     return [dict size $nets]
 }
 
+# ---------------------------------------------------------------- port hold cells
+# In the shift pass each port path under the margin gets delay cells of its
+# own, in front of its endpoint pin, so that no other path is slowed. The
+# repair's hold pass timed at the fast corner alone buffered 223 paths up to
+# 21.5 ps where 5 endpoints were under a 7 ps margin (runs/tp-rt9.rst).
+# Each cell is taken for a shortfall up to the figure after it, in ps, about
+# its delay at the fast corner; HB4xp67 beyond, and the rounds add more.
+set port_delay_cells {HB1xp67_ASAP7_75t_R 12 HB2xp67_ASAP7_75t_R 22 HB3xp67_ASAP7_75t_R 32 HB4xp67_ASAP7_75t_R}
+proc port_hold_cells {margin rounds} {
+    set inserted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set short {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                          -slack_max $margin -sort_by_slack] {
+            lappend short [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+        }
+        if {![llength $short]} {
+            break
+        }
+        foreach item $short {
+            lassign $item pin slack
+            set need [expr {$margin - $slack}]
+            set cell [lindex $::port_delay_cells end]
+            foreach {candidate reach} [lrange $::port_delay_cells 0 end-1] {
+                if {$need <= $reach} {
+                    set cell $candidate
+                    break
+                }
+            }
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+                -buffer_name port_hold -net_name port_hold_net
+            puts [format "eco: port hold round %d: %s at %.1f ps gets %s" $round $pin $slack $cell]
+            incr inserted
+        }
+    }
+    set worst [worst_slack -min]
+    puts [format "eco: %d port hold cells, worst port hold %.1f ps" $inserted $worst]
+    return $inserted
+}
+
 # ---------------------------------------------------------------- repair
 # The functional pass repairs in up to two rounds, each routed and extracted
 # again, since the second route of a few thousand nets can take back the
@@ -226,8 +282,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # left free it also times functional paths against the shift budgets.
     if {!$functional} {
         set_false_path -hold -from [all_registers]
+        port_hold_cells $port_hold_margin 6
+    } else {
+        repair_hold
     }
-    repair_hold
 
     # Cells that the repair left as they were stay where they are, so that only
     # new and resized cells move and few routed nets are opened.
