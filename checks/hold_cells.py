@@ -2,8 +2,9 @@
 # hold_cells.py
 # Hold cells of the routed top against their ceilings
 # ============================================================================
-"""Counts the cells that hold repair added to a routed top (the router names
-them hold*) and those whose chain ends on a scan input.
+"""Counts the cells that hold repair added to a routed top and those whose
+chain ends on a scan input. A hold cell is one that the repair names hold*,
+or a delay cell (HB*), which the top's flow uses for hold alone.
 
     python3 checks/hold_cells.py DEF MAX_ALL MAX_SCAN LEF...
 """
@@ -43,7 +44,10 @@ def main():
             else:
                 loads[name].append((inst, pin))
 
-    hold = [name for name in components if name.startswith("hold")]
+    def is_hold(name):
+        return name.startswith("hold") or components[name][0].startswith("HB")
+
+    hold = [name for name in components if is_hold(name)]
     on_scan = 0
     for inst in hold:
         queue = [inst]
@@ -55,7 +59,7 @@ def main():
                 continue
             seen.add(cell)
             for load, pin in loads.get(output_net.get(cell), []):
-                if load.startswith("hold"):
+                if is_hold(load):
                     queue.append(load)
                 elif pin == "SI":
                     reaches_scan = True

@@ -311,7 +311,7 @@ proc cell_class {inst} {
     if {[regexp {^(clkbuf|clkload|clkinv|cts)} $name]} {
         return clock_tree
     }
-    if {[string match hold* $name]} {
+    if {[string match hold* $name] || [string match HB* $master]} {
         return hold
     }
     if {[string match BUF* $master] || ([string match INV* $master] && [regexp {^(rebuffer|load_slew|split|wire|port_buffer)} $name])} {
