@@ -24,11 +24,15 @@ way, of which tp-rt5 was signed off whole and tp-rt7 in part (the flow's
 own figures stand where sign-off did not read them), and tp-so5 the layout
 whose figures were recorded for release 1.1. tp-rt5 ran on 1309b8f with
 the flow changes of 9f2c686 in their first form, which freed the delay
-cells for every repair. sl-so5, tp-so6 and ck-4 are
-release 1.1, one ``make signoff`` with the release bars in a clean clone
+cells for every repair. sl-so5, tp-so6 and ck-4 are the
+first release 1.1 candidate, one ``make signoff`` with the release bars in a clean clone
 of deecb80 (record tp-so6.rst), which passed sign-off at both levels and
-missed the project's flat timing by 0.2 ps. The release 1.1 top's hold figure is the shift mode's, the
-smallest; its functional hold reads +9.6 ps.
+missed the project's flat timing by 0.2 ps. tp-rt9 tried four forms of
+the ECO's shift pass on edits over 146e557, on the routed database of
+tp-so5; the last, committed as ff72827, built tp-so7, whose figures were
+recorded and whose project checks, ck-5, all passed (record tp-so7.rst).
+The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
+their functional hold reads +9.6 ps.
 
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 Run      Level     Commit  Stage        WNS (ps)  TNS (ns)  Hold (ps) Overflow DRC          Area (um2)
@@ -69,6 +73,8 @@ sl-so4   sf_slice  da5dfb3 sign-off     +7.8      0         14.9      -        0
 tp-so5   sf_top    da5dfb3 sign-off     +49.1     0         5.2       0        0            4,797.6 cells, taps left out
 sl-so5   sf_slice  deecb80 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so6   sf_top    deecb80 sign-off     +49.1     0         5.2       0        0            4,797.6 cells, taps left out
+tp-rt9   sf_top    146e557 ECO          -         -         -         -        -            four shift passes, none signed off
+tp-so7   sf_top    ff72827 sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows
