@@ -18,8 +18,8 @@ registers and behaviour are given in *ANORTHITE-SF interface*, and the
 design and its budgets in *ANORTHITE-SF specification*.
 
 Unless stated otherwise, the figures in these notes come from the release
-1.1 build (commit deecb80), which one ``make signoff`` made and signed off
-in a clean clone (runs sl-so5 and tp-so6, project checks ck-4), followed by
+1.1 build (commit e6dad9b), which one ``make signoff`` made and signed off
+in a clean clone (runs sl-so6 and tp-so8, project checks ck-6), followed by
 ``make handoff`` in the same build. The slice's netlist and layout equal
 those of release 1.0 and of the earlier run sl-so2, whose name some tables
 below keep. Against release 1.0 (commit 4ce009e) the top moved clk_sf to
@@ -137,7 +137,7 @@ VSS      slice    0.179        clkbuf_leaf_14_clk_sf            sl-so2
                                (81.8, 25.9)
 ======== ======== ============ ================================ ============
 
-The top's drops of run tp-so6 are 0.92% on VDD (at _20753_, 244.5,
+The top's drops of run tp-so8 are 0.92% on VDD (at _20753_, 244.5,
 152.0 um), 1.49% on VDD_SF (at u_slice_7, 650.3, 61.7 um) and 1.17% on VSS
 (at u_slice_5, 277.5, 62.1 um), within 2.0%. Summed with the slice's and
 scaled to 1.25 times the workload, the rails read 1.15%, 2.07% and 1.68%
@@ -283,7 +283,7 @@ The lengths are those that placement stitched in sl-so2 and tp-so2. Chains
 8 and 9 are stitched again in the order of the top's clock tree once it is
 built, so their order follows the tree and the final netlist gives it. The
 project's scan shift simulation passed a pattern through all ten chains of
-the final netlists (runs ck-2, ck-3 and ck-4). ASAP7's scan flop has only an inverted
+the final netlists (runs ck-2 to ck-6). ASAP7's scan flop has only an inverted
 output, and repair may add inverters, so a chain may return the pattern
 inverted. The test program must take each chain's polarity from its netlist.
 

@@ -1420,7 +1420,9 @@ Power intent names          Every instance, pin, port and supply that the UPF of
                             each level names is in the final netlist and DEF, with
                             the direction that the UPF implies
 Top hold cells              The routed top holds at most 2,500 hold cells, and at
-                            most 500 of them end on a scan input (release 1.1)
+                            most 500 of them end on a scan input (release 1.1). A
+                            hold cell is one that repair names hold*, or any HB
+                            delay cell
 =========================== ========================================================
 
 Flat timing also reports the clock insertion at register clock pins for
@@ -1462,16 +1464,18 @@ Power intent names          Every name found, 12 commands in the slice and 170 a
                             the top
 =========================== ========================================================
 
-Release 1.1 (commit deecb80) was built the same way: sl-so5 and tp-so6
+Release 1.1 (commit e6dad9b) was built the same way: sl-so6 and tp-so8
 gave SIGNOFF PASS at both levels with every release 1.1 goal met, and the
-project's scripts passed in the same call (run ck-4) except flat timing,
-whose hold slack in shift mode at the fast corner is -0.2 ps on the path
-from ``scan_in[8]`` into chain 8, against +5.2 ps in the top's own
-sign-off. Flat timing reads setup +26.6 ps and hold +4.3 ps in func, the
-top's clock-tree slew is 84.8 ps at the slow corner, the top holds 1,625
-hold cells (47 on scan inputs), SLVT is 2.5% of the top and of the cluster,
-and the sweep window's cluster power is 99.56 mW against 178.06 mW. The
-other results equal those of ck-3.
+project's scripts passed in the same call (run ck-6). Flat timing reads
+setup +28.5 ps at the slow corner and hold +8.2 ps in func and shift and
++7.9 ps in sf_off at the fast corner, the top's clock-tree slew is 84.8 ps
+at the slow corner, the top holds 1,645 hold cells with every HB delay
+cell counted (46 on scan inputs), SLVT is 2.5% of the top and of the
+cluster, and the sweep window's cluster power is 99.56 mW against
+178.06 mW. The other results equal those of ck-3. A first candidate,
+commit deecb80 (sl-so5, tp-so6, ck-4), passed sign-off at both levels but
+missed flat timing by 0.2 ps in shift mode on the path from ``scan_in[8]``,
+which section 7.3's port repair closed.
 
 Before commit 6fc9d23 the sweep check added the eight slices' own figures
 to a top figure that already holds them, and printed 339.18 mW as the

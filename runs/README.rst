@@ -31,6 +31,10 @@ missed the project's flat timing by 0.2 ps. tp-rt9 tried four forms of
 the ECO's shift pass on edits over 146e557, on the routed database of
 tp-so5; the last, committed as ff72827, built tp-so7, whose figures were
 recorded and whose project checks, ck-5, all passed (record tp-so7.rst).
+sl-so6, tp-so8 and ck-6 are release 1.1, one ``make signoff`` with the
+release bars in a clean clone of e6dad9b (record tp-so8.rst), which passed
+sign-off at both levels and every project check, with the layouts of
+tp-so7.
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -75,6 +79,8 @@ sl-so5   sf_slice  deecb80 sign-off     +7.8      0         14.9      -        0
 tp-so6   sf_top    deecb80 sign-off     +49.1     0         5.2       0        0            4,797.6 cells, taps left out
 tp-rt9   sf_top    146e557 ECO          -         -         -         -        -            four shift passes, none signed off
 tp-so7   sf_top    ff72827 sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
+sl-so6   sf_slice  e6dad9b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so8   sf_top    e6dad9b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

@@ -35,15 +35,19 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-Release 1.1 recovers area and power at the top. Its layout is that of
-commit 0143191: the top gave **SIGNOFF PASS** (tp-so7, 30 checks, its
-levels check on the slice's sl-so4) with every release 1.1 goal met, and
-the project's own checks on the final netlists (ck-5) all passed, flat
-timing among them (hold +8.2 ps at the fast corner in every mode). A first
-release 1.1 candidate, commit deecb80, was signed off at both levels by a
-release run (sl-so5, tp-so6) but missed flat timing by 0.2 ps (ck-4); its
-ECO read the port paths at both corners at once, which put their budgets'
-reference register 23.6 ps late at the fast corner (runs/tp-rt9.rst).
+Release 1.1, commit e6dad9b, recovers area and power at the top. One
+`make signoff` in a clean clone of that commit, with an empty build folder
+and sign-off's release bars, built both levels from the RTL and gave
+**SIGNOFF PASS** for the slice (sl-so6, 29 checks) and for the top
+(tp-so8, 30 checks, its levels check on sl-so6 of the same call), with
+every release 1.1 goal met, and the project's own checks on the final
+netlists (ck-6) **all passed**, flat timing among them (hold +8.2 ps at
+the fast corner in every mode). `make handoff` then built the hand-off
+views from the same build. A first release 1.1 candidate, commit deecb80,
+was signed off at both levels by such a run (sl-so5, tp-so6) but missed
+flat timing by 0.2 ps (ck-4); its ECO read the port paths with both
+corners loaded, which put their budgets' reference register 23.6 ps late
+at the fast corner (runs/tp-rt9.rst).
 Release 1.0, commit 4ce009e, remains signed off in full. The RTL and the
 slice's layout are those of release 1.0; the top's clock, scan chains and
 hold repair changed, as section 7.3 of the specification describes.
@@ -56,42 +60,42 @@ the power intent that no installed tool reads, stands in
 [signoff/pending](signoff/pending) with its cause, and the weaknesses
 listed below the table give theirs.
 
-| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (0143191) | State |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | State |
 |---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so7) | met |
-| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so7) | met |
-| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks (sl-so4) | met |
-| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks (tp-so7) | met |
-| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so7, ck-5) | met |
-| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so7, ck-5) | met |
-| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so7) | met |
-| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so7) | met |
-| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so7) | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so4) | met |
-| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so4) | met |
-| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so4) | met |
-| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so4) | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so7) | met |
-| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so7) | met |
-| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-5) | met |
-| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-5) | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so7); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of deecb80) | met |
-| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-5) | met |
-| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-5) | placed count 1.6% below 208,000 |
-| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so4, ck-5) | met |
-| Slice cells | plan of 48,000, synthesized logic at most 1.5 times the plan | 20,919 logic synthesized, 22,547 placed, 25,840 routed (sl-so3) | same (sl-so4) | met |
-| Top cells, own logic | plan of 32,000, synthesized logic at most 1.5 times the plan | 18,396 logic synthesized, 24,497 placed, 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed, 27,969 routed (tp-so7) | met |
-| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so7) | met |
-| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-5) | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so4, tp-so7) | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so4, tp-so7) | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-5) | met |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | met |
+| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | met |
+| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | met |
+| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | met |
+| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | met |
+| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | met |
+| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | met |
+| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | met |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | met |
+| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | met |
+| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | met |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | met |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | met |
+| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | placed count 1.6% below 208,000 |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | met |
+| Slice cells | plan of 48,000, synthesized logic at most 1.5 times the plan | 20,919 logic synthesized, 22,547 placed, 25,840 routed (sl-so3) | same (sl-so6) | met |
+| Top cells, own logic | plan of 32,000, synthesized logic at most 1.5 times the plan | 18,396 logic synthesized, 24,497 placed, 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed, 27,969 routed (tp-so8) | met |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | met |
 | Router violations | none | 0 at both levels | 0 at both levels | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-5) | met |
-| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-5) | met |
-| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-5) | met |
-| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-5) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,322 s at 6 threads beside the release run, fresh clone of deecb80 | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -133,7 +137,7 @@ The items below stay open or were not judged, each with its reason.
   remaining 46 hold cells on scan inputs. A lockup latch at those
   crossings would replace them, but the chains hold no latch, and the
   equivalence and structure checks have not been tried with one.
-- The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so7).
+- The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so8).
 - The flow's own hold repair adds cells to paths already above its margin:
   at the fast corner alone it buffered 223 port paths up to a worst slack
   of 21.5 ps where 5 endpoints were under 7 ps, and kept inserting cells
@@ -160,29 +164,36 @@ The items below stay open or were not judged, each with its reason.
   either, since no clock pin is over the flow's 60 ps aim on placement
   estimates. The ECO's step, which reads the timer's slew violators on
   extracted wires, strengthened one driver; the top's worst clock-path slew
-  is 84.8 ps at sign-off against 90 ps (ck-5).
+  is 84.8 ps at sign-off against 90 ps (ck-6).
 - Every figure that touches the SRAM macros is an estimate, as said above.
 
 ## Release 1.1
 
-Release 1.1 is built as release 1.0 was, by one call, `make signoff
+Release 1.1 is commit e6dad9b. It was built by one call, `make signoff
 THREADS=4 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release`, in a clean clone
-with an empty build folder. Its layout is that of commit 0143191, whose
-figures were recorded from runs tp-so7 and ck-5 with `signoff run
---record` (runs/tp-so7.rst). Against release 1.0 the top moved its clock
-port to the centre of the south edge, built its tree from LVT buffers,
-stitched both chains again in the order of the tree, kept the HB delay
-cells for hold repair alone at a margin of 7 ps, buffers only long scan
-links after the restitch, and repairs its port paths last at the fast
-corner alone, each with delay cells of its own, to a margin of 13 ps. The
-records runs/tp-an1.rst, tp-rt5.rst to tp-rt9.rst, tp-so5.rst and
-tp-so7.rst give the reasons and the runs that failed on the way.
+with an empty build folder, as release 1.0 was, in 63 minutes (3,799 s):
+the slice (sl-so6, SIGNOFF PASS), the top (tp-so8, SIGNOFF PASS, record
+27 of 27 and goals 5 of 5) and the project's checks (ck-6, all passed),
+and the call ended with status 0. The main figures were recorded from run
+tp-so7 before the release with `signoff run --record`; the release's
+layouts equal tp-so7's (the same DEF at both levels), and its sign-off
+figures equal tp-so7's. `make handoff` in the same build then wrote 53
+files with their manifest, which reads PASS for both sign-offs. Against
+release 1.0 the top moved its clock port to the centre of the south edge,
+built its tree from LVT buffers, stitched both chains again in the order
+of the tree, kept the HB delay cells for hold repair alone at a margin of
+7 ps, buffers only long scan links after the restitch, and repairs its
+port paths last at the fast corner alone, each with delay cells of its
+own, to a margin of 13 ps. The records runs/tp-an1.rst, tp-rt5.rst to
+tp-rt9.rst, tp-so5.rst, tp-so7.rst and tp-so8.rst give the reasons and the
+runs that failed on the way.
 
-The first candidate, commit deecb80, was built by that call in 65 minutes:
-the slice (sl-so5) and the top (tp-so6) gave SIGNOFF PASS, and the
-project's checks (ck-4) failed on flat timing alone, by 0.2 ps on the path
-from `scan_in[8]`, so the call ended with status 2 (runs/tp-so6.rst). Its
-ECO had read the port paths with both corners loaded (runs/tp-rt9.rst).
+The first candidate, commit deecb80, was built by the same call in 65
+minutes: the slice (sl-so5) and the top (tp-so6) gave SIGNOFF PASS, and
+the project's checks (ck-4) failed on flat timing alone, by 0.2 ps on the
+path from `scan_in[8]`, so the call ended with status 2 (runs/tp-so6.rst).
+Its ECO had read the port paths with both corners loaded
+(runs/tp-rt9.rst).
 
 ## Release 1.0
 
@@ -232,9 +243,10 @@ top's sign-off on the sources, whose mutants check is the longest step, sets
 the time. At `THREADS=6`, beside the top's sign-off on the same machine, it
 took 22.4 minutes (1,342 s). A fresh clone of 4ce009e, with an empty HOME at
 `THREADS=6` beside the release run, passed 10 of 10 steps in 20.0 minutes
-(1,199 s). A fresh clone of deecb80 (release 1.1), with an empty HOME at
-`THREADS=6` and a lower priority beside that release run, passed 10 of 10
-steps in 22.0 minutes (1,322 s).
+(1,199 s). A fresh clone of deecb80 (the first release 1.1 candidate),
+with an empty HOME at `THREADS=6` and a lower priority beside that release
+run, passed 10 of 10 steps in 22.0 minutes (1,322 s), and a fresh clone of
+e6dad9b (release 1.1) in the same way in 22.0 minutes (1,317 s).
 
 `build/` holds every generated file and is never committed.
 
