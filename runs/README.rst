@@ -101,10 +101,16 @@ sf_slice  sl-so3 and 22 draws (2 to 4, 6, 8, 10     159 of 234 (67.9%)   all pas
           to 26)
 sf_top    tp-so4 and 9 draws (2 to 10)              1,607 of 2,175       all pass
                                                     (73.9%)
+sf_top    tp-so8 (release 1.1) and 6 draws (11 to   1,342 of 2,175       all pass
+1.1       16)                                       (61.7%)
 ========= ========================================= ==================== =========
 
-The draws are not uniform over the die: 23 runs of a fifth of the slice
-reached about two thirds of its windows. The remaining windows (75 of the
-slice, 568 of the top) were not read by the deck. The router's own check,
+The release 1.1 slice has the release 1.0 slice's DEF, so the draws on
+that GDS read the same geometry. On the release 1.1 top's GDS, six further
+draws ran with ``-j 2`` each beside one another after the release run, 83
+to 88 minutes each. The draws are not uniform over the die: 23 runs of a
+fifth of the slice reached about two thirds of its windows. The remaining windows (75 of the
+slice, 568 of the release 1.0 top and 833 of the release 1.1 top) were not
+read by the deck. The router's own check,
 which covers each whole die, found no violation at either level.
 

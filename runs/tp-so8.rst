@@ -68,6 +68,8 @@ intent names and the top's hold cells.
 
 The bad inputs of the project checks were not run in the call; the hold
 cell check's was run on the build of tp-so7 after its count changed. DRC
-read 47 of the slice's 234 windows and 435 of the top's 2,175 in the call;
-further draws on the top's GDS of this build are listed in runs/README.rst.
+read 47 of the slice's 234 windows and 435 of the top's 2,175 in the call.
+Six further draws on the top's GDS of this build (seeds 11 to 16) passed,
+and with the call's they read 1,342 windows (61.7%), as runs/README.rst
+lists; the other 833 were not read by the deck.
 The isolation run is not part of this set.

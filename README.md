@@ -111,8 +111,9 @@ The items below stay open or were not judged, each with its reason.
   further draws on the release 1.0 GDS, all passing, the deck read 159 of
   the slice's 234 windows (23 runs) and 1,607 of the top's 2,175 (10 runs),
   as runs/README.rst lists. The release 1.1 slice is the same layout; on
-  the release 1.1 top only the release run's own draw of 435 windows ran.
-  The other windows were not checked by the deck.
+  the release 1.1 top the release run's draw and six more read 1,342 of
+  the 2,175 windows (61.7%), all passing. The other windows were not
+  checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
 - Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
@@ -142,9 +143,11 @@ The items below stay open or were not judged, each with its reason.
   at the fast corner alone it buffered 223 port paths up to a worst slack
   of 21.5 ps where 5 endpoints were under 7 ps, and kept inserting cells
   while its own table showed a worst slack of 13.1 ps and then 18.5 ps
-  (runs/tp-rt9.rst). The cause was not found. The port paths are therefore
-  repaired by a script of the project's own; the cells of the other
-  repairs were not traced one by one, and some of them may be such cells.
+  (runs/tp-rt9.rst). The router's help names options that keep nothing in
+  hand at ends meeting the margin (tools/README.rst); they were not tried.
+  The port paths are therefore repaired by a script of the project's own;
+  the cells of the other repairs were not traced one by one, and some of
+  them may be such padding.
 - Only the ECO's shift pass times the fast corner alone. The stages before
   it, and the functional ECO passes, load both corners, so they read the
   port paths against a reference register 23.6 ps late at the fast corner;
