@@ -40,8 +40,8 @@ unchanged), so the fault is common to the ports and not one path's:
 ===============================
 
 The port budgets count from the register whose clock arrival lies nearest
-to clk_sf's mean (sign-off's helper, which the constraints source). The
-ECO loads both corners, and with both loaded the helper takes the register
+to clk_sf's mean (sign-off's SDC procedure, which the constraints source). The
+ECO loads both corners, and with both loaded the procedure takes the register
 nearest to the mean at both. Read again on the 6_eco database of tp-so5:
 
 .. code-block:: text
