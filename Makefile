@@ -36,6 +36,7 @@ include tools/tools.mk
 include tools/checks.mk
 -include model/model.mk
 -include flow/sf_top/top.mk
+-include eco/eco.mk
 include tools/handoff.mk
 
 STAMP := flow/lib/stamp.sh
