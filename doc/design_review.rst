@@ -19,7 +19,8 @@ loses a holder, a response or a budget. A minor one loses a margin or a
 check. Testbench runs are named by their ``+test`` value, and all but
 isolation run under sign-off. The isolation run needs a hook that forces a
 slice's ports, so it runs among the project's checks. Every run and check
-named below exists and passes, except where an entry is marked open.
+named below exists and passes, except where an entry is marked open or not
+yet run.
 
 2 First review
 ==============
@@ -406,3 +407,83 @@ The faults found are listed below.
        victim (specification, section 10.4).
      - victims and evict on the RTL with the change, whose victims are
        unchanged at the ports (tp-tb1), and the top's sign-off power
+
+6 Release 1.2 broadcast ECO
+===========================
+
+The release 1.2 change, the broadcast mode made as an ECO on the routed
+release 1.1 top (*ANORTHITE-SF specification*, section 12), was reviewed
+in the same way against the requirements, the interface and the release
+1.1 top. The faults found are listed below. Their runs belong to the ECO,
+whose record will be run tp-eco1, and none of them has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 37
+     - A flag kept in the power controller at the west end of the spine
+       drives the four response output registers up to about 600 um away.
+       At 330 um the wire alone is about 62 fF against the 46 fF that the
+       flop's output may drive, and at 600 um its RC is about 1.4 ns, so
+       sizing the new cells cannot close the path. A new ungated flop
+       stitched beside gated chain neighbours needs delay cells on its scan
+       link, which sizing cannot give either.
+     - serious
+     - The synchroniser that makes the flag stands beside the response
+       crossbar, so the long wire is the hclk to clk_sf crossing, bounded at
+       1.0 ns. The ECO may add repeaters at the flow's 150 um spacing and
+       delay cells on its own new nets, counted in its 80 cells
+       (specification, section 12.2).
+     - Not yet run. The ECO's report in tp-eco1, with no slew, capacitance
+       or fanout violator, and sign-off timing and flat timing of the ECO
+       top in all three modes
+   * - 38
+     - The spine core of the routed top is about 84% fill after the finish
+       step, so every new cell displaces fill. The frozen placement check
+       reports the removed fill as removed start cells, and any refill
+       counts as added cells against the cell goal.
+     - serious
+     - Fill is removed only where new cells go, and the gaps are refilled
+       with the ECO's own prefix. Both are named by prefix in the except
+       list with the reason. The 80-cell goal counts logic cells by the
+       ECO's own report, with sign-off's cells_added recorded beside it, and
+       a gate left without function is kept in place or named.
+     - Not yet run. Sign-off's frozen check on the ECO top, in which every
+       removed or added cell is fill and cells_moved is 0
+   * - 39
+     - With the flag in clk_sf under rst_sf_n and its readback a SNAP field
+       under hresetn, CMD 5 followed by rst_sf_n alone cleared the flag. The
+       filter came back from the sweep answering from its own entries while
+       SNAP_STATE bit 16 still read 1 until the next command. hresetn alone
+       gave the opposite mismatch.
+     - serious
+     - The mode bit is an hclk register reset by hresetn alone and read
+       back live as STATUS bit 3. It reaches clk_sf through a two-flop
+       synchroniser that rst_sf_n clears, which follows the mode bit again
+       within 3 cycles of that reset's end (interface, section 4.6).
+     - Not yet run. broadcast_reset: CMD 5, then rst_sf_n alone in
+       mid-traffic, after which every LOOKUP that a slice answers after the
+       sweep is HIT with 0xF and STATUS bit 3 reads 1, and hresetn alone,
+       after which readback and answers agree
+   * - 40
+     - The planned hclk copy of a clk_sf flag, for the readback, matched no
+       crossing entry, while the plan stated that no crossing was new.
+     - minor
+     - As row 39. The one new crossing is the flag's synchroniser, hclk to
+       clk_sf, with its own crossing entry in the ECO top's sign-off
+       configuration.
+     - Not yet run. Sign-off's crossings check on the ECO top, with no
+       unlisted crossing
+
+The review found the rest of the change sound. Codes 5 and 6 fit the 3-bit
+command field and match no existing full-width compare, once the register
+block's accepted range widens from 1 to 4 to 1 to 6. The override leaves
+LOCKED and every answer of the top unchanged. The lookup latency stays 11
+cycles and the port output paths are untouched. The counters, the SNAP
+load, the gate-level power cycle and the scan shift check are unaffected.

@@ -27,6 +27,11 @@ the centre of the south edge and changed its clock tree, the order of its
 two chains and its hold repair; its outline, the other pins and the
 interfaces are unchanged.
 
+Release 1.2 adds a broadcast mode through two new commands. It is made as
+an ECO on the routed release 1.1 top, which keeps the outline, pins and
+clock tree (section 9). Its figures will be recorded by the ECO top's own
+sign-off, so those in these notes remain release 1.1's.
+
 2 Outline and pins
 ==================
 
@@ -224,6 +229,8 @@ ended. Requests that were accepted before the reset get no response, and a
 victim whose first beat was taken is not completed. The first power-up after
 rst_sf_n sets IRQ bit 1. hresetn resets only the AHB-Lite registers, and
 fabric traffic, the back-invalidation port and the rail request carry on.
+In release 1.2 hresetn also ends the broadcast mode, and rst_sf_n keeps it
+(section 9.1).
 The slice reset is generated inside the block and needs nothing from the
 node.
 
@@ -415,3 +422,53 @@ The files that sign-off records (GDS, DEF, mode constraint files, slice
 views) are compared with its checksums. The constraint files that the mode
 files source are not recorded by sign-off, so only a build from a clean
 checkout ensures that they are the ones it read.
+
+9 Release 1.2
+=============
+
+9.1 Broadcast mode
+------------------
+
+Release 1.2 adds a broadcast mode for bring-up, and as a fallback in the
+field when a filter fault is suspected. While the mode is in effect, every
+LOOKUP that a slice answers returns HIT with all four holder groups, so
+every host snoop reaches every group. A LOOKUP of a set with a locked way
+still answers LOCKED, and the answers of the top while the slices are off
+or a slice is isolated still carry OFF. FILL, RELEASE, back-invalidation
+and the counters work as in release 1.1, so the node must still
+acknowledge every victim. The filter goes on recording every FILL and
+RELEASE and may over-report, so the mode can be entered and left at any
+time, in any power state, without a flush of the tiles.
+
+Software switches the mode as follows:
+
+1. Wait until STATUS.busy is clear, because a command written while it is
+   set is ignored.
+2. Write 5 (BROADCAST_ON) or 6 (BROADCAST_OFF) to CMD. STATUS bit 3 shows
+   the new setting from this write on.
+3. Wait for STATUS.busy to fall. The new setting is then in effect at every
+   fabric port. Responses that leave before this may carry either setting.
+
+The commands change no power state, and like every command they load the
+SNAP registers with the last snapshot. hresetn clears the mode, so software
+that depends on it must write BROADCAST_ON again after an hresetn. rst_sf_n
+keeps the mode, and every response after the sweep follows it. The exact
+rules are in *ANORTHITE-SF interface*, section 4.6.
+
+9.2 Views and test
+------------------
+
+The ECO keeps the top's ports, pins, pin order, outline, placement and
+clock tree, and the slice is that of release 1.1. The pins and outline of
+the LEF and the pin order files are therefore unchanged. The top's GDS,
+netlists, SPEF, Liberty views and delivered constraints of release 1.2
+come from the ECO top, which holds release 1.1's routed top with the new
+cells added. The mode constraints and the UPF are those of release 1.1,
+because every new cell is in the top on VDD and the one new crossing,
+hclk to clk_sf, falls under the bound between the two clocks.
+
+Chain 8 takes the two flops of the mode's synchroniser and the four ports'
+flag flops, and chain 9 the mode bit, each beside its nearest neighbour in
+the chain. The test program must
+take the length, order and polarity of both chains from the ECO top's
+netlist.

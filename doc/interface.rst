@@ -20,6 +20,12 @@ This document gives everything that is visible at the ports of ``sf_top`` and
 at the ports of the hardened ``sf_slice``. Field positions and codes are
 defined once, in ``rtl/sf_pkg.sv``, and repeated here.
 
+This is the release 1.2 revision. Release 1.2 adds the broadcast mode
+(section 4.6), with CMD codes 5 and 6 and STATUS bit 3, and every row or
+paragraph that it adds or changes is marked release 1.2. The rest is
+unchanged from release 1.1, which ignores CMD codes 5 and 6 as it ignores
+code 0 and reads STATUS bit 3 as zero.
+
 2 Ports of sf_top
 =================
 
@@ -300,6 +306,63 @@ in its request queue. The cycle in which it enters its bank after an entry
 is returned is free, and so is the free entry that it reserves, which
 becomes the entry field of its victim's id.
 
+4.6 Broadcast mode (release 1.2)
+--------------------------------
+
+In broadcast mode every LOOKUP that a slice answers reports every holder
+group, while FILL and RELEASE go on recording exactly as before. The filter
+may over-report, so the mode is safe to enter, and because recording never
+stops it can be left at any time without a flush. CMD 5 (BROADCAST_ON) sets
+the mode bit and CMD 6 (BROADCAST_OFF) clears it, in the hclk cycle in which
+the CMD write is accepted. STATUS bit 3 reads the mode bit live. The flag
+that the response ports use is the mode bit synchronised into clk_sf, and
+while it is set the responses are changed as below.
+
+========================================== ===================================
+Response                                   While the flag is set
+========================================== ===================================
+LOOKUP (op 0 or 3) answered by a slice     Status HIT, holders 0xF
+with MISS or HIT
+LOOKUP answered by a slice with LOCKED     Status LOCKED, holders 0xF
+Answer of the top, status OFF (slices      Unchanged
+off, isolated slice)
+FILL and RELEASE                           Unchanged
+========================================== ===================================
+
+The id, op and level fields are never changed. Back-invalidation, the
+counters and the SNAP registers are unchanged by the mode, so victims are
+still sent and must still be acknowledged.
+
+A response takes the flag's value in the cycle in which it is loaded into
+its port's output register, the cycle before it is first offered on
+``fabN_rsp_valid``. A response that ``fabN_rsp_ready`` holds at the port
+keeps the setting that it was loaded with. When STATUS.busy falls after CMD
+5 or CMD 6, the new setting is in effect at every port. A response loaded
+from the cycle in which the write is accepted until busy falls may leave
+with either setting, and the order in which the responses of that window
+take the new setting is free. STATUS bit 3 shows the new setting from the
+accepted write on, so software that needs the mode in effect waits for
+busy to fall.
+
+Each reset asserted alone acts on the mode as below. After both resets
+together the mode is off.
+
+========== ======================= ============================================
+Reset      Mode bit, STATUS bit 3  Responses
+========== ======================= ============================================
+rst_sf_n   Kept                    The flag is cleared during the reset and
+                                   follows the mode bit again within 3 clk_sf
+                                   cycles after the release, long before the
+                                   sweep ends. Every response after the reset
+                                   takes the mode bit's setting
+hresetn    Cleared at the first    The flag clears within 3 clk_sf cycles of
+           hclk edge of the reset  the mode bit. A response loaded while
+                                   hresetn is asserted, or within 3 clk_sf
+                                   cycles after it ends, may leave with either
+                                   setting, and every later response leaves
+                                   with the mode off
+========== ======================= ============================================
+
 5 Power sequence
 ================
 
@@ -335,6 +398,10 @@ whose sweep-done flag is low after SWEEP is isolated: its bit is set in the
 isolated mask, IRQ bit 4 is set, and the top answers its requests itself
 (LOOKUP: holders 0xF, status OFF; FILL and RELEASE: holders 0, status OFF).
 
+BROADCAST_ON and BROADCAST_OFF (release 1.2) apply in every state and
+change none. While the slices are off the top's answers carry status OFF,
+so the mode does not change them (section 4.6).
+
 After rst_sf_n the controller starts in UP, so the filter always begins empty.
 rst_sf_n is asserted by the node only while the tiles hold no streamed data.
 The reset sets the rail request opposite to the acknowledge that the
@@ -352,10 +419,12 @@ register resets to zero on hresetn.
 ====== ============ ====== ==================================================
 Offset Name         Access Fields
 ====== ============ ====== ==================================================
-0x00   CMD          W      [2:0] 1 HOLD, 2 SLEEP, 3 WAKE, 4 SNAPSHOT. Ignored
-                           while STATUS.busy is set
+0x00   CMD          W      [2:0] 1 HOLD, 2 SLEEP, 3 WAKE, 4 SNAPSHOT,
+                           5 BROADCAST_ON, 6 BROADCAST_OFF (5 and 6 release
+                           1.2). Ignored while STATUS.busy is set
 0x04   STATUS       R      [0] busy, [1] slices on, [2] slices off (both
-                           synchronised live)
+                           synchronised live), [3] broadcast mode bit, live
+                           (release 1.2)
 0x08   IRQ_STATUS   R/W1C  [0] sleep done, [1] wake done, [2] cancelled,
                            [3] parity error, [4] sweep error
 0x0C   IRQ_ENABLE   RW     [4:0]
@@ -376,6 +445,10 @@ hclk and are loaded when any command completes, so between commands they
 keep the last snapshot, and hresetn clears them to zero. The counters are 32
 bits and wrap. The parity log is cleared by the snapshot that reads it.
 
+BROADCAST_ON and BROADCAST_OFF (release 1.2) complete through the same
+handshake as the other commands, so they set STATUS.busy and load the SNAP
+registers with the last snapshot.
+
 7 Test
 ======
 
@@ -392,7 +465,9 @@ Chain      Content
 Chain n enters on ``scan_in[n]`` and leaves on ``scan_out[n]``. The ports of
 chains 0 to 3 are on the north edge and those of chains 4 to 7 on the south
 edge, each above or below its own slice. Those of chains 8 and 9 are on the
-west edge.
+west edge. In release 1.2 chain 8 also holds the two flops of the
+broadcast flag's synchroniser and the four ports' flag flops, and chain 9
+the mode bit.
 
 In the functional modes ``scan_en`` is held at 0. No flop then takes its
 scan input, so ``scan_in`` is ignored, and ``scan_out`` follows the last

@@ -33,6 +33,10 @@ What is visible at the ports and registers, with the field positions and
 codes, is given in *ANORTHITE-SF interface*. This document gives the
 function behind it, the structure, the floorplan and the budgets.
 
+Release 1.2 adds a broadcast mode (section 2.7). Release 1.1 is taped out,
+so the change is made as an ECO on its routed top (section 12), and nothing
+in the slice changes.
+
 2 Function
 ==========
 
@@ -244,7 +248,29 @@ Request to an isolated slice         Answered by the top (section 6.2)
 FILL, RELEASE or LOOKUP to a set     Section 2.4. A FILL finds room among the unlocked
 with a locked way                    ways or answers LOCKED
 Request accepted before a reset      No response. Section 5.2
+LOOKUP response loaded while the     Either setting within the windows of the interface,
+broadcast mode changes (release      section 4.6, and the new setting after them
+1.2)
 ==================================== ==================================================
+
+2.7 Broadcast mode (release 1.2)
+--------------------------------
+
+Software can make the filter answer every LOOKUP with every holder group
+while it goes on recording FILLs and RELEASEs exactly as before. The mode
+serves bring-up and is the field fallback when a filter fault is suspected.
+The filter may over-report, so the mode is always safe, and because
+recording never stops it can be left at any time without a flush.
+
+CMD 5 (BROADCAST_ON) sets a mode bit in the register block and CMD 6
+(BROADCAST_OFF) clears it. A synchroniser carries the bit into clk_sf as the
+broadcast flag. While the flag is set, a LOOKUP that a slice answers leaves
+with status HIT and holders 0xF, except that LOCKED stays LOCKED with 0xF.
+The id, op and level are kept. The top's own answers for slices that are
+off or isolated carry status OFF and are unchanged, and so are FILL,
+RELEASE, back-invalidation and the counters. The commands, the readback,
+the switch point and the effect of each reset are specified in
+*ANORTHITE-SF interface*, section 4.6, and the structure in section 12.
 
 3 Units and pipeline
 ====================
@@ -293,6 +319,11 @@ slice   back-invalidation queue     16 entries of region, level, holders and bit
                                     each held until its acknowledge
 slice   sweep engine                Writes all ways invalid after the slice reset
 ======= =========================== ==================================================
+
+In release 1.2 the AHB-Lite registers also hold the broadcast mode bit. The
+flag's synchroniser stands beside the response crossbar, whose port output
+registers each take the flag beside the word and apply it on the way to the
+port (section 12.2).
 
 3.2 Bank pipeline
 -----------------
@@ -581,12 +612,15 @@ rst_sf_n    clk_sf    16 clk_sf       Resets every clk_sf register of the top. T
                                       that was on is switched off and on, the slices are
                                       reset and swept, and the filter starts empty.
                                       Counters and the parity log clear. hclk must
-                                      run during the reset
+                                      run during the reset. The broadcast mode bit is
+                                      kept, and the flag follows it again within 3
+                                      cycles of the release (release 1.2)
 hresetn     hclk      4 hclk cycles   Resets the AHB-Lite registers and the hclk ends of
                                       the crossings. pwr_sf_req and the controller's view
                                       of pwr_sf_ack do not change. Fabric traffic, the
                                       back-invalidation port and the power sequence carry
-                                      on
+                                      on. The broadcast mode bit clears and the flag
+                                      follows it (release 1.2)
 slice_rst_n clk_sf    16 clk_sf       Resets one slice. Driven only by the power
                       cycles          controller, from DOWN until 16 cycles after
                                       pwr_sf_ack rises in UP
@@ -601,6 +635,12 @@ covers a command that the clk_sf side has already taken, whose completion
 reaches the hclk side within those four cycles. The minimum for slice_rst_n
 is more than the deepest chain that it clears, the six-stage bank pipeline
 followed by the five-cycle credit loop (section 3.5).
+
+Release 1.2 keeps both minimum lengths. The flag's synchroniser takes its
+clear at the first clk_sf edge of rst_sf_n. hresetn clears the mode bit at
+its first hclk edge, at most 4 ns after it is asserted, and the flag
+follows within the crossing's 1.0 ns and 3 clk_sf cycles, so it is clear
+at most 8 ns into a reset whose minimum is 16 ns.
 
 rst_sf_n empties the filter, so the node asserts it only while the tiles
 hold no streamed data. A request accepted before rst_sf_n is asserted gets
@@ -639,7 +679,14 @@ Rail request level               clk_sf to hclk  Two-flop synchroniser without r
                                                  driving pwr_sf_req
 pwr_sf_ack                       hclk to clk_sf  Captured in hclk without reset, then
                                                  a two-flop synchroniser
+Broadcast mode bit (release 1.2) hclk to clk_sf  Two-flop synchroniser beside the
+                                                 response crossbar, cleared by
+                                                 rst_sf_n
 ================================ =============== =====================================
+
+The broadcast crossing is the only one that release 1.2 adds. Its wire from
+the register block to the synchroniser is the long one (section 12.2), and
+the mode constraints' bound between the two clocks covers it.
 
 5.4 Modes
 ---------
@@ -1517,6 +1564,9 @@ per victim                 were clocked in every cycle that their slice showed
 The lookup latency rises to 11 cycles and leaves one cycle for a further
 stage (section 3.3).
 
+Release 1.2 changes the RTL only through the patch of section 12.3, applied
+to a copy, so the frozen sources still build release 1.1.
+
 11 Results of the protocol models
 =================================
 
@@ -1568,3 +1618,170 @@ Write stall                    port conflict  A LOOKUP four cycles behind a FILL
 Holding the acknowledge until the group's FILL is answered, instead of the
 first rule, deadlocks when the queue is full with that region's victim and
 the group's next FILL waits for a queue entry.
+
+12 Release 1.2 broadcast ECO
+============================
+
+12.1 Approach
+-------------
+
+Release 1.1 is taped out, so the broadcast mode of section 2.7 is added as
+an ECO on release 1.1's routed and filled top. The ECO adds cells and the
+nets between them and keeps the top's ports, pins, pin order, outline,
+placement and clock tree. The slice and its views are those of release 1.1.
+
+12.2 Structure
+--------------
+
+The new logic is listed below. Every new flop is a scan flop.
+
+================== ============================ ===================================
+Item               Place                        Content
+================== ============================ ===================================
+Mode bit           Register block, hclk, west   One flop, reset by hresetn alone,
+                   end of the spine             set by an accepted CMD 5 and
+                                                cleared by an accepted CMD 6
+Command decode     Register block               Codes 1 to 6 start the one CMD
+                                                handshake, where release 1.1
+                                                took 1 to 4. STATUS bit 3 reads
+                                                the mode bit
+Flag synchroniser  Wrapper ``sf_sync_clear``    Two flops in clk_sf with a
+                   (``u_broadcast_sync``),      synchronous clear by the
+                   beside the response          synchronised rst_sf_n
+                   crossbar
+Override (x4)      Response crossbar, at each   One flop loaded with the flag
+                   port's output register       beside the word, and HIT and 0xF
+                                                on the way to the port for a
+                                                LOOKUP that a slice answered.
+                                                LOCKED keeps its status, and OFF
+                                                marks the top's own answers,
+                                                which pass unchanged
+================== ============================ ===================================
+
+Each port's output register takes the flag in a flop of its own, loaded by
+the same clock gate as the word, and the word is changed between the
+register and the port's buffer. A response therefore takes the flag's value
+of the cycle in which it is loaded, as the interface requires, and every
+port bit is still driven from registers alone, so the lookup latency stays
+11 cycles (section 3.3). The change could not stand in front of the
+register: the word's input paths from the arbiter are the top's tightest,
+and a first ECO run that decoded the op and status there left them 81 ps
+short at the slow corner (runs/tp-eco1.rst). The port paths had 184 ps or
+more. The override leaves flow control alone, so the cluster still takes
+four LOOKUPs a cycle. A slice never answers OFF, so the status alone tells
+the top's answers from the slices'.
+
+The register block stands at the west end of the spine and the crossbar
+at its centre, about 370 um away. A flag made at the west end would have to
+reach the four output registers within one clk_sf cycle over up to about
+600 um. At 330 um the wire alone is about 62 fF, against the 46 fF that a
+flop's output may drive, and at 600 um its RC is about 1.4 ns, more than
+the period, so sizing the new cells could not close it. The synchroniser
+therefore stands beside the crossbar. The long wire then runs from the mode
+bit to the synchroniser's first flop, where it is a crossing bounded at
+1.0 ns like the others (section 5.3), and the repeaters that it takes at
+the flow's 150 um spacing only delay the switch. The clk_sf net from the
+synchroniser to the four output registers is short.
+
+The mode bit and the command's request leave the register block at the
+same hclk edge. The flag changes within the crossing's 1.0 ns and 3 clk_sf
+cycles, while the command's four-phase handshake crosses between the clocks
+four times before STATUS.busy falls. The flag has therefore changed at
+every port when busy falls.
+
+Neither protocol model changes (section 11). The mode only adds holders to
+a LOOKUP's answer, which the rule that the filter never misses allows, and
+it changes no state that the models hold.
+
+12.3 Implementation
+-------------------
+
+The ``rtl``, ``tb``, ``constraints`` and ``flow`` directories stay as
+release 1.1 was taped out, so make rebuilds release 1.1's routed top first.
+The change to the RTL, the reference model and the testbench is kept in
+``eco`` as three patches (``rtl.patch``, ``model.patch`` and
+``tb.patch``), which make applies to a copy under ``build/eco``. The
+testbench patch is written from the interface by an engineer other than
+the RTL patch's author.
+
+The ECO is the scripted stage ``eco/sf_top_eco.tcl`` on release 1.1's final
+top database. Its steps are listed below.
+
+1. Add the new cells of section 12.2: the mode bit, the synchroniser's
+   two flops and the four ports' flag flops as scan flops, the command
+   decode, the STATUS readback and the four overrides.
+2. Stitch the six new clk_sf flops into chain 8 and the hclk flop into
+   chain 9, each beside its nearest chain neighbour on the same clock net.
+3. Remove fill only where the new cells go, and place only the new cells.
+4. Fill the gaps that remain with fill cells of the ECO's own prefix.
+5. Route incrementally and extract.
+6. Repair by sizing the new cells and by repeaters and delay cells on the
+   ECO's own new nets alone: repeaters on the long wire at the flow's
+   150 um spacing, and delay cells on a new scan link that joins a gated
+   and an ungated branch of the clock tree.
+
+The constraints of the three modes are those of release 1.1.
+
+12.4 Sign-off configuration and goals
+-------------------------------------
+
+The ECO top has a sign-off configuration of its own with the locked
+``sf_top`` limits unchanged. Its frozen table starts from release 1.1's
+final top database and keeps ports, pins, pin order, outline, placement and
+clock tree. Its except list names each new cell and new clock sink, and
+the removed and the added fill by prefix, each with its reason. A crossing
+entry lists the new synchroniser. The goals are listed below.
+
+=============================== =================== ===============================
+Figure                          Goal                Judged by
+=============================== =================== ===============================
+Logic cells added               At most 80          The ECO's own report, fill
+                                                    apart, with sign-off's
+                                                    cells_added recorded beside it
+Cells moved                     None                Sign-off's frozen check
+Top cell area                   At most 4,810 um2   Sign-off
+Cluster power                   At most 179.12 mW   Sign-off, at the workload
+Mean clk_sf arrival at the      At most 650 ps      Sign-off, as in release 1.1
+top's registers, slow corner
+Setup and hold                  Pass in every mode  Sign-off timing and flat
+                                and corner          timing
+Slack of release 1.1 paths      No worse than in    The run record
+                                release 1.1, unless
+                                the record gives
+                                the reason
+=============================== =================== ===============================
+
+The area goal leaves 10 um2 above release 1.1's 4,800 um2 for the new
+logic, and the power goal stays at release 1.0's figure.
+
+12.5 Verification
+-----------------
+
+The patched testbench adds the runs below to those of section 10.2, and
+the patched reference model gives the answers of section 2.7, with either
+setting allowed in the windows of *ANORTHITE-SF interface*, section 4.6.
+
+====================== ========================================================
+Run                    Content
+====================== ========================================================
+broadcast              The mode switched on and off in mid-traffic at all four
+                       ports. LOCKED, OFF and isolated-slice answers with the
+                       mode set. CMD 5 and 6 ignored while busy. STATUS bit 3
+                       read back after each command
+broadcast_reset        With the mode set, rst_sf_n alone and hresetn alone at
+                       their minimum lengths from mid-traffic, with an access
+                       in the first cycle after each reset. After rst_sf_n,
+                       every LOOKUP that a slice answers after the sweep is
+                       HIT with 0xF and STATUS bit 3 reads 1. After hresetn,
+                       readback and answers agree
+workload +broadcast    The workload with the flag set, which must still give
+                       4.000 LOOKUPs a cycle and a longest uncontended LOOKUP
+                       of 11 cycles
+====================== ========================================================
+
+``make signoff`` builds release 1.1, applies the ECO and runs sign-off of
+``sf_slice``, ``sf_top`` and the ECO top, then the project's scripts of
+section 10.3 on the ECO top (scan shift through every chain, four-state
+reset, gate-level power cycle, flat timing and power intent names). Sign-off
+judges the ECO top against the patched RTL, equivalence included. The ECO's
+figures will be recorded in run tp-eco1, and none has been recorded yet.

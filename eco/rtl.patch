@@ -87,43 +87,50 @@ diff -ruN a/rtl/sf_rsp_xbar.sv b/rtl/sf_rsp_xbar.sv
  
    // ---------------------------------------------------------------- slices, after the clamps
    input  logic [SLICES-1:0][PORTS-1:0]           rsp_valid,
-@@ -41,6 +42,10 @@
+@@ -41,6 +42,9 @@
      logic                            skid_valid;
      logic [SRSP_W-1:0]               skid_word;
      logic [SRSP_W-1:0]               out_word;
-+    logic [SRSP_W-1:0]               load_word;
-+    logic [SRSP_W-1:0]               out_next;
++    logic                            out_broadcast;
 +    logic                            is_lookup;
 +    logic                            from_slice;
      logic                            out_clk;
      logic                            skid_clk;
  
-@@ -120,8 +125,24 @@
+@@ -120,15 +124,31 @@
        .gated_clk   (skid_clk)
      );
  
-+    // Broadcast mode answers a slice's lookup with every holder group. Only
-+    // the top's own answers carry OFF, so they pass unchanged.
-+    assign load_word  = skid_valid ? skid_word : selected;
-+    assign is_lookup  = (load_word[9:8] == OP_LOOKUP) | (load_word[9:8] == OP_RSVD);
-+    assign from_slice = load_word[7:6] != ST_OFF;
-+
-+    always_comb begin
-+      out_next = load_word;
-+      if (broadcast && is_lookup && from_slice) begin
-+        out_next[5:2] = 4'hF;
-+        if (load_word[7:6] != ST_LOCKED) begin
-+          out_next[7:6] = ST_HIT;
-+        end
-+      end
-+    end
-+
++    // The flag is loaded with each word and applied on the way out, so the
++    // word's input paths, the tightest of the top, keep their timing.
      always_ff @(posedge out_clk) begin
 -      out_word <= skid_valid ? skid_word : selected;
-+      out_word <= out_next;
++      out_word      <= skid_valid ? skid_word : selected;
++      out_broadcast <= broadcast;
      end
  
      always_ff @(posedge skid_clk) begin
+       skid_word <= selected;
+     end
+ 
+-    assign out_data[p] = out_word;
++    // Broadcast mode answers a slice's lookup with every holder group. Only
++    // the top's own answers carry OFF, so they pass unchanged.
++    assign is_lookup  = (out_word[9:8] == OP_LOOKUP) | (out_word[9:8] == OP_RSVD);
++    assign from_slice = out_word[7:6] != ST_OFF;
++
++    always_comb begin
++      out_data[p] = out_word;
++      if (out_broadcast && is_lookup && from_slice) begin
++        out_data[p][5:2] = 4'hF;
++        if (out_word[7:6] != ST_LOCKED) begin
++          out_data[p][7:6] = ST_HIT;
++        end
++      end
++    end
+ 
+     // ---------------------------------------------------------------- credit returns
+     always_ff @(posedge clk) begin
 diff -ruN a/rtl/sf_sync_clear.sv b/rtl/sf_sync_clear.sv
 --- a/rtl/sf_sync_clear.sv
 +++ b/rtl/sf_sync_clear.sv
