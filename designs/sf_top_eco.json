@@ -61,12 +61,12 @@
       "+test=ordering",
       "+test=victims",
       "+test=evict",
-      "+test=stream",
+      "+test=stream,workload +broadcast",
       "+test=parity",
-      "+test=power",
+      "+test=power,broadcast",
       "+test=reset_sf",
       "+test=reset_h",
-      "+test=reset_min",
+      "+test=reset_min,broadcast_reset",
       "+test=random +seed=1",
       "+test=random +seed=2 +backpressure"
     ]
