@@ -191,7 +191,10 @@ puts [format "eco: response output registers centred at (%.1f, %.1f)" $xbar_x $x
 
 set new_cells {}
 
+# Net names carry a suffix of their own, since a netlist may not give a cell
+# and a net one name.
 proc new_net {name} {
+    set name ${name}_net
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists"
@@ -819,11 +822,22 @@ if {$moved || $resized || $gone} {
     error "eco: $moved start cells moved, $resized resized, $gone removed"
 }
 
+# ---------------------------------------------------------------- names
+# Repair names its cells by a running count. They take the ECO's prefix, so
+# that the frozen check's exceptions name them whatever the count was.
+set count 0
+foreach inst $repair_cells {
+    incr count
+    set kind [expr {[string match HB* [[$inst getMaster] getName]] ? "delay" : "repeater"}]
+    $inst rename eco_${kind}_$count
+}
+
 # ============================================================================
 # Views
 # ============================================================================
 
 save_stage 8_eco 1
+write_verilog -include_pwr_gnd $build_dir/8_eco.pg.v
 write_sdc $build_dir/8_eco.sdc
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -842,7 +856,9 @@ puts $report ""
 set logic 0
 set repeaters 0
 set delay 0
+set added_area 0.0
 foreach inst [added_cells] {
+    set added_area [expr {$added_area + [area_of $inst]}]
     set master [[$inst getMaster] getName]
     if {[string match HB* $master]} {
         incr delay
@@ -859,6 +875,7 @@ puts $report [format "%-32s %d" logic_cells_added [expr {$logic + $repeaters + $
 puts $report [format "%-32s %d" "  of which logic" $logic]
 puts $report [format "%-32s %d" "  of which repeaters" $repeaters]
 puts $report [format "%-32s %d" "  of which delay cells" $delay]
+puts $report [format "%-32s %.2f" logic_area_added_um2 $added_area]
 puts $report [format "%-32s %d" fill_removed [llength $removed_fill]]
 puts $report [format "%-32s %d" fill_added $added_fill]
 puts $report [format "%-32s %d" start_cells_moved $moved]

@@ -83,8 +83,8 @@ listed below the table give theirs.
 | Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | met |
 | Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | placed count 1.6% below 208,000 |
 | Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | met |
-| Slice cells | plan of 48,000, synthesized logic at most 1.5 times the plan | 20,919 logic synthesized, 22,547 placed, 25,840 routed (sl-so3) | same (sl-so6) | met |
-| Top cells, own logic | plan of 32,000, synthesized logic at most 1.5 times the plan | 18,396 logic synthesized, 24,497 placed, 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed, 27,969 routed (tp-so8) | met |
+| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | under the ceiling |
+| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | under the ceiling, over the estimate |
 | Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | met |
 | SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | met |
 | Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | met |
