@@ -346,7 +346,9 @@ for {set port 0} {$port < $ports} {incr port} {
     puts [format "eco: port %d output register at (%.1f, %.1f)" $port {*}$at]
     set word_clock [pin_net $out_word($port,6) CLK]
 
-    set loaded [new_cell SDFHx1 "u_rsp_xbar.g_port\[$port\].out_broadcast\$_DFF_P_" $at [list D $flag CLK $word_clock]]
+    # The brackets keep the escapes that the start's names carry, so that
+    # every tool reads the name as one identifier.
+    set loaded [new_cell SDFHx1 "u_rsp_xbar.g_port\\\[$port\\\].out_broadcast\$_DFF_P_" $at [list D $flag CLK $word_clock]]
     set loaded_n [output_of $loaded QN eco_port${port}_broadcast_n]
     set port_flops($port) $loaded
 

@@ -170,8 +170,22 @@ text   = ["default: begin"]
 reason = "the state register holds only the seven defined codes from reset on, so no input reaches the recovery from code 7"
 
 # ---------------------------------------------------------------- frozen release 1.1 layout
+# The start is the DEF of release 1.1's final top, since the check's tool
+# reads no database of the router's. The check counts added logic cells but
+# takes neither new cells nor fill as changes to the start, and an exception
+# that matches no change fails. The seven new clock sinks are therefore the
+# only exceptions. The fill removed under the new cells (FILLER_) and the
+# fill added beside them (ECO_FILL_) are counted in the ECO's own report.
 [frozen]
-start  = "build/sf_top/7_final.odb"
+start  = "build/sf_top/7_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the ECO's own report"
+except = [
+    "u_ahb_regs.broadcast$_SDFFE_PP0P_",
+    "u_broadcast_sync.meta$_SDFF_PP0_",
+    "u_broadcast_sync.q$_DFF_P_",
+    "u_rsp_xbar.g_port[0].out_broadcast$_DFF_P_",
+    "u_rsp_xbar.g_port[1].out_broadcast$_DFF_P_",
+    "u_rsp_xbar.g_port[2].out_broadcast$_DFF_P_",
+    "u_rsp_xbar.g_port[3].out_broadcast$_DFF_P_",
+]
+reason = "the seven flops of the broadcast change are new clock sinks: the mode bit on hclk, and the synchroniser's two flops and each port's flag flop on clk_sf"
