@@ -1760,6 +1760,12 @@ logic, and the power goal stays at release 1.0's figure.
 The patched testbench adds the runs below to those of section 10.2, and
 the patched reference model gives the answers of section 2.7, with either
 setting allowed in the windows of *ANORTHITE-SF interface*, section 4.6.
+Sign-off's bench takes at most 12 runs, so each new run follows an
+existing one in the same simulation (``+test=power,broadcast``,
+``+test=reset_min,broadcast_reset`` and ``+test=stream,workload
++broadcast``), and starts again from both resets. The isolation run of
+section 10.3 also runs with ``+broadcast``, where the isolated slice's
+answers must stay the top's own.
 
 ====================== ========================================================
 Run                    Content
@@ -1782,6 +1788,7 @@ workload +broadcast    The workload with the flag set, which must still give
 ``make signoff`` builds release 1.1, applies the ECO and runs sign-off of
 ``sf_slice``, ``sf_top`` and the ECO top, then the project's scripts of
 section 10.3 on the ECO top (scan shift through every chain, four-state
-reset, gate-level power cycle, flat timing and power intent names). Sign-off
-judges the ECO top against the patched RTL, equivalence included. The ECO's
-figures will be recorded in run tp-eco1, and none has been recorded yet.
+reset, gate-level power cycle, flat timing, clock-path slew, level
+figures, hold cells, power intent names and the floorplan check). Sign-off
+judges the ECO top against the patched RTL, equivalence included. The
+ECO's runs are recorded in runs/tp-eco1.rst and runs/tp-eco2.rst.

@@ -152,6 +152,9 @@ check-isolation-eco: eco-sources
 HANDOFF_ECO := $(BUILD)/handoff_eco
 ECO_VIEWS   := $(ECO)/views
 
+# make handoff writes the ECO top's views beside release 1.1's.
+handoff: handoff-eco
+
 handoff-eco:
 	@mkdir -p $(ECO_VIEWS)/sf_top $(ECO_VIEWS)/signoff
 	ln -sfn ../../sf_slice $(ECO_VIEWS)/sf_slice

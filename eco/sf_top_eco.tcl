@@ -896,7 +896,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $violator
 # Paths through the new logic
 report_checks -path_delay max -from [get_pins -of_objects [get_cells [plain [$flag_flop getName]]] -filter "direction == output"] \
     -corner slow -format full_clock_expanded -fields {slew cap} -digits 1 > $build_dir/reports/8_eco.flag_path.txt
-report_checks -path_delay min -group_path_count 10 -corner fast -digits 1 \
-    -to [get_pins -of_objects [get_cells [lmap inst [list $meta_flop $flag_flop $broadcast_flop] {plain [$inst getName]}]] -filter "name == SI"] \
-    > $build_dir/reports/8_eco.scan_links.txt
+# Each new scan link: into a new flop's SI, and from its QN into the SI of
+# the flop that follows it in the chain
+set link_file [open $build_dir/reports/8_eco.scan_links.txt w]
+set new_flops [list $meta_flop $flag_flop $broadcast_flop]
+for {set port 0} {$port < $ports} {incr port} {
+    lappend new_flops $port_flops($port)
+}
+foreach inst $new_flops {
+    set ends [list "[plain [$inst getName]]/SI"]
+    foreach load [loads_of [pin_net $inst QN]] {
+        if {[[$load getMTerm] getName] eq "SI"} {
+            lappend ends "[plain [[$load getInst] getName]]/SI"
+        }
+    }
+    foreach end [lsort -unique $ends] {
+        set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $end]] 0]
+        puts $link_file [format "%-56s from %-56s hold %6.1f ps" $end \
+            [get_full_name [$path startpoint]] [sta::time_sta_ui [$path slack]]]
+    }
+}
+close $link_file
 puts "eco: done"
