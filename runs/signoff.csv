@@ -48,3 +48,16 @@ sf_top,setup_slack_ns,0.051176
 sf_top,synth_cells,18489
 sf_top,timed_endpoints,46526
 sf_top,wire_length_um,886262
+sf_top_eco,cell_area_um2,4806.49
+sf_top_eco,core_area_um2,30841.7
+sf_top_eco,die_area_um2,213489
+sf_top_eco,excepted_endpoints,1540
+sf_top_eco,exceptions,17
+sf_top_eco,hold_slack_ns,0.011706
+sf_top_eco,max_delays_ns,1
+sf_top_eco,period_ns,1
+sf_top_eco,power_mw,178.09
+sf_top_eco,setup_slack_ns,0.048423
+sf_top_eco,synth_cells,18538
+sf_top_eco,timed_endpoints,46568
+sf_top_eco,wire_length_um,887870
