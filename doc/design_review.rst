@@ -415,7 +415,8 @@ The release 1.2 change, the broadcast mode made as an ECO on the routed
 release 1.1 top (*ANORTHITE-SF specification*, section 12), was reviewed
 in the same way against the requirements, the interface and the release
 1.1 top. The faults found are listed below. Their runs belong to the ECO,
-whose record will be run tp-eco1, and none of them has run yet.
+recorded in tp-eco1 and tp-eco2, and in the release 1.2 call's sign-off
+of the ECO top (tp-so10) and its project checks (ck-8).
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +441,7 @@ whose record will be run tp-eco1, and none of them has run yet.
        1.0 ns. The ECO may add repeaters at the flow's 150 um spacing and
        delay cells on its own new nets, counted in its 80 cells
        (specification, section 12.2).
-     - Not yet run. The ECO's report in tp-eco1, with no slew, capacitance
+     - Passed. The ECO's report in tp-eco2, with no slew, capacitance
        or fanout violator, and sign-off timing and flat timing of the ECO
        top in all three modes
    * - 38
@@ -450,12 +451,16 @@ whose record will be run tp-eco1, and none of them has run yet.
        counts as added cells against the cell goal.
      - serious
      - Fill is removed only where new cells go, and the gaps are refilled
-       with the ECO's own prefix. Both are named by prefix in the except
-       list with the reason. The 80-cell goal counts logic cells by the
-       ECO's own report, with sign-off's cells_added recorded beside it, and
-       a gate left without function is kept in place or named.
-     - Not yet run. Sign-off's frozen check on the ECO top, in which every
-       removed or added cell is fill and cells_moved is 0
+       with the ECO's own prefix. The installed frozen check takes neither
+       fill nor new cells as changes to the start and fails an exception
+       that matches no change, so its except list names the seven new
+       clock sinks alone, and the ECO's own report counts the fill by
+       prefix (118 removed, 149 added). The 80-cell goal counts logic cells
+       by the ECO's own report, with sign-off's cells_added recorded beside
+       it. The ECO leaves no gate without function.
+     - Passed. Sign-off's frozen check on the ECO top (tp-so10): 71 cells
+       added, none moved, removed or resized, and the ECO's report of 71
+       logic cells
    * - 39
      - With the flag in clk_sf under rst_sf_n and its readback a SNAP field
        under hresetn, CMD 5 followed by rst_sf_n alone cleared the flag. The
@@ -467,7 +472,7 @@ whose record will be run tp-eco1, and none of them has run yet.
        back live as STATUS bit 3. It reaches clk_sf through a two-flop
        synchroniser that rst_sf_n clears, which follows the mode bit again
        within 3 cycles of that reset's end (interface, section 4.6).
-     - Not yet run. broadcast_reset: CMD 5, then rst_sf_n alone in
+     - Passed. broadcast_reset: CMD 5, then rst_sf_n alone in
        mid-traffic, after which every LOOKUP that a slice answers after the
        sweep is HIT with 0xF and STATUS bit 3 reads 1, and hresetn alone,
        after which readback and answers agree
@@ -478,12 +483,16 @@ whose record will be run tp-eco1, and none of them has run yet.
      - As row 39. The one new crossing is the flag's synchroniser, hclk to
        clk_sf, with its own crossing entry in the ECO top's sign-off
        configuration.
-     - Not yet run. Sign-off's crossings check on the ECO top, with no
+     - Passed. Sign-off's crossings check on the ECO top (tp-so10), with no
        unlisted crossing
 
 The review found the rest of the change sound. Codes 5 and 6 fit the 3-bit
 command field and match no existing full-width compare, once the register
 block's accepted range widens from 1 to 4 to 1 to 6. The override leaves
 LOCKED and every answer of the top unchanged. The lookup latency stays 11
-cycles and the port output paths are untouched. The counters, the SNAP
+cycles. The port output paths were first to stay untouched, with the
+override in front of the output register. The first ECO run showed that
+form 81 ps short on the register's input paths (runs/tp-eco1.rst), so the
+override moved behind the register with a flag flop loaded beside the
+word, which the port paths' 184 ps of setup slack carries. The counters, the SNAP
 load, the gate-level power cycle and the scan shift check are unaffected.

@@ -1728,8 +1728,10 @@ The constraints of the three modes are those of release 1.1.
 The ECO top has a sign-off configuration of its own with the locked
 ``sf_top`` limits unchanged. Its frozen table starts from release 1.1's
 final top database and keeps ports, pins, pin order, outline, placement and
-clock tree. Its except list names each new cell and new clock sink, and
-the removed and the added fill by prefix, each with its reason. A crossing
+clock tree. Its except list names the seven new clock sinks. The check
+takes neither new cells nor fill as changes to the start, and an exception
+that matches no change fails, so the fill that the ECO removes and adds is
+counted by prefix in the ECO's own report. A crossing
 entry lists the new synchroniser. The goals are listed below.
 
 =============================== =================== ===============================

@@ -35,6 +35,23 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
+Release 1.2, commit 56b554b, adds the broadcast fallback: CMD 5 and CMD 6
+set and clear a mode in which every LOOKUP that a slice answers leaves as
+HIT with every holder group, while fills and releases are recorded as
+before (interface, section 4.6). Release 1.1 is treated as taped out, so
+the change is an ECO on its routed top (specification, section 12): the
+RTL, testbench and reference model changes are patches in `eco/`, applied
+by make to a copy, and the ECO stage `eco/sf_top_eco.tcl` adds 71 cells to
+release 1.1's final top database without moving any of its cells. The
+override stands behind each port's output register, with the flag loaded
+beside the word, because in front of it the arbiter's paths lost 81 ps
+(runs/tp-eco1.rst). One `make signoff` in a clean clone of that commit,
+with an empty build folder and the release bars, rebuilt release 1.1 and
+the ECO top and gave SIGNOFF PASS for the slice (sl-so7), release 1.1's
+top (tp-so9) and the ECO top (tp-so10), and the project's checks passed on
+release 1.1 (ck-7) and on the ECO top (ck-8); runs/tp-eco2.rst records the
+ECO. The release 1.2 column below comes from that call.
+
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
 `make signoff` in a clean clone of that commit, with an empty build folder
 and sign-off's release bars, built both levels from the RTL and gave
@@ -60,42 +77,44 @@ the power intent that no installed tool reads, stands in
 [signoff/pending](signoff/pending) with its cause, and the weaknesses
 listed below the table give theirs.
 
-| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | State |
-|---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | met |
-| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | met |
-| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | met |
-| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | met |
-| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | met |
-| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | met |
-| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | met |
-| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | met |
-| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | met |
-| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | met |
-| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | met |
-| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | met |
-| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | met |
-| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | met |
-| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | met |
-| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | met |
-| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | placed count 1.6% below 208,000 |
-| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | met |
-| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | under the ceiling |
-| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | under the ceiling, over the estimate |
-| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | met |
-| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | met |
-| Router violations | none | 0 at both levels | 0 at both levels | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | met |
-| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | met |
-| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | met |
-| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | met |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (56b554b) | State |
+|---|---|---|---|---|---|
+| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so10) | met |
+| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so10) | met |
+| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so7) | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so9); ECO top 30 checks (tp-so10), release bars | met |
+| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-8) | met |
+| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-8) | met |
+| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so10) | met |
+| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | 562.9 ps (tp-so10) | met |
+| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | 178.09 mW (tp-so10) | met |
+| ECO logic cells added, repeaters and delay cells included | at most 80 (release 1.2) | - | - | 71 by the ECO's report, 71 cells_added by sign-off's frozen check, 8.50 um2 (tp-so10) | met |
+| Start cells moved or removed by the ECO | none (release 1.2) | - | - | 0 moved, 0 removed, 0 resized; 118 fill cells removed under new cells and 149 of the ECO's prefix added (tp-so10) | met |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | same (sl-so7) | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | same (sl-so7) | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | same (sl-so7) | met |
+| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | same (sl-so7) | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | +49.2 ps (func), +48.4 ps (sf_off) (tp-so10) | met |
+| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | +11.7 ps (func and shift), +12.1 ps (sf_off) (tp-so10) | met |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-8) | met |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-8) | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so10) | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | see ck-8 | met |
+| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-8) | placed count 1.6% below 208,000 |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so7) | met |
+| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so7) | under the ceiling |
+| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | 18,445 logic synthesized from the patched RTL, 24,448 placed (52.8% over the estimate), 28,040 routed (tp-so10) | under the ceiling, over the estimate |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | same (tp-so10) | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-8) | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so10) | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so10) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% (ck-7) | met |
+| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and on the ECO top | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-8) | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-8) | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-8) | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-8) | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | see below | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -138,7 +157,35 @@ The items below stay open or were not judged, each with its reason.
   remaining 46 hold cells on scan inputs. A lockup latch at those
   crossings would replace them, but the chains hold no latch, and the
   equivalence and structure checks have not been tried with one.
-- The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so8).
+- The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so8),
+  and the ECO top's 3.5 um2 under its 4,810 um2 (tp-so10).
+- The top's own logic is about 52% over the specification's estimate of
+  16,000 cells (24,377 placed in release 1.1, 24,448 with the ECO), while
+  the cluster is 1.6% under its 208,000 (204,753 and 204,824 placed); the
+  slice is 6.1% under its 24,000. Sign-off's ceilings, twice each
+  estimate, are not reached.
+- In the ECO top, release 1.1's worst setup path (from `fab2_req_valid`)
+  reads 3.7 ps less and the flat hold paths from the fabric inputs up to
+  0.9 ps less, with unchanged cells and wires: the port budgets count from
+  the clk_sf register nearest to the tree's mean arrival, which the seven
+  new clock sinks moved by 0.27 ps and from one register to another
+  (runs/tp-eco2.rst).
+- Sign-off's frozen check takes neither new cells nor fill as changes to
+  the start, and fails an exception that matches no change, so its except
+  list names the seven new clock sinks alone; the fill removed and added
+  by the ECO is counted in the ECO's own report.
+- One mutant of the override, found in a draw on the first form of the
+  patch, survives and is equivalent at the ports: with the OFF compare's
+  low bit held at 1, port 3 no longer overrides LOCKED answers, and a
+  slice's LOCKED answer to a LOOKUP already carries 0xF.
+- The synchroniser's clear by rst_sf_n cannot be seen at the ports (the
+  flag follows the mode within 2 cycles and no response leaves during the
+  reset or the sweep), so no bench test fails without it; sign-off's
+  crossings check proves the structure.
+- The ECO's repair is timed on the flow's extraction and acts on new nets
+  alone. The release flow's untimed midway slew buffering and its port
+  paths read against the late reference stay as listed below for release
+  1.1's own stages.
 - The flow's own hold repair adds cells to paths already above its margin:
   at the fast corner alone it buffered 223 port paths up to a worst slack
   of 21.5 ps where 5 endpoints were under 7 ps, and kept inserting cells
@@ -227,17 +274,19 @@ is the project's sign-off.
 |---|---|
 | `make ci` | the continuous-integration checks; this is the test command |
 | `make slice` | the slice from RTL to GDS and its abstract views |
-| `make signoff` | the slice to GDS and its sign-off, then the top's, then the project's own checks, one after another (`SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_THREADS` for sign-off's threads apart from the layout's `THREADS`) |
+| `make signoff` | the slice to GDS and its sign-off, then the top's, then the project's own checks, then the release 1.2 ECO top (patched synthesis, the ECO stage, GDS, its sign-off and the same checks), one after another (`SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_THREADS` for sign-off's threads apart from the layout's `THREADS`) |
 | `make model` | the two protocol models (about six minutes) |
 | `make checks` | the project's own checks on the final netlists |
 | `make pictures` | the layout pictures under runs/ |
-| `make handoff` | the hand-off views of both levels, after `make signoff` |
+| `make handoff` | the hand-off views of both levels, after `make signoff`, in `build/handoff` for release 1.1's top and in `build/handoff_eco` for the ECO top |
+| `make checks-eco` | the project's own checks on the ECO top |
 
 `make ci` runs the sign-off's lock, design, bench, coverage and mutants
-checks on the sources of both levels, the slice through global placement with
+checks on the sources of both levels and on the patched sources of the
+ECO top, the isolation run on the patched sources, the slice through global placement with
 its floorplan check, equivalence and early sign-off, the top's early sign-off
 on its own synthesis, and the project's checks that need no layout. These run
-in four groups side by side, which share `THREADS` (8 in CI) between them.
+in five groups side by side, which share `THREADS` (8 in CI) between them.
 
 CI time: 13.8 minutes (830 s) for `.ci/run` in a fresh clone of 2d78bc0 at
 `THREADS=8` with an empty HOME, with 10 steps passed and none failed (843 s
