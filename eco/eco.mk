@@ -175,3 +175,10 @@ ci-signoff-eco: eco-sources
 
 ci-isolation-eco:
 	$(MAKE) check-isolation-eco ECO_CHECKS=$(CI)/checks_eco
+
+# ---------------------------------------------------------------- record picture
+# The spine of the ECO top with its new cells marked, committed with its
+# generator, eco/eco_picture.py
+runs/sf_top_eco.png: $(ECO_TOP)/8_eco.def eco/eco_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r eco/eco_picture.py -rd def=$< \
+	  -rd lefs="$(CELL_LEFS) $(SLICE_LEF)" -rd png=$@ -rd width=1400
