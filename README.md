@@ -114,7 +114,7 @@ listed below the table give theirs.
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-8) | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-8) | met |
 | UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-8) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | see below | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 28.6 minutes (1,714 s) at 6 threads and a lower priority beside the release run, fresh clone of 004e1da | passes; 8.6 minutes over the aim beside the release run, not timed alone |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -298,7 +298,13 @@ took 22.4 minutes (1,342 s). A fresh clone of 4ce009e, with an empty HOME at
 (1,199 s). A fresh clone of deecb80 (the first release 1.1 candidate),
 with an empty HOME at `THREADS=6` and a lower priority beside that release
 run, passed 10 of 10 steps in 22.0 minutes (1,322 s), and a fresh clone of
-e6dad9b (release 1.1) in the same way in 22.0 minutes (1,317 s).
+e6dad9b (release 1.1) in the same way in 22.0 minutes (1,317 s). With the
+release 1.2 group, which applies the patches and runs the ECO top's bench,
+coverage and mutants beside the other sign-off runs on the sources, a
+fresh clone of 004e1da at `THREADS=6` with an empty HOME and a lower
+priority beside the release 1.2 run passed 13 of 13 steps in 28.6 minutes
+(1,714 s); the top's and the ECO top's source sign-offs, at two threads
+each, set the time (1,714 s and 1,702 s). It was not timed alone.
 
 `build/` holds every generated file and is never committed.
 
