@@ -48,6 +48,18 @@ sf_top,setup_slack_ns,0.051176
 sf_top,synth_cells,18489
 sf_top,timed_endpoints,46526
 sf_top,wire_length_um,886262
+sf_top_eco,bench_cycles,6282
+sf_top_eco,bench_evictions_per_cycle,0.5
+sf_top_eco,bench_evictions_per_cycle_slice2_of_1,0.167
+sf_top_eco,bench_evictions_per_cycle_slice2_of_2,0.167
+sf_top_eco,bench_evictions_per_cycle_slice5_of_2,0.167
+sf_top_eco,bench_lookup_latency_cycles,11
+sf_top_eco,bench_lookups_per_cycle,4
+sf_top_eco,bench_merge_end_ns,6140
+sf_top_eco,bench_merge_ops_per_cycle,4
+sf_top_eco,bench_merge_start_ns,4640
+sf_top_eco,bench_stream_lookups_per_cycle,4
+sf_top_eco,bench_take_spacing_cycles,6
 sf_top_eco,cell_area_um2,4806.49
 sf_top_eco,core_area_um2,30841.7
 sf_top_eco,die_area_um2,213489
