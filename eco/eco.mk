@@ -101,12 +101,15 @@ signoff-eco: $(ECO_TOP)/8_eco.gds $(ECO_SYN)/sf_top.v $(ECO_SRC)/stamp
 # place of the top's. They read the slice's outputs of release 1.1, and
 # build nothing: both synthesized netlists are taken as they are.
 ECO_CHECKS  := $(BUILD)/checks_eco
+# The isolated slice's answers run with the broadcast flag set, under which
+# they must stay the top's own.
+ECO_ISOLATION_RUN = $(ISOLATION_RUN) +broadcast
 ECO_LEVELS  := $(ECO_CHECKS)/signoff
 ECO_ISOLATION_FILES := -v $(KIT_SEQ) $(ECO_TOP_FILES) $(patsubst tb/%,$(ECO_SRC)/tb/%,$(filter tb/%,$(ISOLATION_FILES)))
 
 ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=$(ECO_LEVELS) TOP_RTL_FILES='$(ECO_TOP_FILES)' \
                       MACRO_MODEL='$(patsubst tb/%,$(ECO_SRC)/tb/%,$(MACRO_MODEL))' \
-                      ISOLATION_FILES='$(ECO_ISOLATION_FILES)' \
+                      ISOLATION_FILES='$(ECO_ISOLATION_FILES)' ISOLATION_RUN='$(ECO_ISOLATION_RUN)' \
                       SYNTH_TOP_NETLIST=$(ECO_SYN)/sf_top.v FINAL_TOP_NETLIST=$(ECO_LEVELS)/sf_top/layout/final.v \
                       TOP_PLACE_LOG=$(ECO_TOP)/8_eco.log LEVELS=sf_top
 ECO_CHECK_OLD       = -o $(SYNTH_SLICE_NETLIST) -o $(ECO_SYN)/sf_top.v
