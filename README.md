@@ -28,6 +28,14 @@ edge (magenta), the AHB-Lite, handshake and test pins on the west edge, and
 the M8 and M9 supply straps as a pale ground. The routed layout is drawn in
 [runs/sf_top.png](runs/sf_top.png).
 
+![sf_top spine after the release 1.2 ECO](runs/sf_top_eco.png)
+
+The spine of the release 1.2 ECO top, drawn by eco/eco_picture.py from the
+release run's DEF: release 1.1's cells in grey, the ECO's 64 logic cells
+and repeaters in red, its seven flops in blue (the mode bit at the west,
+the synchroniser beside the crossbar and one flag flop at each port's
+output register) and its fill in orange.
+
 The design is described in the [ANORTHITE-SF specification](doc/specification.rst),
 its ports and registers in the [ANORTHITE-SF interface](doc/interface.rst),
 the review of its plan and of the column stage in the [design review](doc/design_review.rst),
