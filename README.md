@@ -53,12 +53,21 @@ by make to a copy, and the ECO stage `eco/sf_top_eco.tcl` adds 71 cells to
 release 1.1's final top database without moving any of its cells. The
 override stands behind each port's output register, with the flag loaded
 beside the word, because in front of it the arbiter's paths lost 81 ps
-(runs/tp-eco1.rst). One `make signoff` in a clean clone of that commit,
-with an empty build folder and the release bars, rebuilt release 1.1 and
-the ECO top and gave SIGNOFF PASS for the slice (sl-so7), release 1.1's
-top (tp-so9) and the ECO top (tp-so10), and the project's checks passed on
-release 1.1 (ck-7) and on the ECO top (ck-8); runs/tp-eco2.rst records the
-ECO. The release 1.2 column below comes from that call.
+(runs/tp-eco1.rst). One `make signoff` in a clean clone of 56b554b, with an empty build
+folder and the release bars (`THREADS=4 SIGNOFF_THREADS=12`), ran for
+7,205 s: it rebuilt release 1.1 with DEFs equal to release 1.1's and gave
+SIGNOFF PASS for the slice (sl-so7) and release 1.1's top (tp-so9), every
+project check on release 1.1 passed (ck-7), and the ECO stage gave a DEF
+equal to tp-eco2's. The ECO top's sign-off passed 30 checks and failed one,
+record, because runs/signoff.csv held none of its twelve bench figures
+(its recorded figures had come from a run without the bench); the call
+ended with status 2. Every project check on the ECO top passed in the same
+call (ck-8). The bench figures were then recorded (a64dacd), and in the
+same build, with nothing rebuilt, the ECO top's sign-off under the release
+bars and its project checks ran again at 889293c (tp-so10, ck-8). A new
+`make signoff` from an empty build at that commit was not run, for lack
+of time. runs/tp-eco2.rst records the ECO. The release 1.2 column below
+comes from these runs.
 
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
 `make signoff` in a clean clone of that commit, with an empty build folder
