@@ -35,6 +35,16 @@ sl-so6, tp-so8 and ck-6 are release 1.1, one ``make signoff`` with the
 release bars in a clean clone of e6dad9b (record tp-so8.rst), which passed
 sign-off at both levels and every project check, with the layouts of
 tp-so7.
+tp-eco1 and tp-eco2 are the release 1.2 ECO on the rebuilt release 1.1 top:
+the first with the override in front of the output register, stopped at
+its first route 81 ps short (record tp-eco1.rst), the second in its final
+form, signed off and recorded (record tp-eco2.rst). sl-so7, tp-so9 and
+ck-7 are release 1.1 rebuilt by one ``make signoff`` with the release bars
+in a clean clone of 56b554b, which also built the ECO top with tp-eco2's
+DEF; the ECO top's sign-off there failed only its record of the bench
+figures, which were then recorded, and tp-so10 and ck-8 are the ECO top's
+sign-off under the release bars and its project checks at 889293c in the
+same build.
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -81,6 +91,11 @@ tp-rt9   sf_top    146e557 ECO          -         -         -         -        -
 tp-so7   sf_top    ff72827 sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
 sl-so6   sf_slice  e6dad9b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so8   sf_top    e6dad9b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
+tp-eco1  sf_top    cd46d97 ECO          -80.9     -         13.7      -        -            first route of the override in front, stopped
+tp-eco2  ECO top   2602fa1 sign-off     +48.4     0         11.7      0        0            4,806.5 cells, taps left out
+sl-so7   sf_slice  56b554b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so9   sf_top    56b554b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
+tp-so10  ECO top   889293c sign-off     +48.4     0         11.7      0        0            4,806.5 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

@@ -64,9 +64,13 @@ record, because runs/signoff.csv held none of its twelve bench figures
 ended with status 2. Every project check on the ECO top passed in the same
 call (ck-8). The bench figures were then recorded (a64dacd), and in the
 same build, with nothing rebuilt, the ECO top's sign-off under the release
-bars and its project checks ran again at 889293c (tp-so10, ck-8). A new
-`make signoff` from an empty build at that commit was not run, for lack
-of time. runs/tp-eco2.rst records the ECO. The release 1.2 column below
+bars and its project checks ran again at 889293c: **SIGNOFF PASS** for the
+ECO top (tp-so10, 31 checks, record 27 of 27, goals 6 of 6) and every
+project check passed (ck-8), the isolated slice now run with the flag set.
+`make handoff` in that build then wrote the ECO top's views (53 files in
+`build/handoff_eco`, manifest PASS, its GDS the ECO's) beside release
+1.1's. A new `make signoff` from an empty build at 889293c, which would
+give all three sign-offs in one call, was not run before this landing. runs/tp-eco2.rst records the ECO. The release 1.2 column below
 comes from these runs.
 
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
@@ -99,7 +103,7 @@ listed below the table give theirs.
 | Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so10) | met |
 | Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so10) | met |
 | Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so7) | met |
-| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so9); ECO top 30 checks (tp-so10), release bars | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so9); ECO top 31 checks (tp-so10), release bars | met |
 | Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-8) | met |
 | Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-8) | met |
 | Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so10) | met |
@@ -116,7 +120,7 @@ listed below the table give theirs.
 | Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-8) | met |
 | Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-8) | met |
 | Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so10) | met |
-| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | see ck-8 | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | cluster 99.57 mW against 178.09 mW (ck-8) | met |
 | Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-8) | placed count 1.6% below 208,000 |
 | Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so7) | met |
 | Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so7) | under the ceiling |
@@ -125,7 +129,7 @@ listed below the table give theirs.
 | SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-8) | met |
 | Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so10) | met |
 | Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so10) | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% (ck-7) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% at d = 0.291 (ck-7) | met |
 | Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and on the ECO top | met |
 | Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-8) | met |
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-8) | met |
