@@ -43,7 +43,7 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-Release 1.2, commit 56b554b, adds the broadcast fallback: CMD 5 and CMD 6
+Release 1.2, commit 889293c, adds the broadcast fallback: CMD 5 and CMD 6
 set and clear a mode in which every LOOKUP that a slice answers leaves as
 HIT with every holder group, while fills and releases are recorded as
 before (interface, section 4.6). Release 1.1 is treated as taped out, so
@@ -70,7 +70,10 @@ project check passed (ck-8), the isolated slice now run with the flag set.
 `make handoff` in that build then wrote the ECO top's views (53 files in
 `build/handoff_eco`, manifest PASS, its GDS the ECO's) beside release
 1.1's. A new `make signoff` from an empty build at 889293c, which would
-give all three sign-offs in one call, was not run before this landing. runs/tp-eco2.rst records the ECO. The release 1.2 column below
+give all three sign-offs in one call, was not run before this landing.
+From 56b554b to 889293c only the documents, the recorded figures, the
+picture rule and the isolation run's flag changed, none of which any
+layout stage reads. runs/tp-eco2.rst records the ECO. The release 1.2 column below
 comes from these runs.
 
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
@@ -98,7 +101,7 @@ the power intent that no installed tool reads, stands in
 [signoff/pending](signoff/pending) with its cause, and the weaknesses
 listed below the table give theirs.
 
-| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (56b554b) | State |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (889293c) | State |
 |---|---|---|---|---|---|
 | Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so10) | met |
 | Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so10) | met |
