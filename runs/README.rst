@@ -118,6 +118,8 @@ sf_top    tp-so4 and 9 draws (2 to 10)              1,607 of 2,175       all pas
                                                     (73.9%)
 sf_top    tp-so8 (release 1.1) and 6 draws (11 to   1,342 of 2,175       all pass
 1.1       16)                                       (61.7%)
+ECO top   tp-so10 (release 1.2) and 2 draws (17     844 of 2,175         all pass
+1.2       and 18, on tp-eco2's GDS of the same DEF)  (38.8%)
 ========= ========================================= ==================== =========
 
 The release 1.1 slice has the release 1.0 slice's DEF, so the draws on

@@ -155,8 +155,10 @@ The items below stay open or were not judged, each with its reason.
   the slice's 234 windows (23 runs) and 1,607 of the top's 2,175 (10 runs),
   as runs/README.rst lists. The release 1.1 slice is the same layout; on
   the release 1.1 top the release run's draw and six more read 1,342 of
-  the 2,175 windows (61.7%), all passing. The other windows were not
-  checked by the deck.
+  the 2,175 windows (61.7%), all passing. On the release 1.2 ECO top,
+  tp-so10 and two draws (seeds 17 and 18, on tp-eco2's GDS of the same
+  DEF) read 844 of its 2,175 windows (38.8%), all passing. The other
+  windows were not checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
 - Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
