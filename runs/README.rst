@@ -44,7 +44,11 @@ in a clean clone of 56b554b, which also built the ECO top with tp-eco2's
 DEF; the ECO top's sign-off there failed only its record of the bench
 figures, which were then recorded, and tp-so10 and ck-8 are the ECO top's
 sign-off under the release bars and its project checks at 889293c in the
-same build.
+same build. sl-so8, tp-so11, tp-so12, ck-9 and ck-10 are release 1.2:
+one ``make signoff`` with the release bars in a clean clone of ae41d8b,
+which rebuilt all three layouts with the DEFs of sl-so7, tp-so9 and
+tp-so10's build and passed every sign-off and project check in one call
+(record tp-so12.rst).
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -96,6 +100,9 @@ tp-eco2  ECO top   2602fa1 sign-off     +48.4     0         11.7      0        0
 sl-so7   sf_slice  56b554b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so9   sf_top    56b554b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
 tp-so10  ECO top   889293c sign-off     +48.4     0         11.7      0        0            4,806.5 cells, taps left out
+sl-so8   sf_slice  ae41d8b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so11  sf_top    ae41d8b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
+tp-so12  ECO top   ae41d8b sign-off     +48.4     0         11.7      0        0            4,806.5 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows
@@ -118,8 +125,9 @@ sf_top    tp-so4 and 9 draws (2 to 10)              1,607 of 2,175       all pas
                                                     (73.9%)
 sf_top    tp-so8 (release 1.1) and 6 draws (11 to   1,342 of 2,175       all pass
 1.1       16)                                       (61.7%)
-ECO top   tp-so10 (release 1.2) and 2 draws (17     844 of 2,175         all pass
-1.2       and 18, on tp-eco2's GDS of the same DEF)  (38.8%)
+ECO top   tp-so10 and tp-so12 (release 1.2, the     1,141 of 2,175       all pass
+1.2       same draw) and 4 draws (17 to 20, on the  (52.5%)
+          GDS of earlier builds of the same DEF)
 ========= ========================================= ==================== =========
 
 The release 1.1 slice has the release 1.0 slice's DEF, so the draws on

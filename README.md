@@ -43,7 +43,7 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-Release 1.2, commit 889293c, adds the broadcast fallback: CMD 5 and CMD 6
+Release 1.2, commit ae41d8b, adds the broadcast fallback: CMD 5 and CMD 6
 set and clear a mode in which every LOOKUP that a slice answers leaves as
 HIT with every holder group, while fills and releases are recorded as
 before (interface, section 4.6). Release 1.1 is treated as taped out, so
@@ -53,28 +53,22 @@ by make to a copy, and the ECO stage `eco/sf_top_eco.tcl` adds 71 cells to
 release 1.1's final top database without moving any of its cells. The
 override stands behind each port's output register, with the flag loaded
 beside the word, because in front of it the arbiter's paths lost 81 ps
-(runs/tp-eco1.rst). One `make signoff` in a clean clone of 56b554b, with an empty build
-folder and the release bars (`THREADS=4 SIGNOFF_THREADS=12`), ran for
-7,205 s: it rebuilt release 1.1 with DEFs equal to release 1.1's and gave
-SIGNOFF PASS for the slice (sl-so7) and release 1.1's top (tp-so9), every
-project check on release 1.1 passed (ck-7), and the ECO stage gave a DEF
-equal to tp-eco2's. The ECO top's sign-off passed 30 checks and failed one,
-record, because runs/signoff.csv held none of its twelve bench figures
-(its recorded figures had come from a run without the bench); the call
-ended with status 2. Every project check on the ECO top passed in the same
-call (ck-8). The bench figures were then recorded (a64dacd), and in the
-same build, with nothing rebuilt, the ECO top's sign-off under the release
-bars and its project checks ran again at 889293c: **SIGNOFF PASS** for the
-ECO top (tp-so10, 31 checks, record 27 of 27, goals 6 of 6) and every
-project check passed (ck-8), the isolated slice now run with the flag set.
+(runs/tp-eco1.rst). One `make signoff` in a clean clone of ae41d8b, with
+an empty build folder and the release bars (`THREADS=4
+SIGNOFF_THREADS=12`), ran for 6,070 s and ended with status 0: it rebuilt
+the slice and release 1.1's top with DEFs equal to release 1.1's and gave
+**SIGNOFF PASS** for the slice (sl-so8) and release 1.1's top (tp-so11),
+every project check on release 1.1 passed (ck-9), the ECO stage gave the
+same DEF as before, and the ECO top got **SIGNOFF PASS** (tp-so12, 31
+checks, frozen 7 of 7, record 27 of 27, goals 6 of 6) with every project
+check passed on it (ck-10), the isolated slice run with the flag set.
 `make handoff` in that build then wrote the ECO top's views (53 files in
 `build/handoff_eco`, manifest PASS, its GDS the ECO's) beside release
-1.1's. A new `make signoff` from an empty build at 889293c, which would
-give all three sign-offs in one call, was not run before this landing.
-From 56b554b to 889293c only the documents, the recorded figures, the
-picture rule and the isolation run's flag changed, none of which any
-layout stage reads. runs/tp-eco2.rst records the ECO. The release 1.2 column below
-comes from these runs.
+1.1's (runs/tp-so12.rst). Every sign-off figure of the call equals that of
+the earlier runs of the same layouts: sl-so7 and tp-so9 from a clean
+call at 56b554b, which failed only the ECO top's record of its bench
+figures, then unrecorded, and tp-so10 at 889293c in the same build. runs/tp-eco2.rst records
+the ECO. The release 1.2 column below comes from the call at ae41d8b.
 
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
 `make signoff` in a clean clone of that commit, with an empty build folder
@@ -101,43 +95,43 @@ the power intent that no installed tool reads, stands in
 [signoff/pending](signoff/pending) with its cause, and the weaknesses
 listed below the table give theirs.
 
-| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (889293c) | State |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (ae41d8b) | State |
 |---|---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so10) | met |
-| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so10) | met |
-| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so7) | met |
-| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so9); ECO top 31 checks (tp-so10), release bars | met |
-| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-8) | met |
-| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-8) | met |
-| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so10) | met |
-| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | 562.9 ps (tp-so10) | met |
-| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | 178.09 mW (tp-so10) | met |
-| ECO logic cells added, repeaters and delay cells included | at most 80 (release 1.2) | - | - | 71 by the ECO's report, 71 cells_added by sign-off's frozen check, 8.50 um2 (tp-so10) | met |
-| Start cells moved or removed by the ECO | none (release 1.2) | - | - | 0 moved, 0 removed, 0 resized; 118 fill cells removed under new cells and 149 of the ECO's prefix added (tp-so10) | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | same (sl-so7) | met |
-| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | same (sl-so7) | met |
-| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | same (sl-so7) | met |
-| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | same (sl-so7) | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | +49.2 ps (func), +48.4 ps (sf_off) (tp-so10) | met |
-| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | +11.7 ps (func and shift), +12.1 ps (sf_off) (tp-so10) | met |
-| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-8) | met |
-| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-8) | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so10) | met |
-| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | cluster 99.57 mW against 178.09 mW (ck-8) | met |
-| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-8) | placed count 1.6% below 208,000 |
-| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so7) | met |
-| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so7) | under the ceiling |
-| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | 18,445 logic synthesized from the patched RTL, 24,448 placed (52.8% over the estimate), 28,040 routed (tp-so10) | under the ceiling, over the estimate |
-| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | same (tp-so10) | met |
-| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-8) | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so10) | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so10) | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% at d = 0.291 (ck-7) | met |
+| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so12) | met |
+| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so12) | met |
+| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so8) | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so11); ECO top 31 checks (tp-so12), release bars | met |
+| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-10) | met |
+| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-10) | met |
+| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so12) | met |
+| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | 562.9 ps (tp-so12) | met |
+| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | 178.09 mW (tp-so12) | met |
+| ECO logic cells added, repeaters and delay cells included | at most 80 (release 1.2) | - | - | 71 by the ECO's report, 71 cells_added by sign-off's frozen check, 8.50 um2 (tp-so12) | met |
+| Start cells moved or removed by the ECO | none (release 1.2) | - | - | 0 moved, 0 removed, 0 resized; 118 fill cells removed under new cells and 149 of the ECO's prefix added (tp-so12) | met |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | same (sl-so8) | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | same (sl-so8) | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | same (sl-so8) | met |
+| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | same (sl-so8) | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | +49.2 ps (func), +48.4 ps (sf_off) (tp-so12) | met |
+| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | +11.7 ps (func and shift), +12.1 ps (sf_off) (tp-so12) | met |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-10) | met |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-10) | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so12) | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | cluster 99.57 mW against 178.09 mW (ck-10) | met |
+| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-10) | placed count 1.6% below 208,000 |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so8) | met |
+| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so8) | under the ceiling |
+| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | 18,445 logic synthesized from the patched RTL, 24,448 placed (52.8% over the estimate), 28,040 routed (tp-so12) | under the ceiling, over the estimate |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | same (tp-so12) | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-10) | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so12) | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so12) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% at d = 0.291 (ck-9) | met |
 | Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and on the ECO top | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-8) | met |
-| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-8) | met |
-| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-8) | met |
-| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-8) | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-10) | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-10) | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-10) | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-10) | met |
 | CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 28.6 minutes (1,714 s) at 6 threads and a lower priority beside the release run, fresh clone of 004e1da | passes; 8.6 minutes over the aim beside the release run, not timed alone |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
@@ -156,8 +150,9 @@ The items below stay open or were not judged, each with its reason.
   as runs/README.rst lists. The release 1.1 slice is the same layout; on
   the release 1.1 top the release run's draw and six more read 1,342 of
   the 2,175 windows (61.7%), all passing. On the release 1.2 ECO top,
-  tp-so10 and two draws (seeds 17 and 18, on tp-eco2's GDS of the same
-  DEF) read 844 of its 2,175 windows (38.8%), all passing. The other
+  tp-so10 and tp-so12 (which drew the same windows) and four draws
+  (seeds 17 to 20, on the GDS of earlier builds of the same DEF) read
+  1,141 of its 2,175 windows (52.5%), all passing. The other
   windows were not checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
@@ -184,7 +179,7 @@ The items below stay open or were not judged, each with its reason.
   crossings would replace them, but the chains hold no latch, and the
   equivalence and structure checks have not been tried with one.
 - The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so8),
-  and the ECO top's 3.5 um2 under its 4,810 um2 (tp-so10).
+  and the ECO top's 3.5 um2 under its 4,810 um2 (tp-so12).
 - The top's own logic is about 52% over the specification's estimate of
   16,000 cells (24,377 placed in release 1.1, 24,448 with the ECO), while
   the cluster is 1.6% under its 208,000 (204,753 and 204,824 placed); the
