@@ -416,7 +416,8 @@ release 1.1 top (*ANORTHITE-SF specification*, section 12), was reviewed
 in the same way against the requirements, the interface and the release
 1.1 top. The faults found are listed below. Their runs belong to the ECO,
 recorded in tp-eco1 and tp-eco2, and in the release 1.2 call's sign-off
-of the ECO top (tp-so10) and its project checks (ck-8).
+of the ECO top (tp-so12, as tp-so10 before it on the same layout) and its
+project checks (ck-10, as ck-8).
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +459,7 @@ of the ECO top (tp-so10) and its project checks (ck-8).
        prefix (118 removed, 149 added). The 80-cell goal counts logic cells
        by the ECO's own report, with sign-off's cells_added recorded beside
        it. The ECO leaves no gate without function.
-     - Passed. Sign-off's frozen check on the ECO top (tp-so10): 71 cells
+     - Passed. Sign-off's frozen check on the ECO top (tp-so10, tp-so12): 71 cells
        added, none moved, removed or resized, and the ECO's report of 71
        logic cells
    * - 39
@@ -483,7 +484,7 @@ of the ECO top (tp-so10) and its project checks (ck-8).
      - As row 39. The one new crossing is the flag's synchroniser, hclk to
        clk_sf, with its own crossing entry in the ECO top's sign-off
        configuration.
-     - Passed. Sign-off's crossings check on the ECO top (tp-so10), with no
+     - Passed. Sign-off's crossings check on the ECO top (tp-so10, tp-so12), with no
        unlisted crossing
 
 The review found the rest of the change sound. Codes 5 and 6 fit the 3-bit

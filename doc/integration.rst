@@ -29,8 +29,13 @@ interfaces are unchanged.
 
 Release 1.2 adds a broadcast mode through two new commands. It is made as
 an ECO on the routed release 1.1 top, which keeps the outline, pins and
-clock tree (section 9). Its figures will be recorded by the ECO top's own
-sign-off, so those in these notes remain release 1.1's.
+clock tree (section 9). Release 1.2 is commit ae41d8b, which one ``make
+signoff`` built and signed off in a clean clone (runs sl-so8, tp-so11 and
+tp-so12, project checks ck-9 and ck-10), followed by ``make handoff``,
+which wrote the ECO top's views in ``build/handoff_eco``. Its figures are
+recorded by the ECO top's own sign-off (runs/tp-so12.rst and
+runs/tp-eco2.rst); those in these notes remain release 1.1's unless
+section 9 states otherwise.
 
 2 Outline and pins
 ==================

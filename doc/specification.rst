@@ -1794,3 +1794,8 @@ reset, gate-level power cycle, flat timing, clock-path slew, level
 figures, hold cells, power intent names and the floorplan check). Sign-off
 judges the ECO top against the patched RTL, equivalence included. The
 ECO's runs are recorded in runs/tp-eco1.rst and runs/tp-eco2.rst.
+Release 1.2, commit ae41d8b, was built in one such call in a clean clone
+with sign-off's release bars: sl-so8, tp-so11 and tp-so12 gave SIGNOFF
+PASS for the slice, release 1.1's top and the ECO top, and the project's
+scripts passed on both tops (runs ck-9 and ck-10, record
+runs/tp-so12.rst).
