@@ -132,7 +132,7 @@ listed below the table give theirs.
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-10) | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-10) | met |
 | UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-10) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 28.6 minutes (1,714 s) at 6 threads and a lower priority beside the release run, fresh clone of 004e1da | passes; 8.6 minutes over the aim beside the release run, not timed alone |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 13.7 minutes (824 s) at 8 threads alone, fresh clone of ae41d8b with an empty HOME | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -325,7 +325,10 @@ coverage and mutants beside the other sign-off runs on the sources, a
 fresh clone of 004e1da at `THREADS=6` with an empty HOME and a lower
 priority beside the release 1.2 run passed 13 of 13 steps in 28.6 minutes
 (1,714 s); the top's and the ECO top's source sign-offs, at two threads
-each, set the time (1,714 s and 1,702 s). It was not timed alone.
+each, set the time (1,714 s and 1,702 s). Timed alone, after the release
+1.2 run, a fresh clone of ae41d8b at `THREADS=8` with an empty HOME passed
+13 of 13 steps in 13.7 minutes (824 s), the top's sign-off on the sources
+(824 s) and the ECO top's (804 s) at three threads each setting the time.
 
 `build/` holds every generated file and is never committed.
 
