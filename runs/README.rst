@@ -125,22 +125,22 @@ sf_top    tp-so4 and 9 draws (2 to 10)              1,607 of 2,175       all pas
                                                     (73.9%)
 sf_top    tp-so8 (release 1.1) and 6 draws (11 to   1,342 of 2,175       all pass
 1.1       16)                                       (61.7%)
-ECO top   tp-so10 and tp-so12 (release 1.2, the     1,662 of 2,175       all pass
-1.2       same draw) and 10 draws (17 to 26, on the (76.4%)
+ECO top   tp-so10 and tp-so12 (release 1.2, the     1,907 of 2,175       all pass
+1.2       same draw) and 16 draws (17 to 32, on the (87.7%)
           GDS of earlier builds of the same DEF)
-sf_slice  sl-so8 (release 1.2) and 4 draws (27 to   111 of 234 (47.4%)   all pass
-1.2       30), union with the draws above not
+sf_slice  sl-so8 (release 1.2) and 8 draws (27 to   125 of 234 (53.4%)   all pass
+1.2       34), union with the draws above not
           counted
 ========= ========================================= ==================== =========
 
 The release 1.1 and 1.2 slices have the release 1.0 slice's DEF, so the
 draws on that GDS read the same geometry. The folders of the release 1.0
-slice draws were not kept, so the windows of seeds 27 to 30 on the
+slice draws were not kept, so the windows of seeds 27 to 34 on the
 release 1.2 slice are counted only with sl-so8's. On the release 1.1 top's GDS, six further
 draws ran with ``-j 2`` each beside one another after the release run, 83
 to 88 minutes each. The draws are not uniform over the die: 23 runs of a
 fifth of the slice reached about two thirds of its windows. The remaining windows (75 of the
-slice, 568 of the release 1.0 top, 833 of the release 1.1 top and 513 of
+slice, 568 of the release 1.0 top, 833 of the release 1.1 top and 268 of
 the release 1.2 ECO top) were not
 read by the deck. The router's own check,
 which covers each whole die, found no violation at either level.

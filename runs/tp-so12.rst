@@ -95,9 +95,9 @@ in the call; tp-so12 drew the same 435 windows of the ECO top as tp-so10.
 Further draws ran on the GDS of tp-so10's build, whose DEF is the same,
 with ``signoff run signoff/sf_top_eco.toml --only drc --seed N -j 2``:
 seeds 19 and 20 beside the call (5,234 s and 5,406 s) and seeds 21 to 26
-after it, six at a time (5,314 to 5,479 s). Each passed. With tp-so10's
-draw and seeds 17 and 18 they read 1,662 of the ECO top's 2,175 windows
-(76.4%), counted by ``flow/lib/drc_windows.py``; the other 513 were not
-read by the deck. On the slice's GDS of the same build, seeds 27 to 30
-(``--only drc -j 2``, 820 to 924 s each) passed, and with sl-so8's draw
-read 111 of its 234 windows (47.4%).
+and 27 to 32 after it, six at a time (5,314 to 5,796 s). Each passed.
+With tp-so10's draw and seeds 17 and 18 they read 1,907 of the ECO top's
+2,175 windows (87.7%), counted by ``flow/lib/drc_windows.py``; the other
+268 were not read by the deck. On the slice's GDS of the same build, seeds
+27 to 34 (``--only drc -j 2``, 799 to 951 s each) passed, and with
+sl-so8's draw read 125 of its 234 windows (53.4%).

@@ -150,11 +150,11 @@ The items below stay open or were not judged, each with its reason.
   as runs/README.rst lists. The release 1.1 slice is the same layout; on
   the release 1.1 top the release run's draw and six more read 1,342 of
   the 2,175 windows (61.7%), all passing. On the release 1.2 ECO top,
-  tp-so10 and tp-so12 (which drew the same windows) and ten draws
-  (seeds 17 to 26, on the GDS of earlier builds of the same DEF) read
-  1,662 of its 2,175 windows (76.4%), all passing. On the release 1.2
-  slice, whose DEF is release 1.0's, sl-so8 and four further draws (seeds
-  27 to 30) read 111 of its 234 windows, all passing; the folders of the
+  tp-so10 and tp-so12 (which drew the same windows) and sixteen draws
+  (seeds 17 to 32, on the GDS of earlier builds of the same DEF) read
+  1,907 of its 2,175 windows (87.7%), all passing. On the release 1.2
+  slice, whose DEF is release 1.0's, sl-so8 and eight further draws (seeds
+  27 to 34) read 125 of its 234 windows, all passing; the folders of the
   release 1.0 draws were not kept, so the union with their 159 windows
   was not counted. The other
   windows were not checked by the deck.
