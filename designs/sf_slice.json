@@ -41,6 +41,7 @@
       "rtl/sf_counters.sv",
       "rtl/sf_reg_bridge.sv",
       "rtl/sf_ahb_regs.sv",
+      "rtl/sf_sync_clear.sv",
       "rtl/sf_top.sv",
       "tb/sf_mem_inject_pkg.sv",
       "tb/fakeram_256x64.sv",

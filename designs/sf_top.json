@@ -24,6 +24,7 @@
     "rtl/sf_counters.sv",
     "rtl/sf_reg_bridge.sv",
     "rtl/sf_ahb_regs.sv",
+    "rtl/sf_sync_clear.sv",
     "rtl/sf_top.sv"
   ],
   "inc": [],
@@ -43,12 +44,12 @@
       "+test=ordering",
       "+test=victims",
       "+test=evict",
-      "+test=stream",
+      "+test=stream,workload +broadcast",
       "+test=parity",
-      "+test=power",
+      "+test=power,broadcast",
       "+test=reset_sf",
       "+test=reset_h",
-      "+test=reset_min",
+      "+test=reset_min,broadcast_reset",
       "+test=random +seed=1",
       "+test=random +seed=2 +backpressure"
     ]

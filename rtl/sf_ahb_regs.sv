@@ -43,6 +43,9 @@ module sf_ahb_regs
   input  logic               pwr_sf_ack,
   output logic               pwr_ack_held,
 
+  // ---------------------------------------------------------------- broadcast mode
+  output logic               broadcast,
+
   // ---------------------------------------------------------------- snapshot, clk_sf registers
   input  logic [2:0]         snap_state,
   input  logic [SLICES-1:0]  snap_isolated,
@@ -69,6 +72,9 @@ module sf_ahb_regs
   localparam logic [5:0] A_MERGES     = 6'h0A;
   localparam logic [5:0] A_PERRS      = 6'h0B;
 
+  localparam logic [2:0] CMD_BROADCAST_ON  = 3'd5;
+  localparam logic [2:0] CMD_BROADCAST_OFF = 3'd6;
+
   logic        data_phase;
   logic        data_write;
   logic [5:0]  data_addr;
@@ -93,6 +99,7 @@ module sf_ahb_regs
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
   logic        write_cmd;
+  logic        cmd_accept;
   logic        write_irq_status;
   logic        write_irq_enable;
 
@@ -128,21 +135,33 @@ module sf_ahb_regs
     .q   (cmd_ack_sync)
   );
 
-  assign busy = cmd_req | cmd_ack_sync;
+  assign busy       = cmd_req | cmd_ack_sync;
+  assign cmd_accept = write_cmd & ~busy;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       cmd_req <= 1'b0;
     end else if (cmd_req) begin
       cmd_req <= ~cmd_ack_sync;
-    end else if (write_cmd && !busy) begin
-      cmd_req <= (hwdata[2:0] >= 3'd1) && (hwdata[2:0] <= 3'd4);
+    end else if (cmd_accept) begin
+      cmd_req <= (hwdata[2:0] >= 3'd1) && (hwdata[2:0] <= 3'd6);
+    end
+  end
+
+  // ---------------------------------------------------------------- broadcast mode
+  always_ff @(posedge hclk) begin
+    if (!rst_n) begin
+      broadcast <= 1'b0;
+    end else if (cmd_accept && hwdata[2:0] == CMD_BROADCAST_ON) begin
+      broadcast <= 1'b1;
+    end else if (cmd_accept && hwdata[2:0] == CMD_BROADCAST_OFF) begin
+      broadcast <= 1'b0;
     end
   end
 
   // The code is not reset, because clk_sf may be sampling it while hresetn is low
   always_ff @(posedge hclk) begin
-    if (write_cmd && !busy) begin
+    if (cmd_accept) begin
       cmd_code <= hwdata[2:0];
     end
   end
@@ -251,7 +270,7 @@ module sf_ahb_regs
     hrdata = '0;
     if (data_phase && !data_write) begin
       case (data_addr)
-        A_STATUS:     hrdata = {29'd0, off_sync, on_sync, busy};
+        A_STATUS:     hrdata = {28'd0, broadcast, off_sync, on_sync, busy};
         A_IRQ_STATUS: hrdata = {27'd0, irq_status};
         A_IRQ_ENABLE: hrdata = {27'd0, irq_enable};
         A_SNAP_STATE: hrdata = {16'd0, copy_isolated, 5'd0, copy_state};

@@ -9,6 +9,7 @@ module sf_rsp_xbar
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
+  input  logic                                   broadcast,
 
   // ---------------------------------------------------------------- slices, after the clamps
   input  logic [SLICES-1:0][PORTS-1:0]           rsp_valid,
@@ -41,6 +42,9 @@ module sf_rsp_xbar
     logic                            skid_valid;
     logic [SRSP_W-1:0]               skid_word;
     logic [SRSP_W-1:0]               out_word;
+    logic                            out_broadcast;
+    logic                            is_lookup;
+    logic                            from_slice;
     logic                            out_clk;
     logic                            skid_clk;
 
@@ -120,15 +124,31 @@ module sf_rsp_xbar
       .gated_clk   (skid_clk)
     );
 
+    // The flag is loaded with each word and applied on the way out, so the
+    // word's input paths, the tightest of the top, keep their timing.
     always_ff @(posedge out_clk) begin
-      out_word <= skid_valid ? skid_word : selected;
+      out_word      <= skid_valid ? skid_word : selected;
+      out_broadcast <= broadcast;
     end
 
     always_ff @(posedge skid_clk) begin
       skid_word <= selected;
     end
 
-    assign out_data[p] = out_word;
+    // Broadcast mode answers a slice's lookup with every holder group. Only
+    // the top's own answers carry OFF, so they pass unchanged.
+    assign is_lookup  = (out_word[9:8] == OP_LOOKUP) | (out_word[9:8] == OP_RSVD);
+    assign from_slice = out_word[7:6] != ST_OFF;
+
+    always_comb begin
+      out_data[p] = out_word;
+      if (out_broadcast && is_lookup && from_slice) begin
+        out_data[p][5:2] = 4'hF;
+        if (out_word[7:6] != ST_LOCKED) begin
+          out_data[p][7:6] = ST_HIT;
+        end
+      end
+    end
 
     // ---------------------------------------------------------------- credit returns
     always_ff @(posedge clk) begin

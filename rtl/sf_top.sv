@@ -171,6 +171,8 @@ module sf_top
   logic                          pwr_level;
   logic                          pwr_ack_held;
   logic                          pwr_ack_sync;
+  logic                          broadcast;
+  logic                          broadcast_flag;
   logic [2:0]                    state;
   logic                          slices_on;
   logic                          slices_off;
@@ -243,10 +245,18 @@ module sf_top
   );
 
   // ---------------------------------------------------------------- responses
+  sf_sync_clear u_broadcast_sync (
+    .clk     (clk_sf),
+    .clear_n (sf_rst_n),
+    .d       (broadcast),
+    .q       (broadcast_flag)
+  );
+
   sf_rsp_xbar u_rsp_xbar (
     .clk        (clk_sf),
     .rst_n      (sf_rst_n),
     .scan_en    (scan_en),
+    .broadcast  (broadcast_flag),
     .rsp_valid  (clamped_rsp_valid),
     .rsp_data   (clamped_rsp_data),
     .rsp_credit (rsp_credit),
@@ -382,6 +392,7 @@ module sf_top
     .pwr_sf_req    (pwr_sf_req),
     .pwr_sf_ack    (pwr_sf_ack),
     .pwr_ack_held  (pwr_ack_held),
+    .broadcast     (broadcast),
     .snap_state    (snap_state),
     .snap_isolated (snap_isolated),
     .snap_plog     (snap_plog),
