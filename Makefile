@@ -148,9 +148,22 @@ budgets-slice:
 	cat $(BUILD)/budgets/worst_slow.txt
 
 # ---------------------------------------------------------------- checks
+# $(call floorplan_check,SCRIPT,DEF,LOG) fails unless the script ends with
+# status 0 and its last line counts no failure, so a script that stops on an
+# error part-way fails as well.
+define floorplan_check
+	@mkdir -p $(dir $(3))
+	@status=0; CHECK_DEF=$(2) openroad -no_init -no_splash -exit -threads 1 $(1) > $(3) 2>&1 || status=$$?; \
+	grep -E '^(check|FAIL)' $(3); \
+	if [ $$status -ne 0 ]; then echo "FAIL $(notdir $(1)) on $(2) ended with status $$status, see $(3)"; exit 1; fi; \
+	if ! tail -1 $(3) | grep -q '^check: 0 failed$$'; then echo "FAIL $(notdir $(1)) on $(2): the log does not end with 'check: 0 failed', see $(3)"; exit 1; fi
+endef
+
+SLICE_CHECK_DEF ?= $(SLICE)/4_place.def
+SLICE_CHECK_LOG ?= $(SLICE)/check.log
+
 check-slice: $(SLICE)/4_place.def
-	openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl 2>&1 | tee $(SLICE)/check.log | grep -E '^(check|FAIL)'
-	! grep -q '^FAIL' $(SLICE)/check.log
+	$(call floorplan_check,flow/sf_slice/check.tcl,$(SLICE_CHECK_DEF),$(SLICE_CHECK_LOG))
 
 early-slice: $(SLICE)/4_place.def
 	signoff run signoff/sf_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_slice.early
@@ -216,8 +229,11 @@ ci-signoff-slice:
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI)/signoff_slice
 
 # The floorplan check must fail on a placement with one macro turned away,
-# and on one with a port moved to another edge.
-check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py tests/cases/floorplan/move_slice_pin.py
+# and on one with a port moved to another edge, and its target must fail on
+# one with a port left without a pin and on one with a scan flop's QN left
+# unconnected, on each of which the script stops.
+check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py tests/cases/floorplan/move_slice_pin.py \
+                      tests/cases/floorplan/drop_pin.py tests/cases/floorplan/cut_chain.py
 	mkdir -p $(CI)
 	python3 tests/cases/floorplan/turn_macro.py $< $(CI)/turned_macro.def
 	CHECK_DEF=$(CI)/turned_macro.def openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl \
@@ -227,6 +243,12 @@ check-slice-negative: $(SLICE)/4_place.def tests/cases/floorplan/turn_macro.py t
 	CHECK_DEF=$(CI)/moved_pin.def openroad -no_init -no_splash -exit -threads 1 flow/sf_slice/check.tcl \
 	  > $(CI)/check_moved_pin.log 2>&1 || true
 	grep -q '^FAIL  pin_order' $(CI)/check_moved_pin.log
+	python3 tests/cases/floorplan/drop_pin.py $< $(CI)/dropped_pin.def 'req_valid[0]'
+	if $(MAKE) --no-print-directory check-slice SLICE_CHECK_DEF=$(CI)/dropped_pin.def SLICE_CHECK_LOG=$(CI)/check_dropped_pin.log; then \
+	  echo "FAIL check-slice passed a placement with a port left without a pin"; exit 1; fi
+	python3 tests/cases/floorplan/cut_chain.py $< $(CI)/cut_chain.def
+	if $(MAKE) --no-print-directory check-slice SLICE_CHECK_DEF=$(CI)/cut_chain.def SLICE_CHECK_LOG=$(CI)/check_cut_chain.log; then \
+	  echo "FAIL check-slice passed a placement with a scan flop's QN unconnected"; exit 1; fi
 
 # CI builds no slice views, so the top is synthesized with the slices as
 # black boxes and its constraints are judged on that netlist.

@@ -117,18 +117,24 @@ repeaters-top: $(TOP)/7_final.def
 .PHONY: hold-causes-top hold-gap-top repeaters-top cells-top
 
 # ---------------------------------------------------------------- checks
+TOP_CHECK_DEF ?= $(TOP)/4_place.def
+TOP_CHECK_LOG ?= $(TOP)/check.log
+
 check-top: $(TOP)/4_place.def
-	openroad -no_init -no_splash -exit -threads 1 flow/sf_top/check.tcl 2>&1 | tee $(TOP)/check.log | grep -E '^(check|FAIL)'
-	! grep -q '^FAIL' $(TOP)/check.log
+	$(call floorplan_check,flow/sf_top/check.tcl,$(TOP_CHECK_DEF),$(TOP_CHECK_LOG))
 
 # The floorplan check must fail on a placement with one fabric pin moved to
-# the west edge.
-check-top-negative: $(TOP)/4_place.def tests/cases/floorplan/move_pin.py
+# the west edge, and its target must fail on one with a scan flop's QN left
+# unconnected, on which the script stops.
+check-top-negative: $(TOP)/4_place.def tests/cases/floorplan/move_pin.py tests/cases/floorplan/cut_chain.py
 	@mkdir -p $(TOP)/negative
 	python3 tests/cases/floorplan/move_pin.py $< $(TOP)/negative/moved_pin.def
 	CHECK_DEF=$(TOP)/negative/moved_pin.def openroad -no_init -no_splash -exit -threads 1 flow/sf_top/check.tcl \
 	  > $(TOP)/negative/check.log 2>&1 || true
 	grep '^FAIL  pin_sides' $(TOP)/negative/check.log
+	python3 tests/cases/floorplan/cut_chain.py $< $(TOP)/negative/cut_chain.def
+	if $(MAKE) --no-print-directory check-top TOP_CHECK_DEF=$(TOP)/negative/cut_chain.def TOP_CHECK_LOG=$(TOP)/negative/check_cut_chain.log; then \
+	  echo "FAIL check-top passed a placement with a scan flop's QN unconnected"; exit 1; fi
 
 early-top: $(TOP)/4_place.def
 	signoff run signoff/sf_top.toml --early $< --out $(BUILD)/signoff/sf_top.early
