@@ -68,7 +68,11 @@ with stable data until the transfer.
 Port             Dir   Width   Description
 ================ ===== ======= ============================================
 fabN_req_valid   in    1       Request valid
-fabN_req_ready   out   1       Request ready. Low while rst_sf_n is low
+fabN_req_ready   out   1       Request ready. Low while rst_sf_n is low.
+                               A request that must be held is taken into
+                               the port's two-entry input buffer and waits
+                               there, and ready falls when the buffer is
+                               full
 fabN_req_data    in    80      Request (table below)
 fabN_rsp_valid   out   1       Response valid. Low while rst_sf_n is low
 fabN_rsp_ready   in    1       Response ready
@@ -97,7 +101,8 @@ Bits      Field    Meaning
 31:30     op       The request's op
 29:28     status   0 MISS, 1 HIT, 2 LOCKED, 3 OFF (section 4)
 27:24     holders  Holder groups (section 4)
-23:22     level    Merge level of the entry that answered, else 0
+23:22     level    Merge level of the entry that answered, else 0,
+                   and 0 for a RELEASE
 21:0      (zero)   Reserved
 ========= ======== ==============================================
 
@@ -119,6 +124,8 @@ bi_ack_id      in    7       Id of the victim whose holders have invalidated
 ============== ===== ======= =============================================
 
 The two beats of a victim follow each other with no other beat between them.
+``bi_valid``, once high, stays high with stable ``bi_data`` until the beat
+transfers or rst_sf_n is asserted.
 
 ====== ======= ===================================================
 Beat   Bits    Field
@@ -375,7 +382,9 @@ State     Code   Meaning
 ON        0      Slices on, requests pass
 HOLD      1      New fills held at their ports; lookups and releases pass
 DRAIN     2      Nothing is sent to the slices; waiting for outstanding
-                 requests, empty back-invalidation queues, and settling
+                 requests, empty back-invalidation queues, and settling.
+                 Answers waiting in the top's buffers count as
+                 outstanding
 DOWN      3      Clamps closed, slice reset asserted, pwr_sf_req low,
                  waiting for pwr_sf_ack low
 OFF       4      Slices off. Lookups and releases are answered by the top
@@ -413,18 +422,21 @@ it off.
 6 Registers
 ===========
 
-Registers are 32 bits wide. Fields not listed read as zero, and every
-register resets to zero on hresetn.
+Registers are 32 bits wide. Fields not listed read as zero, bits outside
+the listed fields are ignored on writes, and every register resets to zero
+on hresetn.
 
 ====== ============ ====== ==================================================
 Offset Name         Access Fields
 ====== ============ ====== ==================================================
 0x00   CMD          W      [2:0] 1 HOLD, 2 SLEEP, 3 WAKE, 4 SNAPSHOT,
                            5 BROADCAST_ON, 6 BROADCAST_OFF (5 and 6 release
-                           1.2). Ignored while STATUS.busy is set
-0x04   STATUS       R      [0] busy, [1] slices on, [2] slices off (both
-                           synchronised live), [3] broadcast mode bit, live
-                           (release 1.2)
+                           1.2). Ignored while STATUS.busy is set.
+                           Other codes (0 and 7, and 5 and 6 in release
+                           1.1) are ignored and do not set STATUS.busy
+0x04   STATUS       R      [0] busy, [1] slices on (ON and HOLD),
+                           [2] slices off (OFF), both synchronised live,
+                           [3] broadcast mode bit, live (release 1.2)
 0x08   IRQ_STATUS   R/W1C  [0] sleep done, [1] wake done, [2] cancelled,
                            [3] parity error, [4] sweep error
 0x0C   IRQ_ENABLE   RW     [4:0]
@@ -442,8 +454,10 @@ Offset Name         Access Fields
 SNAPSHOT copies the counters, state and parity log into the SNAP registers;
 STATUS.busy falls when the copy is complete. The SNAP registers are held in
 hclk and are loaded when any command completes, so between commands they
-keep the last snapshot, and hresetn clears them to zero. The counters are 32
-bits and wrap. The parity log is cleared by the snapshot that reads it.
+keep the last snapshot, and hresetn clears them to zero. hresetn does not
+clear the last snapshot, which is held in clk_sf, so the next command loads
+it again. The counters are 32 bits and wrap. The parity log is cleared by
+the snapshot that reads it.
 
 BROADCAST_ON and BROADCAST_OFF (release 1.2) complete through the same
 handshake as the other commands, so they set STATUS.busy and load the SNAP

@@ -656,7 +656,8 @@ request from the acknowledge that it sees (section 6.3).
 
 A command or snapshot whose transfer between the clocks is cut by either
 reset is carried out once or not at all, and an event that occurs while
-hresetn is asserted is not reported. No reset makes the registers report an
+hresetn is asserted, or that has not yet reached IRQ_STATUS when it is
+asserted, is not reported. No reset makes the registers report an
 event that did not occur.
 
 5.3 Clock domain crossings
@@ -770,7 +771,10 @@ A command that does not apply in the current state is ignored. SNAPSHOT
 applies in all states and does not change the power state.
 
 The outstanding count of a slice rises when the router sends it a request
-and falls when the response reaches the top. The eight settling cycles cover
+and falls when the response leaves the top's response buffer of its slice
+and port for the port's output register, so a port that holds
+``fabN_rsp_ready`` low with answers queued keeps the controller in DRAIN
+until it takes them. The eight settling cycles cover
 the path of ``bi_idle`` through the slice's output register, the clamp and
 the top's input register, so the flag is trusted only after the last
 response has arrived. ``bi_idle`` covers reserved entries, victims not yet
