@@ -41,11 +41,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering,wake_order",
       "+test=victims",
       "+test=evict",
       "+test=stream,workload +broadcast",
-      "+test=parity",
+      "+test=parity,reset_hold",
       "+test=power,broadcast",
       "+test=reset_sf",
       "+test=reset_h",

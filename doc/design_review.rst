@@ -281,12 +281,14 @@ are part of it, except where the table says otherwise.
        at once lets the sweep start on a rail that the regulator is still
        switching off.
      - serious
-     - rst_sf_n sets the request opposite to the acknowledge that the
-       controller sees, so the request changes only where it equalled the
-       acknowledge. UP raises a low request only after pwr_sf_ack has
-       fallen. A reset with the rail on and stable switches it off and on
-       once.
-     - reset_sf, in DOWN and UP with a slow regulator
+     - In reset the request rises while the acknowledge is low and falls
+       only until it has been low once in that reset, so it changes only
+       where it equalled the acknowledge. UP raises a low request only
+       after pwr_sf_ack has fallen. A reset with the rail on and stable
+       switches it off and on once, however long it lasts.
+     - reset_sf, in DOWN and UP with a slow regulator; reset_hold, a reset
+       held through several regulator round trips with the rail on and
+       with it off
    * - 27
      - pwr_sf_ack captured by flops that hresetn resets reads low to the
        controller during hresetn while the rail is on.
@@ -497,3 +499,58 @@ form 81 ps short on the register's input paths (runs/tp-eco1.rst), so the
 override moved behind the register with a flag flop loaded beside the
 word, which the port paths' 184 ps of setup slack carries. The counters, the SNAP
 load, the gate-level power cycle and the scan shift check are unaffected.
+
+7 Release 1.3 repairs
+=====================
+
+Four faults were found in release 1.2 after its sign-off. The first three
+are in the top's RTL and are in release 1.1's top as well. The repairs are
+made in the RTL, and the top is synthesized and laid out again from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - Row
+     - Fault
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 41
+     - After a wake, answers of later LOOKUPs of a bank leave ahead of that
+       bank's OFF answers still queued at the top, when the port held
+       ``fabN_rsp_ready`` low. Each port's arbiter chose between the
+       slices' buffers and the top's own with no order between the two.
+     - serious
+     - A flag per port, set by each OFF answer and cleared once the top's
+       buffer of that port is empty, holds the port's requests back from
+       the slices (specification, section 6.2). Throughput and latency are
+       those of ON, where no OFF answer is given.
+     - wake_order
+   * - 42
+     - A held rst_sf_n cycles VDD_SF off and on at the regulator's pace,
+       since the request followed the acknowledge in every cycle of the
+       reset.
+     - serious
+     - As row 26: the request changes at most once each way in a reset.
+     - reset_hold
+   * - 43
+     - rst_sf_n cleared the snapshot bank at its first edge while hclk could
+       be copying it after STATUS.busy fell, so a SNAP register could read a
+       mix of old and cleared bits. The crossing's waiver rested on a
+       reason that the RTL did not keep.
+     - serious
+     - hclk copies the bank as the acknowledge arrives, while the request
+       is high, and the clear waits until clk_sf sees no request
+       (specification, section 5.3).
+     - snap_reset with the snapshot hook, rst_sf_n in each cycle from the
+       command's write until after busy falls; sign-off's crossings check
+   * - 44
+     - The floorplan checks of both levels passed when their script stopped
+       on an error after its first check line, since the recipe's status
+       was that of a pipe's last command.
+     - serious
+     - Both targets fail unless the script exits 0 and its log ends with
+       ``check: 0 failed``.
+     - check-slice-negative and check-top-negative, with a port left
+       without a pin and a scan flop's QN left unconnected

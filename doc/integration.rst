@@ -191,7 +191,9 @@ domain. The regulator must meet the rules below.
 * ``pwr_sf_ack`` never changes without a change of ``pwr_sf_req``. The block
   does not handle a rail that fails on its own.
 * At power-on, hclk must run with ``pwr_sf_ack`` driven for two hclk
-  cycles before rst_sf_n is released. ``pwr_sf_req`` may be unknown until two
+  cycles before rst_sf_n is released. The rail is then off, since it is
+  switched on only after a rise of ``pwr_sf_req``, so the acknowledge is
+  low. ``pwr_sf_req`` may be unknown until two
   hclk edges after that release, and the regulator must ignore it until
   then.
 
@@ -228,7 +230,8 @@ hresetn     hclk      4 hclk cycles     None
 =========== ========= ================= =====================================
 
 rst_sf_n empties the filter. It restarts the power controller, which
-switches VDD_SF off and on through the handshake when it was on, resets and
+switches VDD_SF off and on once through the handshake when it was on,
+however long the reset lasts, resets and
 sweeps the slices, and holds every request at its port until the sweep has
 ended. Requests that were accepted before the reset get no response, and a
 victim whose first beat was taken is not completed. The first power-up after

@@ -294,7 +294,10 @@ locked way is cleared only by a power cycle, which needs the tiles flushed.
 
 Requests from one port to one bank complete in the order they were accepted.
 Requests from different ports to one bank are ordered by the bank's arbiter.
-Responses on a port can return out of order across banks.
+Responses on a port can return out of order across banks. After a wake, a
+port's requests pass to the slices only once the OFF answers that the top
+gave that port have left the top's buffer, so they leave ahead of the
+slices' answers.
 
 An operation that enters a bank after a FILL or RELEASE to the same set sees
 its result, with one exception: a LOOKUP that enters the bank in the cycle
@@ -413,9 +416,11 @@ so the mode does not change them (section 4.6).
 
 After rst_sf_n the controller starts in UP, so the filter always begins empty.
 rst_sf_n is asserted by the node only while the tiles hold no streamed data.
-The reset sets the rail request opposite to the acknowledge that the
-controller sees, and the request changes only while the acknowledge equals
-it. A reset with the rail on therefore switches VDD_SF off and on once, and a
+During the reset the rail request rises whenever the acknowledge that the
+controller sees is low, and falls only while it has not yet been low in
+that reset. The request changes only while the acknowledge equals it. A
+reset with the rail on therefore switches VDD_SF off and on once however
+long it lasts, a reset with the rail off switches it on at most once, and a
 reset during DOWN never restarts the rail before the regulator has switched
 it off.
 
@@ -453,10 +458,12 @@ Offset Name         Access Fields
 
 SNAPSHOT copies the counters, state and parity log into the SNAP registers;
 STATUS.busy falls when the copy is complete. The SNAP registers are held in
-hclk and are loaded when any command completes, so between commands they
+hclk and are loaded as any command completes, so between commands they
 keep the last snapshot, and hresetn clears them to zero. hresetn does not
 clear the last snapshot, which is held in clk_sf, so the next command loads
-it again. The counters are 32 bits and wrap. The parity log is cleared by
+it again. rst_sf_n clears the last snapshot once no command is in flight: a
+command in flight when it is asserted loads the snapshot from before the
+reset, and a later command other than SNAPSHOT loads zero. The counters are 32 bits and wrap. The parity log is cleared by
 the snapshot that reads it.
 
 BROADCAST_ON and BROADCAST_OFF (release 1.2) complete through the same

@@ -171,7 +171,10 @@ its slice, bank, set and way.
 Requests from one port to one bank complete in the order they were
 accepted. Requests from different ports to one bank are ordered by the
 bank's arbiter, and that order is free. Responses on a port can return out
-of order across banks.
+of order across banks. The top's own OFF answers wait in a buffer of their
+own beside the slices' response buffers, so after a wake the router passes
+none of a port's requests to the slices while that port still has OFF
+answers there (section 6.2).
 
 An operation that enters S0 of a bank in cycle k reads the macros at the end
 of cycle k+1. A FILL or RELEASE (an update below) writes at the end of cycle
@@ -609,10 +612,12 @@ Reset       Domain    Minimum length  Effect when asserted alone
 =========== ========= =============== ===================================================
 rst_sf_n    clk_sf    16 clk_sf       Resets every clk_sf register of the top. The power
                       cycles          controller restarts in UP (section 6.3), so a rail
-                                      that was on is switched off and on, the slices are
-                                      reset and swept, and the filter starts empty.
-                                      Counters and the parity log clear. hclk must
-                                      run during the reset. The broadcast mode bit is
+                                      that was on is switched off and on once, the
+                                      slices are reset and swept, and the filter starts
+                                      empty. Counters and the parity log clear, and
+                                      the last snapshot clears once no command is in
+                                      flight (section 5.3). hclk must run during the
+                                      reset. The broadcast mode bit is
                                       kept, and the flag follows it again within 3
                                       cycles of the release (release 1.2)
 hresetn     hclk      4 hclk cycles   Resets the AHB-Lite registers and the hclk ends of
@@ -650,9 +655,11 @@ wait at their ports until the controller reaches ON, which sets IRQ bit 1 as
 after any wake. During hresetn the AHB-Lite slave ignores transfers, so
 writes have no effect and reads return zero.
 
-At power-on, hclk must run with ``pwr_sf_ack`` driven for two hclk cycles
-before rst_sf_n is released, because the controller takes its first rail
-request from the acknowledge that it sees (section 6.3).
+At power-on, hclk must run with ``pwr_sf_ack`` driven low for two hclk
+cycles before rst_sf_n is released, because the controller takes its first
+rail request from the acknowledge that it sees (section 6.3). The rail is
+off at power-on, since it is switched on only after a rise of
+``pwr_sf_req``.
 
 A command or snapshot whose transfer between the clocks is cut by either
 reset is carried out once or not at all, and an event that occurs while
@@ -671,8 +678,8 @@ Signal                           Direction       Scheme
 ================================ =============== =====================================
 CMD command and its handshake    hclk to clk_sf  Held data with a synchronised request
                                                  and acknowledge
-SNAP registers                   clk_sf to hclk  Held data with the snapshot's
-                                                 acknowledge
+SNAP registers                   clk_sf to hclk  Held data, copied as the command's
+                                                 acknowledge arrives
 STATUS levels                    clk_sf to hclk  Two-flop synchronisers
 IRQ events                       clk_sf to hclk  Held event bits with a synchronised
                                                  request and acknowledge
@@ -684,6 +691,12 @@ Broadcast mode bit (release 1.2) hclk to clk_sf  Two-flop synchroniser beside th
                                                  response crossbar, cleared by
                                                  rst_sf_n
 ================================ =============== =====================================
+
+clk_sf changes the SNAP data only in the cycle after it acknowledges a
+SNAPSHOT, and clears it after rst_sf_n only while it sees no command
+request. hclk copies it as the synchronised acknowledge arrives and drops
+the request at the same edge, so the data is stable from an hclk cycle
+before the copy until two clk_sf cycles after it.
 
 The broadcast crossing is the only one that release 1.2 adds. Its wire from
 the register block to the synchroniser is the long one (section 12.2), and
@@ -751,7 +764,7 @@ cancels the power-down. The transitions of the controller are listed below.
 From    Event                              To      Action
 ======= ================================== ======= ===============================================
 Any     rst_sf_n                           UP      Clamps close, slice_rst_n is asserted, the
-                                                   rail request is set opposite to pwr_sf_ack
+                                                   rail request is set as section 6.3 gives
 ON      CMD HOLD                           HOLD    New FILLs are held at their ports
 HOLD    A FILL arrives                     ON      IRQ bit 2, the FILL passes
 HOLD    CMD SLEEP                          DRAIN   Nothing more is sent to the slices
@@ -769,6 +782,13 @@ SWEEP   1,296 cycles                       ON      Clamps open, sweep_done is ch
 
 A command that does not apply in the current state is ignored. SNAPSHOT
 applies in all states and does not change the power state.
+
+While the slices are off the top's OFF answers wait in its own response
+buffer of each port. A flag per port is set by each OFF answer and cleared
+once that buffer is empty, and while it is set the router passes none of
+the port's requests to the slices. After a wake a port that holds
+``fabN_rsp_ready`` low therefore keeps its later requests at the port until
+it has taken its OFF answers, which keeps the order of section 2.5.
 
 The outstanding count of a slice rises when the router sends it a request
 and falls when the response leaves the top's response buffer of its slice
@@ -797,14 +817,18 @@ captured in hclk by flops without reset and synchronised into clk_sf. The
 handshake has four phases. The request changes only while the acknowledge
 equals it, so power-up can start only after the rail is confirmed off.
 
-rst_sf_n sets the request level opposite to the acknowledge that the
-controller sees. The level then changes only where it equalled the
-acknowledge, so the reset keeps the four-phase rule in all states. A reset
-during DOWN leaves the request low, and UP raises it only after
-``pwr_sf_ack`` has fallen, so the rail is never restarted before the
-regulator has finished switching it off. A reset during UP leaves the
-request high. With the rail on and stable, rst_sf_n switches VDD_SF off and
-on once. hresetn never changes the request. Under test_mode
+During rst_sf_n the request level rises whenever the acknowledge that the
+controller sees is low, and falls only while the level has not yet been
+low in that reset. A flop cleared outside the reset records that the level
+has been low. The level changes only where it equalled the acknowledge, so
+the reset keeps the four-phase rule in all states, and it changes at most
+once each way however long the reset lasts. A reset during DOWN leaves the
+request low until ``pwr_sf_ack`` has fallen, so the rail is never restarted
+before the regulator has finished switching it off. A reset during UP
+leaves the request high. With the rail on and stable, rst_sf_n switches
+VDD_SF off and on once, and with the rail off it switches it on at most
+once. The rise needs no record, so at power-on the request is known once
+the acknowledge is. hresetn never changes the request. Under test_mode
 ``pwr_sf_req`` is held high.
 
 6.4 Sweep

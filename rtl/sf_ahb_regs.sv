@@ -81,7 +81,6 @@ module sf_ahb_regs
   logic        cmd_ack_sync;
   logic        busy;
   logic        event_seen;
-  logic        busy_seen;
   logic        snap_load;
   logic [2:0]         copy_state;
   logic [SLICES-1:0]  copy_isolated;
@@ -228,18 +227,11 @@ module sf_ahb_regs
   end
 
   // ---------------------------------------------------------------- snapshot copy
-  // The clk_sf snapshot changes only while a command is in flight, so it is
-  // copied into hclk once the command's handshake has closed. Read data then
-  // comes from hclk registers alone.
-  always_ff @(posedge hclk) begin
-    if (!rst_n) begin
-      busy_seen <= 1'b0;
-    end else begin
-      busy_seen <= busy;
-    end
-  end
-
-  assign snap_load = busy_seen & ~busy;
+  // The bank is copied as the acknowledge arrives, while the request is
+  // still high. clk_sf changes the bank only before it acknowledges a
+  // command or once it sees no request. Read data then comes from hclk
+  // registers alone.
+  assign snap_load = cmd_req & cmd_ack_sync;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin

@@ -22,6 +22,7 @@ module sf_counters
 
   // ---------------------------------------------------------------- snapshot
   input  logic                           snapshot,
+  input  logic                           cmd_idle,
   input  logic [2:0]                     state,
   input  logic [SLICES-1:0]              isolated,
   output logic [2:0]                     snap_state,
@@ -62,6 +63,7 @@ module sf_counters
   logic [2:0]                    first_slice;
   logic [PERR_W-1:0]             first_info;
   logic                          snap_clk;
+  logic                          clear_due;
 
   // ---------------------------------------------------------------- slice flags
   always_ff @(posedge clk) begin
@@ -178,16 +180,27 @@ module sf_counters
   end
 
   // ---------------------------------------------------------------- snapshot registers
-  // The bank is cleared in reset so that a read before the first snapshot is known.
+  // hclk copies the bank while a command's request is high, so the clear
+  // that rst_sf_n asks for waits until no request is seen. The bank is then
+  // stable from its snapshot until the copy, and a read before the first
+  // snapshot is known.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_due <= 1'b1;
+    end else if (snapshot | cmd_idle) begin
+      clear_due <= 1'b0;
+    end
+  end
+
   sf_clock_gate u_snap_cg (
     .clk         (clk),
-    .enable      (snapshot | ~rst_n),
+    .enable      (snapshot | (clear_due & cmd_idle)),
     .test_enable (scan_en),
     .gated_clk   (snap_clk)
   );
 
   always_ff @(posedge snap_clk) begin
-    if (!rst_n) begin
+    if (!snapshot) begin
       snap_state    <= '0;
       snap_isolated <= '0;
       snap_plog     <= '0;

@@ -117,10 +117,23 @@ module sf_power_ctrl
 
   assign failed = ~isolated & ~done_seen;
 
-  // ---------------------------------------------------------------- sequence
+  // ---------------------------------------------------------------- rail request in reset
   // The rail request changes only while the acknowledge equals it. In reset
-  // it is held opposite to the acknowledge, so a rail that was on is switched
-  // off and on once.
+  // it rises whenever the acknowledge is low, and falls only while it has
+  // not yet been low in this reset, so a rail that was on is switched off
+  // and on once however long the reset lasts. The rise needs no history, so
+  // the request is known at power-on once the acknowledge is.
+  logic low_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_seen <= low_seen | ~pwr_level;
+    end else begin
+      low_seen <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------- sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= S_UP;
@@ -131,7 +144,7 @@ module sf_power_ctrl
       clamp          <= '1;
       isolated       <= '0;
       slice_rst_n    <= 1'b0;
-      pwr_level      <= ~pwr_ack;
+      pwr_level      <= ~pwr_ack | (pwr_level & low_seen);
       ev_sleep_done  <= 1'b0;
       ev_wake_done   <= 1'b0;
       ev_cancelled   <= 1'b0;

@@ -11,6 +11,7 @@ module sf_reg_bridge (
   input  logic        cmd_req,
   input  logic [2:0]  cmd_code_hclk,
   output logic        cmd_ack,
+  output logic        cmd_idle,
   output logic        cmd_valid,
   output logic [2:0]  cmd_code,
 
@@ -46,6 +47,9 @@ module sf_reg_bridge (
       cmd_valid <= cmd_req_sync & ~cmd_ack;
     end
   end
+
+  // No request is seen, so hclk takes no copy of the snapshot bank
+  assign cmd_idle = ~cmd_req_sync & ~cmd_ack;
 
   // The code is held stable by hclk while the request is high
   always_ff @(posedge clk) begin

@@ -43,6 +43,7 @@ module sf_router
   logic [PORTS-1:0][SLICES-1:0][BANKS-1:0]                send;
   logic [PORTS-1:0]                                       send_slice;
   logic [PORTS-1:0]                                       fill_held;
+  logic [PORTS-1:0]                                       off_queued;
   logic [PORTS-1:0]                                       spine_clk;
   logic [PORTS-1:0][SREQ_W-1:0]                           spine_data;
 
@@ -70,7 +71,9 @@ module sf_router
     // are answered by the top.
     assign to_top = (answer_off & ~is_fill) | (may_pass & isolated[slice]);
 
-    assign send_slice[p] = head_valid[p] & may_pass & ~isolated[slice] & credit_ok;
+    // OFF answers still queued at the top leave before any slice answer of
+    // the same port, so no request passes to a slice until they have gone.
+    assign send_slice[p] = head_valid[p] & may_pass & ~isolated[slice] & credit_ok & ~off_queued[p];
     assign top_push[p]   = head_valid[p] & to_top & (top_free[p] != '0);
     assign head_pop[p]   = send_slice[p] | top_push[p];
     assign fill_held[p]  = head_valid[p] & is_fill & ~pass_all;
@@ -145,6 +148,14 @@ module sf_router
         top_free[p] <= TOP_W'(RSP_CREDITS);
       end else begin
         top_free[p] <= top_free[p] + TOP_W'(top_credit[p]) - TOP_W'(top_push[p]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        off_queued[p] <= 1'b0;
+      end else begin
+        off_queued[p] <= (top_push[p] & answer_off) | (off_queued[p] & (top_free[p] != TOP_W'(RSP_CREDITS)));
       end
     end
   end

@@ -189,6 +189,7 @@ module sf_top
   logic                          cmd_req;
   logic [2:0]                    cmd_code_hclk;
   logic                          cmd_ack;
+  logic                          cmd_idle;
   logic                          event_req;
   logic [4:0]                    event_bits;
   logic                          event_ack;
@@ -338,6 +339,7 @@ module sf_top
     .perr_info     (clamped_perr_info),
     .ev_parity     (ev_parity),
     .snapshot      (snapshot),
+    .cmd_idle      (cmd_idle),
     .state         (state),
     .isolated      (isolated),
     .snap_state    (snap_state),
@@ -358,6 +360,7 @@ module sf_top
     .cmd_req        (cmd_req),
     .cmd_code_hclk  (cmd_code_hclk),
     .cmd_ack        (cmd_ack),
+    .cmd_idle       (cmd_idle),
     .cmd_valid      (cmd_valid),
     .cmd_code       (cmd_code),
     .events         ({ev_sweep_error, ev_parity, ev_cancelled, ev_wake_done, ev_sleep_done}),

@@ -283,6 +283,17 @@ module sf_tb;
   bit        regulator_checks;
   bit        watch_req;
   logic      watch_value;
+  int        req_rises;
+  int        req_falls;
+
+  // Answers of a watched port, with their bank and place in its order
+  bit        order_watch     [PORTS];
+  int        watched_bank    [$];
+  longint    watched_order   [$];
+  bit [1:0]  watched_status  [$];
+
+  // Copies of the snapshot bank that the snapshot hook has checked
+  int        snap_copies;
 
   // ==========================================================================
   // Random numbers
@@ -571,6 +582,11 @@ module sf_tb;
           last_accept[port] = model.pending[key].accept_cycle;
           last_answer[port] = cycle;
           if (slice_watch[port]) slice_order[port].push_back(model.pending[key].set_index >> 9);
+          if (order_watch[port]) begin
+            watched_bank.push_back(model.pending[key].bank_global);
+            watched_order.push_back(model.pending[key].port_bank_order);
+            watched_status.push_back(rsp.status);
+          end
           foreach (watch_regions[i]) begin
             if (model.pending[key].op == OP_LOOKUP && model.pending[key].req.region == watch_regions[i]) begin
               seen_region.push_back(watch_regions[i]);
@@ -707,6 +723,8 @@ module sf_tb;
       fail("pwr_sf_req changed while only hresetn was cycled");
       watch_req = 0;
     end
+    if (last_req === 1'b0 && pwr_sf_req === 1'b1) req_rises++;
+    if (last_req === 1'b1 && pwr_sf_req === 1'b0) req_falls++;
     last_req = pwr_sf_req;
 
     if (pwr_sf_req === 1'b1 && pwr_sf_ack === 1'b0) begin
@@ -3308,6 +3326,238 @@ module sf_tb;
   endtask
 
   // ==========================================================================
+  // Run: wake_order
+  // ==========================================================================
+
+  // Port 3 holds rsp_ready low from the power-down on. Its lookups while
+  // the slices are off fill its output stage and the top's answer buffer
+  // with OFF answers, and the rest wait at the port through a wake. After
+  // ON it looks up the same banks again. Every OFF answer of a bank must
+  // leave before the answers of that bank's later requests.
+  localparam int WAKE_PORT = 3;
+
+  function automatic bit [35:0] wake_region(int bank_index);
+    return make_region(bank_index + 1, (bank_index + 1) & 1, rand_below(256), rand32()[20:0], rand32()[2:0]);
+  endfunction
+
+  task automatic run_wake_order();
+    bit [35:0] later [12];
+    int        off_answers;
+    longint    start;
+    start_up();
+    build_block_pool(4, 3);
+    set_generators(GEN_MIXED, 50);
+    cycles(200);
+    wait_idle();
+
+    // Slices off, port 3 stopped
+    go_off();
+    rsp_ready_mode[WAKE_PORT] = READY_LOW;
+
+    // Lookups held at the port through the wake are answered by the slices
+    model.must_off = 0;
+    order_watch[WAKE_PORT] = 1;
+    watched_bank.delete();
+    watched_order.delete();
+    watched_status.delete();
+
+    // Two lookups to each of six banks, in six slices
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) send(WAKE_PORT, build(OP_LOOKUP, 0, wake_region(i), 32'hFFFF_FFFF));
+    end
+    cycles(100);
+    wake();
+
+    // Port 0 fills the regions that port 3 then looks up
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) begin
+        later[6 * round + i] = wake_region(i);
+        send(0, build(OP_FILL, 2'(i + round), later[6 * round + i], 32'h0000_0F00 << (4 * round)));
+      end
+    end
+    start = cycle;
+    while (queue_req[0].size() > 0 || presented[0] || model.outstanding_on(0) > 0) begin
+      @(posedge clk_sf);
+      if (cycle - start > 2000) begin
+        fail("port 0 fills not answered after the wake");
+        break;
+      end
+    end
+    foreach (later[i]) send(WAKE_PORT, build(OP_LOOKUP, 0, later[i], 32'hFFFF_FFFF));
+    cycles(60);
+    rsp_ready_mode[WAKE_PORT] = READY_HIGH;
+    wait_idle(4000);
+    order_watch[WAKE_PORT] = 0;
+
+    // Per bank: answers in the order of acceptance, OFF answers first
+    off_answers = 0;
+    foreach (watched_status[i]) if (watched_status[i] == ST_OFF) off_answers++;
+    if (watched_bank.size() != 24) fail($sformatf("port %0d gave %0d answers, 24 expected", WAKE_PORT, watched_bank.size()));
+    if (off_answers < 6) fail($sformatf("only %0d OFF answers queued at port %0d, 6 expected", off_answers, WAKE_PORT));
+    for (int i = 0; i < watched_bank.size(); i++) begin
+      for (int j = i + 1; j < watched_bank.size(); j++) begin
+        if (watched_bank[j] != watched_bank[i]) continue;
+        if (watched_order[j] < watched_order[i] || (watched_status[j] == ST_OFF && watched_status[i] != ST_OFF)) begin
+          fail($sformatf("port %0d bank %0d: request %0d answered %s after request %0d answered %s", WAKE_PORT, watched_bank[i],
+                         watched_order[j], status_name(watched_status[j]), watched_order[i],
+                         status_name(watched_status[i])));
+        end
+      end
+    end
+    $display("NOTE wake_order: %0d answers on port %0d, %0d of them OFF", watched_bank.size(), WAKE_PORT, off_answers);
+    foreach (later[i]) send(i % PORTS, build(OP_LOOKUP, 0, later[i], 32'hFFFF_FFFF));
+    wait_idle();
+    check_counters("wake_order");
+  endtask
+
+  // ==========================================================================
+  // Run: reset_hold
+  // ==========================================================================
+
+  // rst_sf_n held for 4,000 cycles with a regulator that answers 20 hclk
+  // cycles after each change. Edges of pwr_sf_req are counted in the reset
+  // and up to ON. With the rail on it falls and rises once. With the rail
+  // off it rises at most once in the reset, once in all, and never falls.
+  localparam int LONG_RESET = 4000;
+
+  task automatic long_sf_reset(string label, bit rail_on);
+    int rises;
+    int falls;
+    req_rises = 0;
+    req_falls = 0;
+    pulse_sf_reset(0.4, LONG_RESET);
+    rises = req_rises;
+    falls = req_falls;
+    after_sf_reset();
+    $display("NOTE reset_hold %s: pwr_sf_req fell %0d and rose %0d times in the reset, %0d and %0d up to ON",
+             label, falls, rises, req_falls, req_rises);
+    if (rail_on && (req_falls != 1 || req_rises != 1)) begin
+      fail($sformatf("rst_sf_n with the rail on: pwr_sf_req fell %0d and rose %0d times, once each expected",
+                     req_falls, req_rises));
+    end
+    if (!rail_on && (falls != 0 || rises > 1 || req_falls != 0 || req_rises != 1)) begin
+      fail($sformatf("rst_sf_n with the rail off: pwr_sf_req fell %0d and rose %0d times in the reset, %0d and %0d up to ON",
+                     falls, rises, req_falls, req_rises));
+    end
+  endtask
+
+  // Lookups of filled regions miss after the power cycle, and a new fill hits
+  task automatic after_long_reset();
+    bit [35:0] region;
+    for (int i = 0; i < 16; i++) send(i % PORTS, build(OP_LOOKUP, 0, pool_region(), 32'hFFFF_FFFF));
+    wait_idle();
+    region = pool_region();
+    single(1, build(OP_FILL, 2, region, 32'h0000_00F0));
+    lookup_all_ports(region);
+    wait_idle();
+  endtask
+
+  task automatic run_reset_hold();
+    start_up();
+    build_block_pool(4, 3);
+
+    // 20 hclk cycles for each answer of the regulator
+    regulator_rise = 80;
+    regulator_fall = 80;
+
+    // Rail on and stable
+    set_generators(GEN_MIXED, 50);
+    cycles(300);
+    wait_idle();
+    long_sf_reset("rail on", 1);
+    after_long_reset();
+
+    // Rail off
+    set_generators(GEN_MIXED, 50);
+    cycles(300);
+    wait_idle();
+    go_off();
+    long_sf_reset("rail off", 0);
+    after_long_reset();
+    check_counters("reset_hold");
+  endtask
+
+  // ==========================================================================
+  // Run: snap_reset
+  // ==========================================================================
+
+  // rst_sf_n at its minimum length from each clk_sf cycle of a command's
+  // transfer, one command a reset, first SNAPSHOT and then HOLD. The
+  // counters and the SNAP registers hold counts that differ. The snapshot
+  // hook checks each copy into hclk. At the ports the command completes
+  // once, and SNAP_LOOKUPS and SNAP_FILLS read the last snapshot, the new
+  // one (after SNAPSHOT) or zero.
+  task automatic snapshot_cut(int code, int offset);
+    bit [31:0] last  [2];
+    bit [31:0] taken [2];
+    bit [31:0] data;
+
+    // Counts, a snapshot of them, and more counts
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 6; i++) send(i % PORTS, build(OP_LOOKUP, 0, pool_region(), 32'hFFFF_FFFF));
+      send(0, build(OP_FILL, 2'(round), pool_region(), 32'h1 << (offset % 32)));
+      wait_idle();
+      if (round == 0) begin
+        wait_not_busy();
+        command(CMD_SNAPSHOT);
+        wait_not_busy();
+        model.snapshot_taken();
+        last = '{model.count_lookups, model.count_fills};
+      end
+    end
+    taken = '{model.count_lookups, model.count_fills};
+
+    command(code);
+    repeat (offset) @(posedge clk_sf);
+    #(0.3 * clk_period);
+    rst_sf_n = 1'b0;
+    bench_sf_reset();
+    repeat (SF_RESET_MIN) @(posedge clk_sf);
+    #(0.5 * clk_period);
+    release_sf_reset();
+    wait_not_busy();
+    for (int i = 0; i < 2; i++) begin
+      ahb_read(REG_SNAP_LOOKUPS + 4 * i, data);
+      if (data != last[i] && !(code == CMD_SNAPSHOT && data == taken[i]) && data != 0) begin
+        fail($sformatf("command %0d cut at offset %0d: register %02h reads %0d, expected %0d%s or 0", code, offset,
+                       REG_SNAP_LOOKUPS + 4 * i, data, last[i],
+                       code == CMD_SNAPSHOT ? $sformatf(", %0d", taken[i]) : ""));
+      end
+    end
+    after_sf_reset();
+  endtask
+
+  task automatic run_snap_reset();
+    longint start;
+    int span;
+    int copies;
+    int commands;
+    start_up();
+    build_block_pool(4, 3);
+    start = cycle;
+    command(CMD_SNAPSHOT);
+    wait_not_busy();
+    span = int'(cycle - start);
+    $display("NOTE SNAPSHOT round trip %0d cycles", span);
+
+    // Two commands an offset: the snapshot before the cut and the cut one
+    copies = snap_copies;
+    commands = 0;
+    for (int offset = 0; offset <= span + 4; offset++) begin
+      snapshot_cut(CMD_SNAPSHOT, offset);
+      commands += 2;
+    end
+    for (int offset = 0; offset <= span + 4; offset++) begin
+      snapshot_cut(CMD_HOLD, offset);
+      commands += 2;
+    end
+    if (snap_copies - copies != commands) begin
+      fail($sformatf("%0d commands, %0d copies of the snapshot bank checked", commands, snap_copies - copies));
+    end
+    check_counters("snap_reset");
+  endtask
+
+  // ==========================================================================
   // Run: random
   // ==========================================================================
 
@@ -3373,7 +3623,10 @@ module sf_tb;
     RUN_RANDOM,
     RUN_ISOLATION,
     RUN_BROADCAST,
-    RUN_BROADCAST_RESET
+    RUN_BROADCAST_RESET,
+    RUN_WAKE_ORDER,
+    RUN_RESET_HOLD,
+    RUN_SNAP_RESET
   } run_t;
 
   run_t test_running = NO_RUN;
@@ -3392,6 +3645,9 @@ module sf_tb;
   always begin wait (test_running == RUN_ISOLATION);       run_isolation();       test_running = NO_RUN; end
   always begin wait (test_running == RUN_BROADCAST);       run_broadcast();       test_running = NO_RUN; end
   always begin wait (test_running == RUN_BROADCAST_RESET); run_broadcast_reset(); test_running = NO_RUN; end
+  always begin wait (test_running == RUN_WAKE_ORDER);      run_wake_order();      test_running = NO_RUN; end
+  always begin wait (test_running == RUN_RESET_HOLD);      run_reset_hold();      test_running = NO_RUN; end
+  always begin wait (test_running == RUN_SNAP_RESET);      run_snap_reset();      test_running = NO_RUN; end
 
   task automatic run_test(string name);
     run_t chosen;
@@ -3410,6 +3666,9 @@ module sf_tb;
       "isolation":       begin chosen = RUN_ISOLATION;       max_cycles = cycle + 30000; end
       "broadcast":       begin chosen = RUN_BROADCAST;       max_cycles = cycle + 40000; end
       "broadcast_reset": begin chosen = RUN_BROADCAST_RESET; max_cycles = cycle + 40000; end
+      "wake_order":      begin chosen = RUN_WAKE_ORDER;      max_cycles = cycle + 20000; end
+      "reset_hold":      begin chosen = RUN_RESET_HOLD;      max_cycles = cycle + 40000; end
+      "snap_reset":      begin chosen = RUN_SNAP_RESET;      max_cycles = cycle + 200000; end
       default: begin
         fail($sformatf("unknown test %s", name));
         return;
@@ -3474,6 +3733,7 @@ module sf_tb;
       stream_index[port] = 0;
       stream_count[port] = 0;
       slice_watch[port] = 0;
+      order_watch[port] = 0;
     end
   endtask
 
@@ -3536,6 +3796,7 @@ module sf_tb;
       gen_slice[port] = -1;
       gen_bank[port] = -1;
       id_counter[port] = 0;
+      order_watch[port] = 0;
     end
 
     $display("NOTE test %s seed %0d clk_sf %0.3f ns hclk %0.4f ns offset %0.2f ns",
