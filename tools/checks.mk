@@ -86,18 +86,19 @@ chain_length = $(shell grep -F 'flops from $(2) to $(3)' $(1) 2>/dev/null | tail
         check-level-figures check-level-figures-negative \
         check-macro-power check-macro-power-negative check-sweep-power check-sweep-power-negative \
         macro-adder check-upf check-upf-negative check-isolation-rtl check-isolation-negative check-take-spacing-negative \
-        check-hold-cells check-hold-cells-negative
+        check-hold-cells check-hold-cells-negative check-snapshot-rtl check-snapshot-negative check-isolation-broadcast-rtl
 
-checks-rtl: check-reset-rtl check-power-cycle-rtl check-isolation-rtl
+checks-rtl: check-reset-rtl check-power-cycle-rtl check-isolation-rtl check-isolation-broadcast-rtl check-snapshot-rtl
 
 checks: check-reset-rtl check-reset-synth check-reset-final check-power-cycle-rtl check-power-cycle-final \
         check-scan-final check-flat-timing check-clock-slew check-level-figures check-macro-power check-sweep-power \
-        check-upf check-hold-cells
+        check-upf check-hold-cells check-isolation-rtl check-isolation-broadcast-rtl check-snapshot-rtl
 
 checks-negative: check-reset-negative check-power-cycle-negative check-scan-case check-scan-negative \
                  check-flat-timing-negative check-clock-slew-negative check-level-figures-negative \
                  check-macro-power-negative check-sweep-power-negative check-upf-negative \
-                 check-isolation-negative check-take-spacing-negative check-hold-cells-negative
+                 check-isolation-negative check-take-spacing-negative check-hold-cells-negative \
+                 check-snapshot-negative
 
 # ============================================================================
 # Cell models
@@ -161,16 +162,22 @@ ISOLATION_FILES := -v $(KIT_SEQ) $(TOP_RTL_FILES) tb/sf_mem_inject_pkg.sv tb/fak
                    tb/sf_ref_model.sv tb/sf_tb.sv tb/sf_isolation_hook.sv
 ISOLATION_RUN   := --top sf_tb --top sf_isolation_hook --timescale 1ns/1ps +test=isolation +period_ns=1
 
-# $(call isolation_run,DIR,FILES) prints the run's last line
+# $(call isolation_run,DIR,FILES[,EXTRA]) prints the run's last line
 define isolation_run
 	@mkdir -p $(1)
 	@printf '%s\n' $(2) > $(1)/files.f
-	@$(CHECK_SIM) -f $(1)/files.f $(ISOLATION_RUN) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
+	@$(CHECK_SIM) -f $(1)/files.f $(ISOLATION_RUN) $(3) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
 endef
 
 check-isolation-rtl:
 	$(call isolation_run,$(CHECKS)/isolation/rtl,$(ISOLATION_FILES))
 	@test "$$(cat $(CHECKS)/isolation/rtl/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/isolation/rtl/run.log)" = "BENCH PASS"
+
+# The same run with the broadcast flag set, under which the isolated slice's
+# answers must stay the top's own
+check-isolation-broadcast-rtl:
+	$(call isolation_run,$(CHECKS)/isolation/broadcast,$(ISOLATION_FILES),+broadcast)
+	@test "$$(cat $(CHECKS)/isolation/broadcast/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/isolation/broadcast/run.log)" = "BENCH PASS"
 
 # A clamp that lets parity reports through while closed
 check-isolation-negative:
@@ -188,6 +195,40 @@ check-take-spacing-negative:
 	@$(CHECK_SIM) -f $(CHECKS)/take_spacing/files.f --top sf_tb --timescale 1ns/1ps +test=evict +period_ns=1 \
 	  > $(CHECKS)/take_spacing/run.log 2>&1; tail -1 $(CHECKS)/take_spacing/run.log
 	$(call expect_fail,$(CHECKS)/take_spacing/run.log,victims 5 cycles apart on bi_data)
+
+# ============================================================================
+# Snapshot copy across rst_sf_n
+# ============================================================================
+
+# The testbench's snap_reset run, with the hook that checks every copy of
+# the snapshot bank into hclk as a second top. The hook reads registers
+# inside the design by name, so the run stands here beside sign-off's bench.
+SNAPSHOT_FILES := -v $(KIT_SEQ) $(TOP_RTL_FILES) tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv \
+                  tb/sf_ref_model.sv tb/sf_tb.sv tb/sf_snapshot_hook.sv
+SNAPSHOT_RUN   := --top sf_tb --top sf_snapshot_hook --timescale 1ns/1ps +test=snap_reset +period_ns=1
+SNAPSHOT_BAD   := $(CHECKS)/snapshot/negative/sf_counters.sv
+
+# $(call snapshot_run,DIR,FILES) prints the run's last line
+define snapshot_run
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) > $(1)/files.f
+	@$(CHECK_SIM) -f $(1)/files.f $(SNAPSHOT_RUN) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
+endef
+
+check-snapshot-rtl:
+	$(call snapshot_run,$(CHECKS)/snapshot/rtl,$(SNAPSHOT_FILES))
+	@test "$$(cat $(CHECKS)/snapshot/rtl/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/snapshot/rtl/run.log)" = "BENCH PASS"
+
+# Counters whose bank takes the clear of rst_sf_n while a command's request
+# is still high, so that hclk can copy a cleared bank
+$(SNAPSHOT_BAD): rtl/sf_counters.sv tests/cases/snapshot/clear_in_request.sed
+	@mkdir -p $(dir $@)
+	sed -f tests/cases/snapshot/clear_in_request.sed $< > $@
+	@if cmp -s $< $@; then echo "FAIL $@: clear_in_request.sed changed nothing"; rm -f $@; exit 1; fi
+
+check-snapshot-negative: $(SNAPSHOT_BAD)
+	$(call snapshot_run,$(CHECKS)/snapshot/negative,$(patsubst rtl/sf_counters.sv,$(SNAPSHOT_BAD),$(SNAPSHOT_FILES)))
+	$(call expect_fail,$(CHECKS)/snapshot/negative/run.log,^ERROR.*snapshot bank changed)
 
 # ============================================================================
 # Power cycle with unknown slice outputs
