@@ -36,7 +36,6 @@ include tools/tools.mk
 include tools/checks.mk
 -include model/model.mk
 -include flow/sf_top/top.mk
--include eco/eco.mk
 include tools/handoff.mk
 
 STAMP := flow/lib/stamp.sh
@@ -263,9 +262,9 @@ ci-early-top: $(CI)/synth_top/sf_top.v
 # ============================================================================
 
 # Each step is a make call of its own, so -j never runs two of them at once.
-# The order is the slice to GDS, its sign-off, the top to GDS, its sign-off
-# and the project's own checks on the final netlists, then the ECO top from
-# its patched sources to GDS, its sign-off and the same checks on it.
+# The order is the slice to GDS, its sign-off, the top to GDS, its sign-off,
+# the floorplan checks of both placed levels and the project's own checks on
+# the final netlists.
 .PHONY: signoff-steps
 
 signoff:
@@ -279,28 +278,15 @@ signoff:
 SLICE_BUILT    := -o $(SLICE)/7_final.odb -o $(SLICE)/abstract/sf_slice.lef
 NETLISTS_BUILT := -o $(SYN_SLICE)/sf_slice.v -o $(SYN_TOP)/sf_top.v
 
-# The ECO's calls take release 1.1's final top as old in the same way, and
-# each later one the ECO's own synthesis and database. A failed ECO build
-# step skips the ECO's sign-off and checks, and fails the call at the end.
-TOP_BUILT := $(SLICE_BUILT) -o $(TOP)/7_final.odb -o $(SLICE)/7_final.gds
-ECO_BUILT := $(TOP_BUILT) $(NETLISTS_BUILT) -o $(ECO_SYN)/sf_top.v -o $(ECO_TOP)/8_eco.odb
-
 signoff-steps:
 	$(MAKE) slice
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) $(SLICE_BUILT) gds-top || exit 1; \
 	$(MAKE) $(SLICE_BUILT) signoff-top || status=1; \
+	$(MAKE) $(SLICE_BUILT) -o $(SLICE)/4_place.odb check-slice || status=1; \
+	$(MAKE) $(SLICE_BUILT) -o $(TOP)/4_place.odb check-top || status=1; \
 	$(MAKE) -k $(SLICE_BUILT) $(NETLISTS_BUILT) checks || status=1; \
-	if $(MAKE) eco-sources && \
-	   $(MAKE) $(TOP_BUILT) synth-eco && \
-	   $(MAKE) $(TOP_BUILT) layout-eco && \
-	   $(MAKE) $(TOP_BUILT) -o $(ECO_TOP)/8_eco.odb gds-eco; then \
-	  $(MAKE) $(ECO_BUILT) signoff-eco || status=1; \
-	  $(MAKE) -k $(ECO_BUILT) checks-eco || status=1; \
-	else \
-	  status=1; \
-	fi; \
 	exit $$status
 
 FORCE:

@@ -18,19 +18,15 @@ results=$STEPS/results
 # ============================================================================
 
 # The sign-off runs on the sources carry the mutants and take the longest,
-# so they get most of the cores: the top's and the ECO top's alike, the
-# slice's, with about half their work, fewer. The simulator's checks run on
-# one thread, which is not set apart, since they end within a minute.
+# so they get most of the cores. The simulator's checks run on one thread.
 top_threads=$(( (3 * THREADS + 4) / 8 ))
-eco_threads=$top_threads
-slice_threads=$(( (THREADS + 4) / 8 ))
-[ "$slice_threads" -ge 1 ] || slice_threads=1
+slice_threads=$(( (2 * THREADS + 4) / 8 ))
 check_threads=1
-layout_threads=$(( THREADS - top_threads - eco_threads - slice_threads ))
+layout_threads=$(( THREADS - top_threads - slice_threads - check_threads ))
 [ "$layout_threads" -ge 1 ] || layout_threads=1
 
-echo "ci: $THREADS threads: top sources $top_threads, ECO top sources $eco_threads," \
-     "slice sources $slice_threads, layout $layout_threads, own checks $check_threads"
+echo "ci: $THREADS threads: top sources $top_threads, slice sources $slice_threads," \
+     "layout $layout_threads, own checks $check_threads"
 
 # ============================================================================
 # Steps
@@ -86,16 +82,6 @@ start=$SECONDS
   step signoff-top-sources make ci-signoff-top THREADS=$top_threads
 } &
 
-# ---------------------------------------------------------------- ECO top sources
-# The patches applied to a copy of the sources, the isolation run on it, then
-# lock, design description, bench, coverage and mutants of the patched top.
-# No other group reads the copy, which is remade while this one starts.
-{
-  step  eco-sources                          make eco-sources
-  after eco-sources eco-isolation            make ci-isolation-eco THREADS=$check_threads
-  after eco-sources signoff-eco-sources      make ci-signoff-eco THREADS=$eco_threads
-} &
-
 # ---------------------------------------------------------------- slice sources
 {
   step signoff-slice-sources make ci-signoff-slice THREADS=$slice_threads
@@ -120,6 +106,7 @@ start=$SECONDS
   step checks-rtl      make checks-rtl THREADS=$check_threads
   step checks-negative make check-reset-negative check-power-cycle-negative check-scan-case \
                             check-scan-negative check-macro-power-negative check-sweep-power-negative \
+                            check-snapshot-negative \
                             THREADS=$check_threads
 } &
 
@@ -137,7 +124,7 @@ echo "ci: all groups done in $((SECONDS - start)) s"
 
 # A group that dies leaves its steps unreported, and each of them counts as
 # failed. More reports than steps means this count is out of date.
-expected_steps=13
+expected_steps=10
 reported=$((passed + failed))
 if [ "$reported" -ne "$expected_steps" ]; then
   echo "ci: $reported steps reported against $expected_steps"

@@ -15,13 +15,14 @@ synth = "build/synth/sf_top/sf_top.v"
 def   = "build/sf_top/7_final.def"
 gds   = "build/sf_top/7_final.gds"
 
-# ---------------------------------------------------------------- release 1.1 goals
-# Area and power recovered at the top, with the clock brought in from the
-# south edge's centre. Power is the cluster's at the workload, and may not
-# rise above release 1.0's 179.12 mW.
+# ---------------------------------------------------------------- goals
+# Release 1.1's area and power at the top, with the clock brought in from
+# the south edge's centre, and release 1.2's allowance of 10 um2 for the
+# broadcast logic. Power is the cluster's at the workload, and may not rise
+# above release 1.0's 179.12 mW.
 [[goal]]
 figure = "cell_area_um2"
-max    = 4800
+max    = 4810
 
 [[goal]]
 figure = "clock_arrival_clk_sf_func_SS_ns"
@@ -115,6 +116,12 @@ from   = ["u_ahb_regs.cmd_req", "u_reg_bridge.cmd_ack", "u_reg_bridge.event_req"
 reason = "request and acknowledge toggles and status levels, each into a two-flop synchroniser"
 
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_ahb_regs.broadcast"]
+gated_by = ["u_sf_reset.rst_sync_n"]
+reason   = "the broadcast mode bit is a level held by hclk, taken into clk_sf by a two-flop synchroniser that the clk_sf reset clears"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_regs.cmd_code"]
 to     = ["u_reg_bridge.cmd_code"]
@@ -130,7 +137,7 @@ reason = "the event bits are held until acknowledged and are taken in hclk on th
 scheme = "qualified"
 from   = ["u_counters.snap_*"]
 to     = ["u_ahb_regs.copy_*"]
-reason = "the snapshot changes only while a command is in flight and is copied in hclk once the synchronised acknowledge has fallen"
+reason = "clk_sf changes the bank only at a snapshot, a cycle after it acknowledges the command, and clears it after rst_sf_n only while it sees no command request; hclk copies the bank as the synchronised acknowledge arrives and drops the request at the same edge, so the bank is stable from an hclk cycle before the copy until two clk_sf cycles after it"
 
 [[crossing]]
 scheme = "static"
