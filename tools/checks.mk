@@ -159,7 +159,7 @@ check-reset-negative:
 # as a second top. Sign-off's bench may not reach inside the design, so the
 # run stands here.
 ISOLATION_FILES := -v $(KIT_SEQ) $(TOP_RTL_FILES) tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv \
-                   tb/sf_ref_model.sv tb/sf_tb.sv tb/sf_isolation_hook.sv
+                   $(BENCH)/tb/sf_ref_model.sv $(BENCH)/tb/sf_tb.sv tb/sf_isolation_hook.sv
 ISOLATION_RUN   := --top sf_tb --top sf_isolation_hook --timescale 1ns/1ps +test=isolation +period_ns=1
 
 # $(call isolation_run,DIR,FILES[,EXTRA]) prints the run's last line
@@ -169,27 +169,27 @@ define isolation_run
 	@$(CHECK_SIM) -f $(1)/files.f $(ISOLATION_RUN) $(3) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
 endef
 
-check-isolation-rtl:
+check-isolation-rtl: $(BENCH)/tb/sf_tb.sv
 	$(call isolation_run,$(CHECKS)/isolation/rtl,$(ISOLATION_FILES))
 	@test "$$(cat $(CHECKS)/isolation/rtl/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/isolation/rtl/run.log)" = "BENCH PASS"
 
 # The same run with the broadcast flag set, under which the isolated slice's
 # answers must stay the top's own
-check-isolation-broadcast-rtl:
+check-isolation-broadcast-rtl: $(BENCH)/tb/sf_tb.sv
 	$(call isolation_run,$(CHECKS)/isolation/broadcast,$(ISOLATION_FILES),+broadcast)
 	@test "$$(cat $(CHECKS)/isolation/broadcast/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/isolation/broadcast/run.log)" = "BENCH PASS"
 
 # A clamp that lets parity reports through while closed
-check-isolation-negative:
+check-isolation-negative: $(BENCH)/tb/sf_tb.sv
 	$(call isolation_run,$(CHECKS)/isolation/negative,$(patsubst rtl/sf_clamp.sv,tests/cases/isolation/sf_clamp.sv,$(ISOLATION_FILES)))
 	$(call expect_fail,$(CHECKS)/isolation/negative/run.log,^BENCH FAIL)
 
 # A merge that takes one slice every five cycles, against the six that the
 # take spacing check of the evict run holds it to
 TAKE_SPACING_FILES := -v $(KIT_SEQ) $(patsubst rtl/sf_bi_merge.sv,tests/cases/take_spacing/sf_bi_merge.sv,$(TOP_RTL_FILES)) \
-                      tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv tb/sf_ref_model.sv tb/sf_tb.sv
+                      tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv $(BENCH)/tb/sf_ref_model.sv $(BENCH)/tb/sf_tb.sv
 
-check-take-spacing-negative:
+check-take-spacing-negative: $(BENCH)/tb/sf_tb.sv
 	@mkdir -p $(CHECKS)/take_spacing
 	@printf '%s\n' $(TAKE_SPACING_FILES) > $(CHECKS)/take_spacing/files.f
 	@$(CHECK_SIM) -f $(CHECKS)/take_spacing/files.f --top sf_tb --timescale 1ns/1ps +test=evict +period_ns=1 \
@@ -204,7 +204,7 @@ check-take-spacing-negative:
 # the snapshot bank into hclk as a second top. The hook reads registers
 # inside the design by name, so the run stands here beside sign-off's bench.
 SNAPSHOT_FILES := -v $(KIT_SEQ) $(TOP_RTL_FILES) tb/sf_mem_inject_pkg.sv tb/fakeram_256x64.sv \
-                  tb/sf_ref_model.sv tb/sf_tb.sv tb/sf_snapshot_hook.sv
+                  $(BENCH)/tb/sf_ref_model.sv $(BENCH)/tb/sf_tb.sv tb/sf_snapshot_hook.sv
 SNAPSHOT_RUN   := --top sf_tb --top sf_snapshot_hook --timescale 1ns/1ps +test=snap_reset +period_ns=1
 SNAPSHOT_BAD   := $(CHECKS)/snapshot/negative/sf_counters.sv
 
@@ -215,7 +215,7 @@ define snapshot_run
 	@$(CHECK_SIM) -f $(1)/files.f $(SNAPSHOT_RUN) > $(1)/run.log 2>&1; echo $$? > $(1)/status; tail -1 $(1)/run.log
 endef
 
-check-snapshot-rtl:
+check-snapshot-rtl: $(BENCH)/tb/sf_tb.sv
 	$(call snapshot_run,$(CHECKS)/snapshot/rtl,$(SNAPSHOT_FILES))
 	@test "$$(cat $(CHECKS)/snapshot/rtl/status)" -eq 0 && test "$$(tail -1 $(CHECKS)/snapshot/rtl/run.log)" = "BENCH PASS"
 
@@ -226,7 +226,7 @@ $(SNAPSHOT_BAD): rtl/sf_counters.sv tests/cases/snapshot/clear_in_request.sed
 	sed -f tests/cases/snapshot/clear_in_request.sed $< > $@
 	@if cmp -s $< $@; then echo "FAIL $@: clear_in_request.sed changed nothing"; rm -f $@; exit 1; fi
 
-check-snapshot-negative: $(SNAPSHOT_BAD)
+check-snapshot-negative: $(SNAPSHOT_BAD) $(BENCH)/tb/sf_tb.sv
 	$(call snapshot_run,$(CHECKS)/snapshot/negative,$(patsubst rtl/sf_counters.sv,$(SNAPSHOT_BAD),$(SNAPSHOT_FILES)))
 	$(call expect_fail,$(CHECKS)/snapshot/negative/run.log,^ERROR.*snapshot bank changed)
 
