@@ -32,6 +32,29 @@ TECH_LEF       := $(KIT)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS      := $(foreach f,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
 MACRO_LEFS     := $(KIT)/lef/fakeram_256x64.lef
 
+# ============================================================================
+# Testbench
+# ============================================================================
+
+# The testbench and reference model are frozen, so the changes made to them
+# since are patches, applied in order to a copy. Every bench run reads the
+# copy's sf_tb.sv and sf_ref_model.sv.
+BENCH         := $(BUILD)/bench
+BENCH_PATCHES := tb/patches/broadcast.patch tb/patches/repairs.patch
+
+$(BENCH)/inputs.hash: $(BENCH_PATCHES) $(wildcard tb/*.sv) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BENCH)/tb/sf_tb.sv: $(BENCH)/inputs.hash
+	rm -rf $(BENCH)/tb && mkdir -p $(BENCH)
+	cp -r tb $(BENCH)/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH) < $$patch || { rm -rf $(BENCH)/tb; exit 1; }; done
+
+$(BENCH)/tb/sf_ref_model.sv: $(BENCH)/tb/sf_tb.sv
+
+.PHONY: bench-sources
+bench-sources: $(BENCH)/tb/sf_tb.sv
+
 include tools/tools.mk
 include tools/checks.mk
 -include model/model.mk
@@ -181,7 +204,7 @@ SIGNOFF_LOCK := $(BUILD)/signoff/.lock
 SIGNOFF_FLAGS ?=
 signoff_turn  = $(if $(SIGNOFF_HELD),,mkdir -p $(BUILD)/signoff && flock $(SIGNOFF_LOCK))
 
-signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef
+signoff-slice: $(SLICE)/7_final.gds $(SLICE)/abstract/sf_slice.lef $(BENCH)/tb/sf_tb.sv
 	$(signoff_turn) signoff run signoff/sf_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
 
 clean-slice:
@@ -221,10 +244,10 @@ ci:
 # Sign-off on the sources of each level
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
-ci-signoff-top:
+ci-signoff-top: $(BENCH)/tb/sf_tb.sv
 	signoff run signoff/sf_top.toml -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI)/signoff_top
 
-ci-signoff-slice:
+ci-signoff-slice: $(BENCH)/tb/sf_tb.sv
 	signoff run signoff/sf_slice.toml -j $(THREADS) --only $(CI_SOURCE_CHECKS) --out $(CI)/signoff_slice
 
 # The floorplan check must fail on a placement with one macro turned away,
@@ -279,6 +302,7 @@ SLICE_BUILT    := -o $(SLICE)/7_final.odb -o $(SLICE)/abstract/sf_slice.lef
 NETLISTS_BUILT := -o $(SYN_SLICE)/sf_slice.v -o $(SYN_TOP)/sf_top.v
 
 signoff-steps:
+	$(MAKE) bench-sources
 	$(MAKE) slice
 	@status=0; \
 	$(MAKE) signoff-slice || status=1; \

@@ -46,6 +46,11 @@ step() {
   shift
   local log=$STEPS/$name.log
   local start=$SECONDS
+
+# ---------------------------------------------------------------- patched testbench
+# Made once here, since the groups below all read it and would otherwise
+# make it side by side.
+step bench-sources make bench-sources
   timeout --kill-after=60 "$step_limit" "$@" > "$log" 2>&1
   local status=$?
   if [ "$status" -eq 0 ]; then
@@ -124,7 +129,7 @@ echo "ci: all groups done in $((SECONDS - start)) s"
 
 # A group that dies leaves its steps unreported, and each of them counts as
 # failed. More reports than steps means this count is out of date.
-expected_steps=10
+expected_steps=11
 reported=$((passed + failed))
 if [ "$reported" -ne "$expected_steps" ]; then
   echo "ci: $reported steps reported against $expected_steps"

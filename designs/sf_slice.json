@@ -45,8 +45,8 @@
       "rtl/sf_top.sv",
       "tb/sf_mem_inject_pkg.sv",
       "tb/fakeram_256x64.sv",
-      "tb/sf_ref_model.sv",
-      "tb/sf_tb.sv"
+      "build/bench/tb/sf_ref_model.sv",
+      "build/bench/tb/sf_tb.sv"
     ],
     "inc": [],
     "timescale": "1ns/1ps",
@@ -68,7 +68,7 @@
     "instance": "dut.u_slice_0"
   },
   "spec": "doc/specification.rst",
-  "model": "tb/sf_ref_model.sv",
+  "model": "build/bench/tb/sf_ref_model.sv",
   "macros": [
     "fakeram_256x64"
   ],

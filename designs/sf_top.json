@@ -35,7 +35,7 @@
   "reset": {"port": "rst_sf_n", "active": "low", "sync": false},
   "bench": {
     "top": "sf_tb",
-    "files": ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv", "tb/sf_ref_model.sv", "tb/sf_tb.sv"],
+    "files": ["tb/sf_mem_inject_pkg.sv", "tb/fakeram_256x64.sv", "build/bench/tb/sf_ref_model.sv", "build/bench/tb/sf_tb.sv"],
     "inc": [],
     "timescale": "1ns/1ps",
     "seconds": 40,
@@ -55,7 +55,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/sf_ref_model.sv",
+  "model": "build/bench/tb/sf_ref_model.sv",
   "macros": ["fakeram_256x64", "sf_slice"],
   "platform": "asap7",
   "flow": {"config": "flow/sf_top/setup.tcl", "sdc": ["constraints/sf_top/func.sdc"]},

@@ -139,7 +139,7 @@ check-top-negative: $(TOP)/4_place.def tests/cases/floorplan/move_pin.py tests/c
 early-top: $(TOP)/4_place.def
 	signoff run signoff/sf_top.toml --early $< --out $(BUILD)/signoff/sf_top.early
 
-signoff-top: $(TOP)/7_final.gds
+signoff-top: $(TOP)/7_final.gds $(BENCH)/tb/sf_tb.sv
 	signoff run signoff/sf_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_top
 
 clean-top:
