@@ -46,11 +46,6 @@ step() {
   shift
   local log=$STEPS/$name.log
   local start=$SECONDS
-
-# ---------------------------------------------------------------- patched testbench
-# Made once here, since the groups below all read it and would otherwise
-# make it side by side.
-step bench-sources make bench-sources
   timeout --kill-after=60 "$step_limit" "$@" > "$log" 2>&1
   local status=$?
   if [ "$status" -eq 0 ]; then
@@ -80,6 +75,11 @@ after() {
 # ============================================================================
 
 start=$SECONDS
+
+# ---------------------------------------------------------------- patched testbench
+# Made once here, since the groups below all read it and would otherwise
+# make it side by side.
+step bench-sources make bench-sources
 
 # ---------------------------------------------------------------- top sources
 # Lock, design description, bench, coverage and mutants
