@@ -20,11 +20,14 @@ This document gives everything that is visible at the ports of ``sf_top`` and
 at the ports of the hardened ``sf_slice``. Field positions and codes are
 defined once, in ``rtl/sf_pkg.sv``, and repeated here.
 
-This is the release 1.2 revision. Release 1.2 adds the broadcast mode
+This is the release 1.3 revision. Release 1.2 added the broadcast mode
 (section 4.6), with CMD codes 5 and 6 and STATUS bit 3, and every row or
-paragraph that it adds or changes is marked release 1.2. The rest is
-unchanged from release 1.1, which ignores CMD codes 5 and 6 as it ignores
-code 0 and reads STATUS bit 3 as zero.
+paragraph that it added or changed is marked release 1.2. Release 1.1
+ignores CMD codes 5 and 6 as it ignores code 0 and reads STATUS bit 3 as
+zero. Release 1.3 keeps the broadcast mode, and its rules for the order of
+OFF answers after a wake (section 4.5), the rail request during rst_sf_n
+(section 5) and the last snapshot after rst_sf_n (section 6) hold for
+release 1.3 alone.
 
 2 Ports of sf_top
 =================

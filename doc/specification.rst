@@ -33,9 +33,10 @@ What is visible at the ports and registers, with the field positions and
 codes, is given in *ANORTHITE-SF interface*. This document gives the
 function behind it, the structure, the floorplan and the budgets.
 
-Release 1.2 adds a broadcast mode (section 2.7). Release 1.1 is taped out,
-so the change is made as an ECO on its routed top (section 12), and nothing
-in the slice changes.
+Release 1.2 added a broadcast mode (section 2.7) as an ECO on release 1.1's
+routed top (section 12). Release 1.3 carries that change and three repairs
+in the top's RTL, and the top is laid out again from it (section 13).
+Nothing in the slice changes.
 
 2 Function
 ==========
@@ -1592,8 +1593,10 @@ per victim                 were clocked in every cycle that their slice showed
 The lookup latency rises to 11 cycles and leaves one cycle for a further
 stage (section 3.3).
 
-Release 1.2 changes the RTL only through the patch of section 12.3, applied
-to a copy, so the frozen sources still build release 1.1.
+Release 1.2 changed the RTL only through the patch of section 12.3, applied
+to a copy. Release 1.3 carries that change and the repairs of section 13.2
+in the RTL itself, and commits e6dad9b and ae41d8b still build releases 1.1
+and 1.2.
 
 11 Results of the protocol models
 =================================
@@ -1649,6 +1652,10 @@ the group's next FILL waits for a queue entry.
 
 12 Release 1.2 broadcast ECO
 ============================
+
+Release 1.2 is commit ae41d8b. The ECO's steps below stay in ``eco``, with
+``signoff/sf_top_eco.toml`` and ``designs/sf_top_eco.json``, and run at that
+commit. Release 1.3 builds the top from the RTL instead (section 13).
 
 12.1 Approach
 -------------
@@ -1724,8 +1731,9 @@ it changes no state that the models hold.
 12.3 Implementation
 -------------------
 
-The ``rtl``, ``tb``, ``constraints`` and ``flow`` directories stay as
-release 1.1 was taped out, so make rebuilds release 1.1's routed top first.
+At commit ae41d8b the ``rtl``, ``tb``, ``constraints`` and ``flow``
+directories are as release 1.1 was taped out, so make rebuilds release
+1.1's routed top first.
 The change to the RTL, the reference model and the testbench is kept in
 ``eco`` as three patches (``rtl.patch``, ``model.patch`` and
 ``tb.patch``), which make applies to a copy under ``build/eco``. The
@@ -1827,3 +1835,90 @@ with sign-off's release bars: sl-so8, tp-so11 and tp-so12 gave SIGNOFF
 PASS for the slice, release 1.1's top and the ECO top, and the project's
 scripts passed on both tops (runs ck-9 and ck-10, record
 runs/tp-so12.rst).
+
+13 Release 1.3
+==============
+
+13.1 Approach
+-------------
+
+The top's RTL carries the broadcast change of section 12 and the three
+repairs below. The top is synthesized and laid out from it with release
+1.1's flow, constraints, floorplan and pin order, so its outline, pins and
+chains' ports are unchanged while its placement, clock tree and routing are
+new. The slice, its layout and its views are those of release 1.1.
+
+13.2 Repairs
+------------
+
+The repairs are listed below, each with the design review row that gives
+its fault.
+
+======================== ============================== =====================================
+Repair                   Place                          Content
+======================== ============================== =====================================
+Order after a wake       Router, one flop per port      Set by each OFF answer and cleared
+(review row 41)                                         once the top's buffer of the port is
+                                                        empty. While it is set, none of the
+                                                        port's requests passes to the slices
+                                                        (section 6.2)
+Rail request in reset    Power controller, one flop     Records that the request has been low
+(review row 42)                                         in this reset. The request rises while
+                                                        the acknowledge is low and falls only
+                                                        until it has been low (section 6.3)
+Snapshot copy            Counters, one flop; register   The clear that rst_sf_n asks for waits
+(review row 43)          block; command bridge          until clk_sf sees no command request,
+                                                        and hclk copies the bank as the
+                                                        acknowledge arrives (section 5.3)
+======================== ============================== =====================================
+
+No OFF answer is given in ON, so the throughput of four LOOKUPs a cycle and
+the lookup latency of 11 cycles are those of release 1.2.
+
+13.3 Testbench
+--------------
+
+The testbench and reference model are frozen at release 1.1. Their changes
+are two patches in ``tb/patches``, which make applies in order to a copy
+under ``build/bench``: ``broadcast.patch`` holds the runs of section 12.5
+and the model's broadcast answers, and ``repairs.patch`` the runs below.
+Sign-off's bench takes at most 12 runs, so each new run follows an existing
+one in the same simulation (``+test=ordering,wake_order`` and
+``+test=parity,reset_hold``).
+
+============ ==================================================================
+Run          Content
+============ ==================================================================
+wake_order   Port 3 holds ``fab3_rsp_ready`` low from SLEEP on and sends twelve
+             LOOKUPs to six banks, which the top answers OFF. After WAKE and
+             ON it sends twelve more to the same banks, and 60 cycles later
+             takes its answers. Each bank's answers must leave in the order
+             of their requests, with their contents as the model gives them
+reset_hold   rst_sf_n held for 4,000 cycles with a regulator that answers 20
+             hclk cycles after each change, once with the rail on (one fall
+             and one rise of ``pwr_sf_req`` in all) and once with it off (no
+             fall and at most one rise in the reset)
+snap_reset   SNAPSHOT and HOLD, each with rst_sf_n asserted in each cycle from
+             the command's write until after STATUS.busy falls. The snapshot
+             hook, a second top, fails the run if the bank changes after the
+             cycle that follows the command's acknowledge and before its copy
+             into hclk, or if the copy differs from the bank
+============ ==================================================================
+
+snap_reset reads registers inside the design, which sign-off's bench may
+not, so it runs among the project's scripts (section 10.3) as the snapshot
+check, with a bad input whose clear acts while a request is high.
+
+13.4 Sign-off and goals
+-----------------------
+
+The top's sign-off configuration keeps the locked ``sf_top`` limits and
+takes release 1.2's goals for the same logic: top cell area at most
+4,810 um2, cluster power at most 179.12 mW and mean clk_sf arrival at the
+top's registers at most 650 ps at the slow corner. The project's hold cell
+check keeps release 1.1's bounds of 2,500 hold cells and 500 on scan
+inputs. ``make signoff`` builds the slice and the top and runs sign-off of
+both levels, the floorplan checks of both placed levels and the project's
+scripts of section 10.3, the isolation run with and without the broadcast
+flag and the snapshot check among them.
+
