@@ -354,9 +354,12 @@ proc hold_port_buffers {keep} {
     }
 }
 
+# The hook may add the router's own options to the hold repair.
 proc repair_hold {} {
+    set ::hold_repair_options {}
+    run_hook top_hold_repair
     unset_dont_use $::hold_delay_cells
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
     set_dont_use $::hold_delay_cells
 }
 
