@@ -25,3 +25,12 @@ proc hook_top_long_nets {} {
 proc hook_top_congestion {} {
     check_routability -report_file $::build_dir/reports/4_place.congestion.rpt
 }
+
+# ---------------------------------------------------------------- hold repair
+# Hold repair keeps nothing in hand at ends that already meet the margin. By
+# default it also padded the ends just above it, and gave the top about
+# 2,100 hold cells for 87 ends under the margin after global routing.
+proc hook_top_hold_repair {} {
+    lappend ::hold_repair_options -hold_missed_only
+}
+
