@@ -27,15 +27,16 @@ the centre of the south edge and changed its clock tree, the order of its
 two chains and its hold repair; its outline, the other pins and the
 interfaces are unchanged.
 
-Release 1.2 adds a broadcast mode through two new commands. It is made as
-an ECO on the routed release 1.1 top, which keeps the outline, pins and
-clock tree (section 9). Release 1.2 is commit ae41d8b, which one ``make
-signoff`` built and signed off in a clean clone (runs sl-so8, tp-so11 and
-tp-so12, project checks ck-9 and ck-10), followed by ``make handoff``,
-which wrote the ECO top's views in ``build/handoff_eco``. Its figures are
-recorded by the ECO top's own sign-off (runs/tp-so12.rst and
-runs/tp-eco2.rst); those in these notes remain release 1.1's unless
-section 9 states otherwise.
+Release 1.2 (commit ae41d8b) added a broadcast mode through two new
+commands, made as an ECO on the routed release 1.1 top (section 9).
+Release 1.3 keeps the mode and repairs three faults of the top's RTL
+(section 10). Its top is laid out again from the RTL with release 1.1's
+flow, floorplan and pin order, so the outline, the pins and their order,
+the supply grid and the slice are unchanged, while the top's placement,
+clock tree, routing and chains are new. Its views come from ``make
+handoff`` after ``make signoff`` in the same build, in ``build/handoff``.
+The figures in these notes remain release 1.1's unless section 10 states
+otherwise.
 
 2 Outline and pins
 ==================
@@ -290,11 +291,11 @@ lengths as placement stitched them.
 Chain      Ports                     Domain    Clock     Flops
 ========== ========================= ========= ========= ==============
 0 to 7     scan_in[n], scan_out[n]   VDD_SF    clk_sf    7,504 each
-8          scan_in[8], scan_out[8]   VDD       clk_sf    7,051
+8          scan_in[8], scan_out[8]   VDD       clk_sf    7,063
 9          scan_in[9], scan_out[9]   VDD       hclk      255
 ========== ========================= ========= ========= ==============
 
-The lengths are those that placement stitched in sl-so2 and tp-so2. Chains
+The slice's length is that of sl-so2, and the top's that of release 1.3. Chains
 8 and 9 are stitched again in the order of the top's clock tree once it is
 built, so their order follows the tree and the final netlist gives it. The
 project's scan shift simulation passed a pattern through all ten chains of
@@ -480,3 +481,30 @@ flag flops, and chain 9 the mode bit, each beside its nearest neighbour in
 the chain. The test program must
 take the length, order and polarity of both chains from the ECO top's
 netlist.
+
+10 Release 1.3
+==============
+
+Release 1.3 changes three behaviours at the ports, each given in
+*ANORTHITE-SF interface*:
+
+* After a wake, a port's requests pass to the slices only once the OFF
+  answers that the top gave that port have left its buffer, so a port that
+  holds ``fabN_rsp_ready`` low keeps its later requests waiting until it
+  takes them (interface, section 4.5).
+* During rst_sf_n the rail request changes at most once each way, so a
+  reset with the rail on switches VDD_SF off and on once however long the
+  node holds it, and a reset with the rail off switches it on at most once
+  (interface, section 5). At power-on the acknowledge must be low, as the
+  handshake's rules imply (section 3.4).
+* rst_sf_n clears the last snapshot once no command is in flight, and the
+  SNAP registers load the snapshot as the command's acknowledge arrives
+  (interface, section 6).
+
+The top's views are those of the new layout: GDS, netlists, SPEF, Liberty
+views and delivered constraints. Its LEF keeps release 1.1's outline and
+pins, the mode constraints and the UPF are unchanged, and chain 8 holds
+7,063 flops and chain 9 255, in the order of the new clock tree. The test
+program must take the length, order and polarity of both chains from the
+release 1.3 netlist.
+

@@ -1064,7 +1064,8 @@ Scan chains                     Stitched again in the order of the tree once it
                                 is built, with synchroniser pairs kept together
 Hold repair                     HB1xp67 to HB4xp67 delay cells allowed, for hold
                                 repair alone, with a margin of 7 ps over the
-                                8 ps uncertainty
+                                8 ps uncertainty. Ends that already meet the
+                                margin get no cells
 Port paths                      Repaired last, in shift mode, timed at the fast
                                 corner alone, by delay cells in front of each
                                 endpoint under a margin of 13 ps
@@ -1076,7 +1077,10 @@ and sign-off's parasitics at the fast corner: over 6,847 endpoints within
 more (median 0.6 ps), and on the release 1.1 layout of run tp-rt7 at most
 5.8 ps. Sign-off's hold slack can thus lie up to 7 ps below the
 flow's margin, and never below the uncertainty. The release 1.0 layout had
-used 10 ps, which no measurement derived.
+used 10 ps, which no measurement derived. The repair by default also padded
+ends just above the margin. On the release 1.3 top's placement that gave
+2,861 hold cells after the global route, 2,106 of them for 87 ends under
+the margin, so the repair keeps nothing in hand at ends that meet it.
 
 The port budgets count from the register whose clock arrival lies nearest
 to clk_sf's mean. With both corners loaded, as the flow's stages run, that

@@ -12,7 +12,9 @@ tp-fx1: four faults of release 1.2 and their tests
 
 Each case was run on the top's RTL of release 1.2 (the sources of commit
 25441d5, which carry the broadcast change) and on the repaired RTL of
-79bfa5b, with the testbench of 79bfa5b in both. The bench runs are the
+79bfa5b, with the testbench of 79bfa5b in both. From a804053 on, that
+testbench is the frozen one with tb/patches applied, which gives the same
+files. The bench runs are the
 simulator's, one at a time at seed 1; the floorplan targets ran on the
 placed slice and top of the development build.
 
