@@ -1068,7 +1068,7 @@ Hold repair                     HB1xp67 to HB4xp67 delay cells allowed, for hold
                                 margin get no cells
 Port paths                      Repaired last, in shift mode, timed at the fast
                                 corner alone, by delay cells in front of each
-                                endpoint under a margin of 13 ps
+                                endpoint under a margin of 31 ps
 =============================== ===============================================
 
 The hold margin is the largest gap measured between the flow's extraction
@@ -1087,10 +1087,12 @@ to clk_sf's mean. With both corners loaded, as the flow's stages run, that
 register is the one nearest at both corners, and on the release 1.1 layout
 its fast-corner arrival lay 23.6 ps after the fast corner's own choice, so
 the flow read every port path that much better than sign-off does. The
-last repair of the port paths therefore loads the fast corner alone, and
-its margin adds 6 ps for the 5.0 ps by which that reading still exceeded
-flat timing's on the path from scan_in[8] (there flat timing required the
-data 7.0 ps later and saw it arrive 2.0 ps later). Each endpoint under the margin gets its own delay cells,
+last repair of the port paths therefore loads the fast corner alone. Even
+so, the flow's extraction and sign-off's parasitics can place the mean
+apart: on the release 1.3 layout the flow's mean lay 18.8 ps after
+sign-off's at the fast corner, and it read the port paths 20 to 23 ps
+better (5.0 ps on the release 1.1 layout). The port margin is therefore
+the hold margin plus 24 ps. Each endpoint under the margin gets its own delay cells,
 so that no other path is slowed: the flow's own hold repair, timed at the
 fast corner alone, buffered 223 paths where 5 were short (run tp-rt9).
 

@@ -23,7 +23,14 @@ module sf_reset_sync (
     end
   end
 
-  // Test mode hands the reset straight to the registers, so scan controls it
-  assign rst_sync_n = test_mode ? rst_n : last_n;
+  // Test mode hands the reset straight to the registers, so scan controls it.
+  // last_n is low whenever rst_n is, so an OR replaces the select. The kept
+  // net holds the port behind test_mode alone: mapped as a select, the port
+  // also reached the output through a redundant term that test_mode = 0
+  // does not block, and with it every register's reset.
+  (* keep *) logic test_rst_n;
+
+  assign test_rst_n = test_mode & rst_n;
+  assign rst_sync_n = last_n | test_rst_n;
 
 endmodule

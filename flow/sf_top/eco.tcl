@@ -22,10 +22,14 @@ if {!$functional} {
     set corners {fast}
 }
 
-# Port paths keep 6 ps more than the flow's hold margin there: at the fast
-# corner alone the flow read the path from scan_in[8] 5.0 ps better than
-# flat timing did (+4.8 against -0.2 ps on the layout of tp-so5).
-set port_hold_margin [expr {$hold_margin + 6}]
+# Port paths keep 24 ps more than the flow's hold margin there. The port
+# budgets count from the register nearest clk_sf's mean arrival, and at the
+# fast corner alone the flow put that mean 18.8 ps later than sign-off did
+# on the first release 1.3 layout (350.5 against 331.7 ps), so it read the
+# port paths 20 to 23 ps better: +16.1 against -7.1 ps from fab3_req_data[78]
+# and +20.5 against -0.4 ps from rst_sf_n to its synchroniser. On the
+# release 1.1 layout the gap was 5.0 ps.
+set port_hold_margin [expr {$hold_margin + 24}]
 load_top_stage $eco_in 1
 
 # ---------------------------------------------------------------- net records
