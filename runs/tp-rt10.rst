@@ -1,0 +1,100 @@
+.. ==========================================================================
+.. runs/tp-rt10.rst
+.. First layouts of the release 1.3 top: hold cells, ports, reset select
+.. ==========================================================================
+
+=========================================================================
+tp-rt10 and tp-rt11: the repaired top laid out with release 1.1's flow
+=========================================================================
+
+1 Runs
+======
+
+Both runs built the top from the repaired RTL (79bfa5b) on the slice of
+release 1.1, at four threads, in development builds.
+
+* tp-rt10 used release 1.1's flow unchanged. It was stopped after the
+  ECO's shift pass, since its hold cells already broke the bound.
+* tp-rt11 added ``-hold_missed_only`` to every hold repair of the top
+  (afcce47) and ran to GDS. Its sign-off, tp-so13, ran with
+  ``--record``.
+
+2 Hold cells
+============
+
+The cells of class hold (delay cells and the repair's hold buffers) by
+stage:
+
+=============== ============ ============ ============
+Stage           Release 1.1  tp-rt10      tp-rt11
+                (tp-so5)
+=============== ============ ============ ============
+Clock tree      379          751          432
+Global route    1,485        2,861        550
+First ECO pass  -            3,076        616
+Final           1,625        -            622
+=============== ============ ============ ============
+
+In tp-rt10 the repair on the global route found 87 endpoints under the
+7 ps margin and inserted 2,106 hold buffers. Traced to their endpoints,
+505 sat in front of the snapshot bank, 705 in front of the merge's input
+registers and 529 in front of the spine and column registers and the
+response buffers, by a count of each cell's last load made for this
+record (not flow/sf_top/hold_causes.tcl, so not comparable cause by cause
+with tp-so5). The repair had padded ends that already met the margin.
+With ``-hold_missed_only`` the same placement got 118 cells on the global
+route, and the fast corner's worst hold in the flow stayed at 7.2 ps.
+
+3 Sign-off of tp-rt11 (tp-so13)
+===============================
+
+tp-so13 failed two checks, and every other one passed, mutants among
+them:
+
+.. code-block:: text
+
+   FAIL  crossings    12 of 13 items passed
+         fail reset/rst_sf_n: in mode sf_off, rst_sf_n to u_power_ctrl.clamp[0]:
+         stage 1 of 2 (u_power_ctrl.clamp[0]) must feed one flip-flop of its own
+         clock and nothing else, and feeds nothing ... and 1195 more
+   FAIL  slack        57 of 66 items passed
+         fail hold/func/FF: -0.007108 ns, fab3_req_data[78] to
+         g_ingress[3].u_ingress.skid_data[78]$_DFF_P_/D; 11 of 17325 endpoints miss
+         fail hold/func/SS: -0.006082 ns, same path; 2 of 17325 endpoints miss
+         fail removal/shift/FF: -0.000431 ns, rst_sf_n to u_sf_reset.meta_n/RESETN
+
+The crossing: synthesis had mapped the reset synchroniser's select,
+``test_mode ? rst_n : last_n``, as one OA222 whose third term
+``rst_n | last_n`` is redundant. test_mode = 0 does not block that term, so
+the raw rst_sf_n reached the synchronous reset of every clk_sf register,
+and in sf_off, where the clamp registers' outputs are held constant, the
+check found them as synchroniser stages that feed nothing. Release 1.1's
+netlist had no such term.
+
+The hold misses: the port budgets count from the register nearest
+clk_sf's mean arrival. At the fast corner alone the flow put that
+register at 350.5 ps (g_ingress[1]'s skid_data[10]) and sign-off at
+331.7 ps (a column register of port 0), so the flow read every port path
+about 20 ps better than sign-off:
+
+==================================== ================= =============
+Path, fast corner                    Flow, shift pass  Sign-off
+==================================== ================= =============
+fab3_req_data[78] to skid_data[78]   +16.1 ps          -7.1 ps
+fab1_req_data[7] to skid_data[7]     +14.6 ps          -5.4 ps
+fab1_req_data[16] to skid_data[16]   +15.7 ps          -5.2 ps
+rst_sf_n to meta_n (removal)         +20.5 ps          -0.4 ps
+==================================== ================= =============
+
+The shift pass's port margin of 13 ps covered the 5.0 ps gap measured on
+release 1.1's layout, where the padding also gave these paths more. 55
+port endpoints read under 31 ps in the flow.
+
+4 Changes
+=========
+
+Commit e920dc0 writes the select as ``last_n | (test_mode & rst_n)`` with
+the AND's output a kept net (last_n is low whenever rst_n is), and
+raises the shift pass's port margin to the hold margin plus 24 ps. The
+synthesized netlist then holds the AND2 into the select, and rst_sf_n
+reaches only the two synchronisers, the port gates and that AND.
