@@ -48,8 +48,8 @@ route, and the fast corner's worst hold in the flow stayed at 7.2 ps.
 3 Sign-off of tp-rt11 (tp-so13)
 ===============================
 
-tp-so13 failed two checks, and every other one passed, mutants among
-them:
+tp-so13 failed three checks, and every other one passed, mutants,
+power, IR and the goals (cell area 4,716.4 um2) among them:
 
 .. code-block:: text
 
@@ -62,6 +62,10 @@ them:
          g_ingress[3].u_ingress.skid_data[78]$_DFF_P_/D; 11 of 17325 endpoints miss
          fail hold/func/SS: -0.006082 ns, same path; 2 of 17325 endpoints miss
          fail removal/shift/FF: -0.000431 ns, rst_sf_n to u_sf_reset.meta_n/RESETN
+   FAIL  drc          3 of 4 items passed
+         fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along
+         the direction perpendicular to the M1 length' at (373.33, 152.14) in sf_top,
+         (313.17, 138.11) in sf_top; stock blocks have none
 
 The crossing: synthesis had mapped the reset synchroniser's select,
 ``test_mode ? rst_n : last_n``, as one OA222 whose third term
@@ -89,6 +93,13 @@ rst_sf_n to meta_n (removal)         +20.5 ps          -0.4 ps
 The shift pass's port margin of 13 ps covered the 5.0 ps gap measured on
 release 1.1's layout, where the padding also gave these paths more. 55
 port endpoints read under 31 ps in the flow.
+
+The two DRC markers lie in rows of the spine's logic, among filler,
+decap and logic cells (the merge's victim registers near the first, a
+response buffer of port 0 near the second), on 435 of the die's 2,175
+windows. Their cause was not traced: the rule asks that M1 around each
+V0 have exactly the V0's width, which an M1 shape drawn over a cell's pin
+would break.
 
 4 Changes
 =========
