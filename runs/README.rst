@@ -49,6 +49,12 @@ one ``make signoff`` with the release bars in a clean clone of ae41d8b,
 which rebuilt all three layouts with the DEFs of sl-so7, tp-so9 and
 tp-so10's build and passed every sign-off and project check in one call
 (record tp-so12.rst).
+tp-fx1 ran the four faults of release 1.2 on the old and the repaired RTL
+(record tp-fx1.rst). tp-rt10 to tp-rt12 are the first layouts of the top
+from the repaired RTL in development builds, and tp-so13 the sign-off of
+tp-rt11 with ``--record``, which failed crossings, slack and DRC; sl-so9
+is the slice's sign-off on the same sources, whose recorded figures did
+not move (record tp-rt10.rst).
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -103,6 +109,11 @@ tp-so10  ECO top   889293c sign-off     +48.4     0         11.7      0        0
 sl-so8   sf_slice  ae41d8b sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so11  sf_top    ae41d8b sign-off     +51.2     0         11.6      0        0            4,798.0 cells, taps left out
 tp-so12  ECO top   ae41d8b sign-off     +48.4     0         11.7      0        0            4,806.5 cells, taps left out
+sl-so9   sf_slice  4edd428 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-rt10  sf_top    79bfa5b ECO          -         -         -         0        0            3,076 hold cells, stopped
+tp-rt11  sf_top    afcce47 final        +37.6     0         7.0       0        0            4,716.3 cells, flow's reading
+tp-so13  sf_top    afcce47 sign-off     +51.2     0         -7.1      0        2 (DRC deck) 4,716.4 cells, taps left out
+tp-rt12  sf_top    e920dc0 ECO          -         -         -         0        2            router markers in the shift pass
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

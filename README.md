@@ -43,6 +43,45 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
+Release 1.2 (commit ae41d8b) is the release signed off in full. Four of
+its faults are repaired on main, and the top is being laid out again from
+the repaired RTL as release 1.3, which is not yet signed off. Releases
+1.1 (e6dad9b) and 1.2 (ae41d8b) still build at their commits, and both
+carry the four faults below.
+
+| Fault | Repair on main | Test, failing before and passing after (runs/tp-fx1.rst) |
+|---|---|---|
+| After a wake, answers of one port and one bank leave out of order when the port holds `fabN_rsp_ready` low | a flag per port holds the port's requests back from the slices while the top's OFF answers to it wait (specification, sections 2.5, 6.2 and 13.2) | `wake_order`: 18 errors before, pass after |
+| A held rst_sf_n switches VDD_SF off and on at the regulator's pace | the rail request changes at most once each way in a reset (specification, section 6.3) | `reset_hold`: 23 falls and 23 rises before, one of each with the rail on and none with it off after |
+| rst_sf_n can clear the snapshot while hclk copies it | hclk copies as the acknowledge arrives, and the clear waits until clk_sf sees no request (specification, section 5.3) | `snap_reset` with the snapshot hook, rst_sf_n in each cycle of the crossing: 40 errors before, pass after |
+| The floorplan checks pass when their script stops | both targets fail unless the script exits 0 and ends with `check: 0 failed` | the bad inputs `drop_pin.py` and `cut_chain.py` under tests/cases/floorplan |
+
+The RTL now carries the broadcast change of release 1.2 itself, so the
+top is synthesized and laid out from it with release 1.1's flow,
+floorplan and pin order; `make signoff` no longer builds the ECO. The
+ECO's scripts and patches (`eco/`, `signoff/sf_top_eco.toml`,
+`designs/sf_top_eco.json`) stay in the tree outside the build and CI, and
+run at ae41d8b. The testbench and reference model are locked, so their
+changes are patches in `tb/patches`, which make applies to a copy in
+`build/bench` (specification, section 13.3).
+
+The layout of the repaired top is open, as runs/tp-rt10.rst records:
+
+| Run | Commit | Result |
+|---|---|---|
+| tp-rt10 | 79bfa5b, release 1.1's flow | stopped after the first ECO pass with 3,076 hold cells against the 2,500 allowed: the hold repair padded ends that already met its margin |
+| tp-rt11, sign-off tp-so13 | afcce47, hold repair without padding | 622 hold cells (8 on scan inputs), cell area 4,716.4 um2 against 4,810, setup +51.2 ps, power 178 mW, IR, mutants, power and goals passed; **SIGNOFF FAIL** on crossings (the reset synchroniser's select mapped with a redundant term, so rst_sf_n reached every clk_sf register), slack (port hold, worst -7.1 ps at the fast corner) and DRC (two V0.M1.AUX.3 markers) |
+| tp-rt12 | e920dc0, select rewritten and the port hold margin raised to 31 ps | stopped in the ECO's shift pass with two router markers (an M1 corner spacing and an M7 short between `fab3_req_valid` and `fab3_rsp_data[35]`) left after the port cells |
+
+A `make signoff` at main therefore does not reach the top's sign-off:
+the top's layout stops at the ECO's shift pass. The slice is unchanged,
+and its sign-off on main's sources passes (sl-so9, 29 checks, the
+figures of release 1.2). The open items stand in
+[signoff/pending](signoff/pending) with their figures and causes. CI
+passes on main (see the CI row below).
+
+### Release 1.2
+
 Release 1.2, commit ae41d8b, adds the broadcast fallback: CMD 5 and CMD 6
 set and clear a mode in which every LOOKUP that a slice answers leaves as
 HIT with every holder group, while fills and releases are recorded as
@@ -70,6 +109,8 @@ call at 56b554b, which failed only the ECO top's record of its bench
 figures, then unrecorded, and tp-so10 at 889293c in the same build. runs/tp-eco2.rst records
 the ECO. The release 1.2 column below comes from the call at ae41d8b.
 
+### Release 1.1 and 1.0
+
 Release 1.1, commit e6dad9b, recovers area and power at the top. One
 `make signoff` in a clean clone of that commit, with an empty build folder
 and sign-off's release bars, built both levels from the RTL and gave
@@ -87,8 +128,10 @@ Release 1.0, commit 4ce009e, remains signed off in full. The RTL and the
 slice's layout are those of release 1.0; the top's clock, scan chains and
 hold repair changed, as section 7.3 of the specification describes.
 
-The table below gives each target against its measured figure in both
-releases, with the run and commit that produced it. Runs are described in
+The table below gives each target against its measured figure in the
+signed-off releases, with the run and commit that produced it; its State
+column is that of release 1.2, and release 1.3's open items are listed
+above. Runs are described in
 [runs/README.rst](runs/README.rst), and the sign-off figures of the recorded
 runs are kept in [runs/signoff.csv](runs/signoff.csv). The one open item,
 the power intent that no installed tool reads, stands in
@@ -299,19 +342,21 @@ is the project's sign-off.
 |---|---|
 | `make ci` | the continuous-integration checks; this is the test command |
 | `make slice` | the slice from RTL to GDS and its abstract views |
-| `make signoff` | the slice to GDS and its sign-off, then the top's, then the project's own checks, then the release 1.2 ECO top (patched synthesis, the ECO stage, GDS, its sign-off and the same checks), one after another (`SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_THREADS` for sign-off's threads apart from the layout's `THREADS`) |
+| `make signoff` | the patched testbench copy, the slice to GDS and its sign-off, then the top's, then the floorplan checks of both placed levels and the project's own checks, one after another (`SIGNOFF_FLAGS=--release` for a release, `SIGNOFF_THREADS` for sign-off's threads apart from the layout's `THREADS`) |
 | `make model` | the two protocol models (about six minutes) |
 | `make checks` | the project's own checks on the final netlists |
 | `make pictures` | the layout pictures under runs/ |
-| `make handoff` | the hand-off views of both levels, after `make signoff`, in `build/handoff` for release 1.1's top and in `build/handoff_eco` for the ECO top |
-| `make checks-eco` | the project's own checks on the ECO top |
+| `make handoff` | the hand-off views of both levels, after `make signoff`, in `build/handoff` |
+| `make bench-sources` | the testbench copy with the patches of `tb/patches` applied, in `build/bench` |
 
-`make ci` runs the sign-off's lock, design, bench, coverage and mutants
-checks on the sources of both levels and on the patched sources of the
-ECO top, the isolation run on the patched sources, the slice through global placement with
-its floorplan check, equivalence and early sign-off, the top's early sign-off
-on its own synthesis, and the project's checks that need no layout. These run
-in five groups side by side, which share `THREADS` (8 in CI) between them.
+`make ci` makes the patched testbench copy, then runs the sign-off's
+lock, design, bench, coverage and mutants checks on the sources of both
+levels, the slice through global placement with its floorplan check and
+its bad inputs, equivalence and early sign-off, the top's early sign-off
+on its own synthesis, and the project's checks that need no layout, the
+isolation runs with and without the broadcast flag and the snapshot check
+among them. These run in four groups side by side, which share `THREADS`
+(8 in CI) between them.
 
 CI time: 13.8 minutes (830 s) for `.ci/run` in a fresh clone of 2d78bc0 at
 `THREADS=8` with an empty HOME, with 10 steps passed and none failed (843 s
