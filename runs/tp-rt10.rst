@@ -109,3 +109,27 @@ the AND's output a kept net (last_n is low whenever rst_n is), and
 raises the shift pass's port margin to the hold margin plus 24 ps. The
 synthesized netlist then holds the AND2 into the select, and rst_sf_n
 reaches only the two synchronisers, the port gates and that AND.
+
+5 tp-rt12
+=========
+
+tp-rt12 built the top from e920dc0. Its synthesis held 18,423 cells
+(18,577 before), and rst_sf_n reached only the synchronisers, the port
+gates and the kept AND. The new placement gave 257 hold cells at the
+clock tree. The ECO's shift pass found port endpoints down to +7.7 ps in
+its reading and one scan input at -31.9 ps, and put in 339 port hold
+cells to reach 31.0 ps. Its incremental route then left three markers,
+and routing their nets anew left two, which stopped the stage:
+
+.. code-block:: text
+
+   violation type: Corner Spacing   srcs: net:port_net9780
+       bbox = (707.6710, 153.2540) - (707.6880, 153.2610) on Layer M1
+   violation type: Short            srcs: net:fab3_req_valid net:fab3_rsp_data[35]
+       bbox = (603.5840, 164.9810) - (603.6160, 285.8030) on Layer M7
+
+A trial outside the tree with four rounds of routing the nets anew, in
+place of two, left the same two markers. The first lies at a port buffer
+that the functional pass inserted, the second is a 121 um run of M7 that
+two fabric nets share between the spine and the north edge. Neither was
+traced further, and no layout of e920dc0 has reached sign-off.
