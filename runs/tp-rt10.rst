@@ -94,12 +94,23 @@ The shift pass's port margin of 13 ps covered the 5.0 ps gap measured on
 release 1.1's layout, where the padding also gave these paths more. 55
 port endpoints read under 31 ps in the flow.
 
-The two DRC markers lie in rows of the spine's logic, among filler,
-decap and logic cells (the merge's victim registers near the first, a
-response buffer of port 0 near the second), on 435 of the die's 2,175
-windows. Their cause was not traced: the rule asks that M1 around each
-V0 have exactly the V0's width, which an M1 shape drawn over a cell's pin
-would break.
+The two DRC markers lie in rows of the spine's logic, on 435 of the die's
+2,175 windows. Each is a V0 inside a cell (an OAI21x1 of the merge at the
+first, a BUFx4f of a response buffer at the second) under a pin on which
+the router dropped a via to M2. The rule asks that M1 around each V0 have
+exactly the V0's width, and the router's own M1 beside the via's
+enclosure widens it. Read off tp-rt11's GDS of the top's cells:
+
+.. code-block:: text
+
+   V0 OAI21x1_ASAP7_75t_R   373.317 152.135 373.335 152.153
+   M1 VIA_VIA12             373.320 152.116 373.338 152.138
+   M1 sf_top                373.313 152.116 373.320 152.135   7 nm beside the pin
+   M1 sf_top                373.313 152.153 373.320 152.174
+
+The router keeps vias inside pins only on the layers that
+``-via_in_pin_bottom_layer`` and ``-via_in_pin_top_layer`` name; the top's
+route names none. Whether M1 there clears both markers was not tried.
 
 4 Changes
 =========
