@@ -175,7 +175,7 @@ listed below the table give theirs.
 | Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-10) | met |
 | Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-10) | met |
 | UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-10) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 13.7 minutes (824 s) at 8 threads alone, fresh clone of ae41d8b with an empty HOME | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 13.7 minutes (824 s) at 8 threads alone, fresh clone of ae41d8b with an empty HOME | met; at main (0f223a9), 11 of 11 steps in 17.1 minutes (1,027 s) at 8 threads with an empty HOME, beside a top layout at 4 threads |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -378,6 +378,10 @@ each, set the time (1,714 s and 1,702 s). Timed alone, after the release
 1.2 run, a fresh clone of ae41d8b at `THREADS=8` with an empty HOME passed
 13 of 13 steps in 13.7 minutes (824 s), the top's sign-off on the sources
 (824 s) and the ECO top's (804 s) at three threads each setting the time.
+Without the ECO group, a fresh clone of 0f223a9 (main's code) at
+`THREADS=8` with an empty HOME, beside a layout of the top at four
+threads, passed 11 of 11 steps in 17.1 minutes (1,027 s), the top's
+sign-off on the sources setting the time.
 
 `build/` holds every generated file and is never committed.
 
