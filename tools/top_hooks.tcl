@@ -27,10 +27,15 @@ proc hook_top_congestion {} {
 }
 
 # ---------------------------------------------------------------- hold repair
-# Hold repair keeps nothing in hand at ends that already meet the margin. By
-# default it also padded the ends just above it, and gave the top about
-# 2,100 hold cells for 87 ends under the margin after global routing.
+# At the clock tree and the global route, hold repair keeps nothing in hand
+# at ends that already meet the margin: its padding of the ends just above
+# it gave the top about 2,100 hold cells for 87 ends under the margin after
+# the global route. The ECO's functional pass keeps the padding, which
+# gives the port paths the slack that the flow's reading of their budgets'
+# reference hides from it (runs/tp-rt10.rst).
 proc hook_top_hold_repair {} {
-    lappend ::hold_repair_options -hold_missed_only
+    if {![info exists ::eco_in]} {
+        lappend ::hold_repair_options -hold_missed_only
+    }
 }
 
