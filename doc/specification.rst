@@ -1064,7 +1064,8 @@ Scan chains                     Stitched again in the order of the tree once it
                                 is built, with synchroniser pairs kept together
 Hold repair                     HB1xp67 to HB4xp67 delay cells allowed, for hold
                                 repair alone, with a margin of 7 ps over the
-                                8 ps uncertainty. Ends that already meet the
+                                8 ps uncertainty. At the clock tree and the
+                                global route, ends that already meet the
                                 margin get no cells
 Port paths                      Repaired last, in shift mode, timed at the fast
                                 corner alone, by delay cells in front of each
@@ -1080,7 +1081,11 @@ flow's margin, and never below the uncertainty. The release 1.0 layout had
 used 10 ps, which no measurement derived. The repair by default also padded
 ends just above the margin. On the release 1.3 top's placement that gave
 2,861 hold cells after the global route, 2,106 of them for 87 ends under
-the margin, so the repair keeps nothing in hand at ends that meet it.
+the margin, so the repair at the clock tree and the global route keeps
+nothing in hand at ends that meet it. The ECO's functional pass still
+pads them (986 cells on the release 1.3 layout): without that, the port
+paths lacked the slack that the port margin below has to cover, and the
+shift pass needed 339 delay cells, whose routing did not close.
 
 The port budgets count from the register whose clock arrival lies nearest
 to clk_sf's mean. With both corners loaded, as the flow's stages run, that
