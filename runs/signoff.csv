@@ -35,19 +35,19 @@ sf_top,bench_merge_ops_per_cycle,4
 sf_top,bench_merge_start_ns,4640
 sf_top,bench_stream_lookups_per_cycle,4
 sf_top,bench_take_spacing_cycles,6
-sf_top,cell_area_um2,4797.99
+sf_top,cell_area_um2,4757.44
 sf_top,core_area_um2,30841.7
 sf_top,die_area_um2,213489
-sf_top,excepted_endpoints,1534
+sf_top,excepted_endpoints,1540
 sf_top,exceptions,17
-sf_top,hold_slack_ns,0.011645
+sf_top,hold_slack_ns,0.0116
 sf_top,max_delays_ns,1
 sf_top,period_ns,1
-sf_top,power_mw,178.061
-sf_top,setup_slack_ns,0.051176
-sf_top,synth_cells,18489
-sf_top,timed_endpoints,46526
-sf_top,wire_length_um,886262
+sf_top,power_mw,178.56
+sf_top,setup_slack_ns,0.017883
+sf_top,synth_cells,18423
+sf_top,timed_endpoints,46600
+sf_top,wire_length_um,886284
 sf_top_eco,bench_cycles,6282
 sf_top_eco,bench_evictions_per_cycle,0.5
 sf_top_eco,bench_evictions_per_cycle_slice2_of_1,0.167
