@@ -54,7 +54,11 @@ tp-fx1 ran the four faults of release 1.2 on the old and the repaired RTL
 from the repaired RTL in development builds, and tp-so13 the sign-off of
 tp-rt11 with ``--record``, which failed crossings, slack and DRC; sl-so9
 is the slice's sign-off on the same sources, whose recorded figures did
-not move (record tp-rt10.rst).
+not move. tp-so14 signed off tp-rt13 but for its levels check, whose
+slice folder predated the last RTL change, and its figures were recorded
+(record tp-rt10.rst). sl-so10 is the slice's sign-off in a clean call
+with the release bars at 197b645, stopped in the top's layout because its
+record still held release 1.2's top figures.
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -114,6 +118,9 @@ tp-rt10  sf_top    79bfa5b ECO          -         -         -         0        0
 tp-rt11  sf_top    afcce47 final        +37.6     0         7.0       0        0            4,716.3 cells, flow's reading
 tp-so13  sf_top    afcce47 sign-off     +51.2     0         -7.1      0        2 (DRC deck) 4,716.4 cells, taps left out
 tp-rt12  sf_top    e920dc0 ECO          -         -         -         0        2            router markers in the shift pass
+tp-rt13  sf_top    6378033 final        +25.0     0         13.9      0        0            4,757.4 cells, flow's reading
+tp-so14  sf_top    6378033 sign-off     +17.9     0         +11.6     0        0            4,757.4 cells, taps left out
+sl-so10  sf_slice  197b645 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

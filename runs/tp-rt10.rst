@@ -144,3 +144,50 @@ place of two, left the same two markers. The first lies at a port buffer
 that the functional pass inserted, the second is a 121 um run of M7 that
 two fabric nets share between the spine and the north edge. Neither was
 traced further, and no layout of e920dc0 has reached sign-off.
+
+6 tp-rt13 and its sign-off tp-so14
+==================================
+
+tp-rt13 took tp-rt12's database after the global route and ran the ECO
+stages with the flow of 6378033, whose functional pass pads again (the
+clock tree and the global route keep ``-hold_missed_only``). Its hold
+cells by stage:
+
+=============== ============
+Stage           tp-rt13
+=============== ============
+Clock tree      257
+Global route    342
+First ECO pass  1,379
+Final           1,543
+=============== ============
+
+The functional pass inserted 986 hold buffers, after which the shift pass
+found fewer port endpoints under its 31 ps margin and put in 51 port hold
+cells, whose route ended with no marker. The hold cell check counts 1,543
+cells, 44 of them on scan inputs.
+
+tp-so14, the sign-off of tp-rt13 with ``--record``, passed crossings, slack
+(66 of 66), DRC (no marker on its 435 windows), mutants, power, IR and the
+goals, and failed levels alone, because the slice's sign-off folder that
+it read came from an earlier build of the sources:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+         fail sf_slice: build/signoff/sf_slice/report.json says PASS, but changed
+         since: rtl/sf_reset_sync.sv
+
+================================= ================= =================
+Figure                            tp-so13 (tp-rt11) tp-so14 (tp-rt13)
+================================= ================= =================
+Setup, slow corner                +51.2 ps          +17.9 ps
+Hold, fast corner (func, sf_off)  -7.1 ps           +11.6, +13.7 ps
+Cell area, taps left out          4,716.4 um2       4,757.4 um2
+Power                             178 mW            178.56 mW
+Hold cells (on scan inputs)       622 (8)           1,543 (44)
+================================= ================= =================
+
+The worst setup path now runs from rst_sf_n to ``fab0_rsp_valid``, a
+reset-gated output. The figures were recorded in runs/signoff.csv
+(8ca7226), since setup slack moved by more than the record's 20 ps.

@@ -65,20 +65,25 @@ run at ae41d8b. The testbench and reference model are locked, so their
 changes are patches in `tb/patches`, which make applies to a copy in
 `build/bench` (specification, section 13.3).
 
-The layout of the repaired top is open, as runs/tp-rt10.rst records:
+The layout of the repaired top took four development runs, which
+runs/tp-rt10.rst records:
 
 | Run | Commit | Result |
 |---|---|---|
 | tp-rt10 | 79bfa5b, release 1.1's flow | stopped after the first ECO pass with 3,076 hold cells against the 2,500 allowed: the hold repair padded ends that already met its margin |
-| tp-rt11, sign-off tp-so13 | afcce47, hold repair without padding | 622 hold cells (8 on scan inputs), cell area 4,716.4 um2 against 4,810, setup +51.2 ps, power 178 mW, IR, mutants, power and goals passed; **SIGNOFF FAIL** on crossings (the reset synchroniser's select mapped with a redundant term, so rst_sf_n reached every clk_sf register), slack (port hold, worst -7.1 ps at the fast corner) and DRC (two V0.M1.AUX.3 markers) |
-| tp-rt12 | e920dc0, select rewritten and the port hold margin raised to 31 ps | stopped in the ECO's shift pass with two router markers (an M1 corner spacing and an M7 short between `fab3_req_valid` and `fab3_rsp_data[35]`) left after the port cells |
+| tp-rt11, sign-off tp-so13 | afcce47, hold repair without padding | 622 hold cells; **SIGNOFF FAIL** on crossings (the reset synchroniser's select mapped with a redundant term, so rst_sf_n reached every clk_sf register), slack (port hold, worst -7.1 ps at the fast corner, from a 20 ps gap between the flow's and sign-off's reference for the port budgets) and DRC (two V0.M1.AUX.3 markers); every other check passed |
+| tp-rt12 | e920dc0, select rewritten, port hold margin 31 ps | stopped in the ECO's shift pass on two router markers left after 339 port hold cells |
+| tp-rt13, sign-off tp-so14 | 6378033, the ECO's functional pass pads again | 1,543 hold cells (44 on scan inputs), cell area 4,757.4 um2 against 4,810, setup +17.9 ps, hold +11.6 ps; every check of the layout passed, crossings, slack, DRC, mutants, power, IR and goals among them, and levels failed only because the slice's sign-off folder it read predates the new synchroniser |
 
-A `make signoff` at main therefore does not reach the top's sign-off:
-the top's layout stops at the ECO's shift pass. The slice is unchanged,
-and its sign-off on main's sources passes (sl-so9, 29 checks, the
-figures of release 1.2). The open items stand in
-[signoff/pending](signoff/pending) with their figures and causes. CI
-passes on main (see the CI row below).
+tp-so14's figures are recorded in runs/signoff.csv (8ca7226). The clean
+`make signoff` with the release bars at that commit, which would make
+release 1.3, was started and has not reported here; until it does, no
+release 1.3 is signed off, and the table below stays release 1.2's. The
+slice is unchanged. A first clean call, at 197b645, gave SIGNOFF PASS
+for the slice under the release bars (sl-so10, 29 checks) and was stopped
+during the top's layout, since its record of the top's figures was still
+release 1.2's. CI passes on
+main (see the CI row below).
 
 ### Release 1.2
 
