@@ -33,8 +33,10 @@ Release 1.3 keeps the mode and repairs three faults of the top's RTL
 (section 10). Its top is laid out again from the RTL with release 1.1's
 flow, floorplan and pin order, so the outline, the pins and their order,
 the supply grid and the slice are unchanged, while the top's placement,
-clock tree, routing and chains are new. Its views come from ``make
-handoff`` after ``make signoff`` in the same build, in ``build/handoff``.
+clock tree, routing and chains are new. Release 1.3 is commit 8ca7226, which one ``make signoff`` built and signed
+off in a clean clone (runs sl-so11 and tp-so15, project checks ck-11), and
+its views come from ``make handoff`` in the same build, in
+``build/handoff``.
 The figures in these notes remain release 1.1's unless section 10 states
 otherwise.
 

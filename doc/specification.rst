@@ -1933,3 +1933,8 @@ both levels, the floorplan checks of both placed levels and the project's
 scripts of section 10.3, the isolation run with and without the broadcast
 flag and the snapshot check among them.
 
+Release 1.3, commit 8ca7226, was built in one such call in a clean clone
+with sign-off's release bars: sl-so11 and tp-so15 gave SIGNOFF PASS for
+the slice and the top, and the floorplan checks and the project's scripts
+passed on both levels (run ck-11, record runs/tp-so15.rst).
+

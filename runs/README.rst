@@ -58,7 +58,10 @@ not move. tp-so14 signed off tp-rt13 but for its levels check, whose
 slice folder predated the last RTL change, and its figures were recorded
 (record tp-rt10.rst). sl-so10 is the slice's sign-off in a clean call
 with the release bars at 197b645, stopped in the top's layout because its
-record still held release 1.2's top figures.
+record still held release 1.2's top figures. sl-so11, tp-so15 and ck-11
+are release 1.3: one ``make signoff`` with the release bars in a clean
+clone of 8ca7226, which passed both sign-offs and every project check,
+with tp-rt13's DEF (record tp-so15.rst).
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -121,6 +124,8 @@ tp-rt12  sf_top    e920dc0 ECO          -         -         -         0        2
 tp-rt13  sf_top    6378033 final        +25.0     0         13.9      0        0            4,757.4 cells, flow's reading
 tp-so14  sf_top    6378033 sign-off     +17.9     0         +11.6     0        0            4,757.4 cells, taps left out
 sl-so10  sf_slice  197b645 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+sl-so11  sf_slice  8ca7226 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so15  sf_top    8ca7226 sign-off     +17.9     0         +11.6     0        0            4,757.4 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows

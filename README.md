@@ -18,7 +18,7 @@ synthesis (20,921 per slice and 18,489 in the top), 204,753 as placed and
 
 ![sf_top floorplan](runs/sf_top_floorplan.png)
 
-The floorplan of the top as routed in release 1.1: the eight slices in two
+The floorplan of the top as routed in release 1.3: the eight slices in two
 rows with their ten macros each, the spine between them with the column
 registers (green), router and ingress (blue), response crossbar (red),
 back-invalidation merge (purple), register block, power controller and
@@ -43,13 +43,22 @@ and what chip integration needs in the [integration notes](doc/integration.rst).
 
 ## Status
 
-Release 1.2 (commit ae41d8b) is the release signed off in full. Four of
-its faults are repaired on main, and the top is being laid out again from
-the repaired RTL as release 1.3, which is not yet signed off. Releases
-1.1 (e6dad9b) and 1.2 (ae41d8b) still build at their commits, and both
-carry the four faults below.
+Release 1.3, commit 8ca7226, repairs four faults of release 1.2. One
+`make signoff THREADS=4 SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--release` in a
+clean clone of 8ca7226, with an empty build folder, ran for 6,813 s and
+ended with status 0: **SIGNOFF PASS** for the slice (sl-so11, 29 checks,
+record 26 of 26) and for the top (tp-so15, 30 checks, record 27 of 27,
+goals 5 of 5), the floorplan checks of both placed levels, and every
+project check on the final netlists (ck-11), flat timing, hold cells,
+scan shift, four-state reset, gate-level power cycle, the isolation runs
+with and without the broadcast flag and the snapshot check among them.
+The top's DEF equals that of the development run tp-rt13. `make handoff`
+in that build then wrote 53 files, manifest PASS for both levels, from
+commit 8ca7226 with a clean tree (runs/tp-so15.rst). Releases 1.1
+(e6dad9b) and 1.2 (ae41d8b) still build at their commits, and both carry
+the four faults below.
 
-| Fault | Repair on main | Test, failing before and passing after (runs/tp-fx1.rst) |
+| Fault | Repair | Test, failing before and passing after (runs/tp-fx1.rst) |
 |---|---|---|
 | After a wake, answers of one port and one bank leave out of order when the port holds `fabN_rsp_ready` low | a flag per port holds the port's requests back from the slices while the top's OFF answers to it wait (specification, sections 2.5, 6.2 and 13.2) | `wake_order`: 18 errors before, pass after |
 | A held rst_sf_n switches VDD_SF off and on at the regulator's pace | the rail request changes at most once each way in a reset (specification, section 6.3) | `reset_hold`: 23 falls and 23 rises before, one of each with the rail on and none with it off after |
@@ -65,8 +74,8 @@ run at ae41d8b. The testbench and reference model are locked, so their
 changes are patches in `tb/patches`, which make applies to a copy in
 `build/bench` (specification, section 13.3).
 
-The layout of the repaired top took four development runs, which
-runs/tp-rt10.rst records:
+The layout of the repaired top took four development runs before the
+release call, which runs/tp-rt10.rst records:
 
 | Run | Commit | Result |
 |---|---|---|
@@ -75,15 +84,11 @@ runs/tp-rt10.rst records:
 | tp-rt12 | e920dc0, select rewritten, port hold margin 31 ps | stopped in the ECO's shift pass on two router markers left after 339 port hold cells |
 | tp-rt13, sign-off tp-so14 | 6378033, the ECO's functional pass pads again | 1,543 hold cells (44 on scan inputs), cell area 4,757.4 um2 against 4,810, setup +17.9 ps, hold +11.6 ps; every check of the layout passed, crossings, slack, DRC, mutants, power, IR and goals among them, and levels failed only because the slice's sign-off folder it read predates the new synchroniser |
 
-tp-so14's figures are recorded in runs/signoff.csv (8ca7226). The clean
-`make signoff` with the release bars at that commit, which would make
-release 1.3, was started and has not reported here; until it does, no
-release 1.3 is signed off, and the table below stays release 1.2's. The
-slice is unchanged. A first clean call, at 197b645, gave SIGNOFF PASS
-for the slice under the release bars (sl-so10, 29 checks) and was stopped
-during the top's layout, since its record of the top's figures was still
-release 1.2's. CI passes on
-main (see the CI row below).
+tp-so14's figures were recorded in runs/signoff.csv (8ca7226) before the
+release call. A first clean call, at 197b645, gave SIGNOFF PASS for the
+slice (sl-so10) and was stopped during the top's layout, since its record
+of the top's figures was still release 1.2's. The release 1.3 column of
+the table below comes from the call at 8ca7226.
 
 ### Release 1.2
 
@@ -134,53 +139,52 @@ slice's layout are those of release 1.0; the top's clock, scan chains and
 hold repair changed, as section 7.3 of the specification describes.
 
 The table below gives each target against its measured figure in the
-signed-off releases, with the run and commit that produced it; its State
-column is that of release 1.2, and release 1.3's open items are listed
-above. Runs are described in
+releases, with the run and commit that produced it; its State column is
+that of release 1.3. Runs are described in
 [runs/README.rst](runs/README.rst), and the sign-off figures of the recorded
 runs are kept in [runs/signoff.csv](runs/signoff.csv). The one open item,
 the power intent that no installed tool reads, stands in
 [signoff/pending](signoff/pending) with its cause, and the weaknesses
 listed below the table give theirs.
 
-| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (ae41d8b) | State |
-|---|---|---|---|---|---|
-| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so12) | met |
-| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so12) | met |
-| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so8) | met |
-| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so11); ECO top 31 checks (tp-so12), release bars | met |
-| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-10) | met |
-| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-10) | met |
-| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so12) | met |
-| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | 562.9 ps (tp-so12) | met |
-| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | 178.09 mW (tp-so12) | met |
-| ECO logic cells added, repeaters and delay cells included | at most 80 (release 1.2) | - | - | 71 by the ECO's report, 71 cells_added by sign-off's frozen check, 8.50 um2 (tp-so12) | met |
-| Start cells moved or removed by the ECO | none (release 1.2) | - | - | 0 moved, 0 removed, 0 resized; 118 fill cells removed under new cells and 149 of the ECO's prefix added (tp-so12) | met |
-| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | same (sl-so8) | met |
-| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | same (sl-so8) | met |
-| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | same (sl-so8) | met |
-| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | same (sl-so8) | met |
-| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | +49.2 ps (func), +48.4 ps (sf_off) (tp-so12) | met |
-| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | +11.7 ps (func and shift), +12.1 ps (sf_off) (tp-so12) | met |
-| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-10) | met |
-| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-10) | met |
-| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so12) | met |
-| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | cluster 99.57 mW against 178.09 mW (ck-10) | met |
-| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-10) | placed count 1.6% below 208,000 |
-| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so8) | met |
-| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so8) | under the ceiling |
-| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | 18,445 logic synthesized from the patched RTL, 24,448 placed (52.8% over the estimate), 28,040 routed (tp-so12) | under the ceiling, over the estimate |
-| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | same (tp-so12) | met |
-| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-10) | met |
-| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so12) | met |
-| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so12) | met |
-| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% at d = 0.291 (ck-9) | met |
-| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and on the ECO top | met |
-| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-10) | met |
-| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-10) | met |
-| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-10) | met |
-| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-10) | met |
-| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 13.7 minutes (824 s) at 8 threads alone, fresh clone of ae41d8b with an empty HOME | met; at main (0f223a9), 11 of 11 steps in 17.1 minutes (1,027 s) at 8 threads with an empty HOME, beside a top layout at 4 threads |
+| Target | Limit | Release 1.0 (4ce009e) | Release 1.1 (e6dad9b) | Release 1.2 (ae41d8b) | Release 1.3 (8ca7226) | State |
+|---|---|---|---|---|---|---|
+| Lookups per cycle, four ports | at least 3.96 | 4.000 (tp-so4) | 4.000 (tp-so8) | 4.000, and 4.000 with the broadcast flag set (tp-so12) | 4.000, and 4.000 with the broadcast flag set (tp-so15) | met |
+| Uncontended lookup latency | at most 12 cycles | 11 (tp-so4) | 11 (tp-so8) | 11, and 11 with the flag set (tp-so12) | 11 (tp-so15) | met |
+| Slice sign-off | SIGNOFF PASS | 29 checks, release bars (sl-so3) | 29 checks, release bars (sl-so6) | 29 checks, release bars (sl-so8) | 29 checks, release bars (sl-so11) | met |
+| Top sign-off | SIGNOFF PASS | 30 checks, release bars (tp-so4) | 30 checks, release bars (tp-so8) | release 1.1 top 30 checks (tp-so11); ECO top 31 checks (tp-so12), release bars | 30 checks, release bars (tp-so15) | met |
+| Top hold cells after routing | at most 2,500 (release 1.1) | 7,357 (tp-so4) | 1,645, delay cells included (tp-so8, ck-6) | 1,645, none added by the ECO (ck-10) | 1,543, delay cells included (ck-11) | met |
+| Top hold cells on scan inputs | at most 500 (release 1.1) | 4,109 (tp-so4) | 46 (tp-so8, ck-6) | 46 (ck-10) | 44 (ck-11) | met |
+| Top cell area, taps left out | at most 4,800 um2 (release 1.1) | 5,211.7 um2 (tp-so4) | 4,798.0 um2 (tp-so8) | 4,806.5 um2 against the ECO's 4,810 um2 (tp-so12) | 4,757.4 um2 against 4,810 um2 (tp-so15) | met |
+| Mean clk_sf arrival at the top's registers, slow corner | at most 650 ps (release 1.1) | 805.4 ps (tp-so4) | 562.7 ps (tp-so8) | 562.9 ps (tp-so12) | 570.3 ps (tp-so15) | met |
+| Cluster power at the workload | not above release 1.0 | 179.12 mW (tp-so4) | 178.06 mW (tp-so8) | 178.09 mW (tp-so12) | 178.56 mW (tp-so15) | met |
+| ECO logic cells added, repeaters and delay cells included | at most 80 (release 1.2) | - | - | 71 by the ECO's report, 71 cells_added by sign-off's frozen check, 8.50 um2 (tp-so12) | - (laid out from RTL) | met in release 1.2; no ECO in release 1.3 |
+| Start cells moved or removed by the ECO | none (release 1.2) | - | - | 0 moved, 0 removed, 0 resized; 118 fill cells removed under new cells and 149 of the ECO's prefix added (tp-so12) | - | met in release 1.2; no ECO in release 1.3 |
+| Slice setup, clk_sf 1.0 ns, slow corner | 0 ps | +7.8 ps (func), +40.1 ps (sf_off) (sl-so3) | same (sl-so6) | same (sl-so8) | same (sl-so11) | met |
+| Slice hold, fast corner | 0 ps | +14.9 ps (sl-so3) | same (sl-so6) | same (sl-so8) | same (sl-so11) | met |
+| Slice clock-pin slew (typical) | 60 ps | 32.4 ps (sl-so3) | same (sl-so6) | same (sl-so8) | same (sl-so11) | met |
+| Slice static IR (share of 3%) | 0.4% | VDD_SF 0.165%, VSS 0.179% (sl-so3) | same (sl-so6) | same (sl-so8) | same (sl-so11) | met |
+| Top setup, slow corner | 0 ps | +7.8 ps (func), +10.2 ps (sf_off) (tp-so4) | +51.2 ps (func), +52.1 ps (sf_off) (tp-so8) | +49.2 ps (func), +48.4 ps (sf_off) (tp-so12) | +17.9 ps (tp-so15) | met |
+| Top hold, fast corner | 0 ps | +8.9 ps (func and shift), +10.6 ps (sf_off) (tp-so4) | +11.6 ps (func and shift), +12.2 ps (sf_off) (tp-so8) | +11.7 ps (func and shift), +12.1 ps (sf_off) (tp-so12) | +11.6 ps (func), +13.7 ps (sf_off) (tp-so15) | met |
+| Flat timing across the levels | 0 ps | setup +17.0 ps, hold +5.8 ps (ck-3) | setup +28.5 ps, hold +8.2 ps (func and shift), +7.9 ps (sf_off) (ck-6) | setup +29.2 ps, hold +7.8 ps (func and shift), +7.0 ps (sf_off) (ck-10) | setup +10.4 ps (func), +8.6 ps (sf_off), hold +10.7 ps (func), +10.8 ps (shift), +13.7 ps (sf_off) (ck-11) | met |
+| Clock-tree slew, every pin, every corner and mode | 90 ps | slice 63.3 ps, top 80.3 ps, slow (ck-3) | slice 63.3 ps, top 84.8 ps, slow (ck-6) | slice 63.3 ps, top 84.8 ps, slow (ck-10) | slice 63.3 ps, top 85.1 ps, slow (ck-11) | met |
+| Top static IR per rail (share of 3%) | 2.0% | VDD 1.02%, VDD_SF 1.49%, VSS 1.17% (tp-so4) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so8); at 1.25x with the slice 1.15%, 2.07%, 1.68% of 3% (hand-off of e6dad9b) | VDD 0.92%, VDD_SF 1.49%, VSS 1.17% (tp-so12) | VDD 1.22%, VDD_SF 1.49%, VSS 1.17% (tp-so15); at 1.25x with the slice 1.52%, 2.07%, 1.68% of 3% (hand-off of 8ca7226) | met |
+| Sweep power against the workload | below | cluster 99.54 mW against 179.12 mW (ck-3) | cluster 99.56 mW against 178.06 mW (ck-6) | cluster 99.57 mW against 178.09 mW (ck-10) | cluster 99.53 mW against 178.56 mW (ck-11) | met |
+| Cluster cells as placed | about 208,000 with 64 macros at the planned 4 ways | 204,873 placed (8 x 22,547 + 24,497), 239,834 routed, 80 macros (5 ways by the WAYS rule of specification section 4.2) | 204,753 placed (8 x 22,547 + 24,377), 234,689 routed, 80 macros (ck-6) | 204,824 placed (8 x 22,547 + 24,448 with the ECO's 71), 80 macros (ck-10) | 204,221 placed (8 x 22,547 + 23,845), 233,699 routed, 80 macros (ck-11) | placed count 1.8% below 208,000 |
+| Slice outline | 1.5:1, 56% +-2 after routing, die at most 21,550 um2 | 178.2 x 120.4 um (21,459 um2), 57.1% (sl-so3, ck-3) | same (sl-so6, ck-6) | same (sl-so8) | same (sl-so11) | met |
+| Slice cells | estimate 24,000 (specification, section 3.1); sign-off's ceiling 48,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 20,919 logic synthesized, 22,547 placed (6.1% under the estimate), 25,840 routed (sl-so3) | same (sl-so6) | same (sl-so8) | same (sl-so11) | under the ceiling |
+| Top cells, own logic | estimate 16,000 (specification, section 3.1); sign-off's ceiling 32,000, twice the estimate, with synthesized logic at most 1.5 times the ceiling | 18,396 logic synthesized, 24,497 placed (53.1% over the estimate), 33,114 routed (tp-so4) | 18,396 logic synthesized, 24,377 placed (52.4% over the estimate), 27,969 routed (tp-so8) | 18,445 logic synthesized from the patched RTL, 24,448 placed (52.8% over the estimate), 28,040 routed (tp-so12) | 18,330 logic synthesized, 23,845 placed (49.0% over the estimate), 26,979 routed (tp-so15) | under the ceiling, over the estimate |
+| Channels between slices | at most 10 um | 7.99, 8.42 and 7.99 um (tp-so4) | same (tp-so8) | same (tp-so12) | same (tp-so15) | met |
+| SLVT share | at most 35% | slice 2.6%, top 4.6%, cluster 2.8% (ck-3) | slice 2.6%, top 2.5%, cluster 2.5% (ck-6) | slice 2.6%, top 2.5%, cluster 2.5% (ck-10) | slice 2.6%, top 3.9%, cluster 2.7% (ck-11) | met |
+| Mutants caught (all, control) | 85%, 70% | slice 96.7%, 100%; top 93.3%, 100% | same (RTL unchanged; sl-so6, tp-so8) | ECO top 93.3%, 100%, both mutants drawn in the new logic caught (tp-so12) | top 93.3%, 100% (tp-so15); slice as before (sl-so11) | met |
+| Coverage, lines and branches | 90% | 100%, 100% at both levels | same (sl-so6, tp-so8) | 100%, 100% (tp-so12) | 100%, 100% (sl-so11, tp-so15) | met |
+| Macro power against the rule | within 5% of 0.3 + 3.7d mW | +1.1% at d = 0.291 (ck-3) | +1.1% at d = 0.291 (ck-6) | +1.1% at d = 0.291 (ck-9) | +1.1% at d = 0.291 (ck-11) | met |
+| Router violations | none | 0 at both levels | 0 at both levels | 0 at both levels and on the ECO top | 0 at both levels | met |
+| Scan shift, every chain | pattern through | 10 chains, longest 7,504 flops (ck-3) | 10 chains, longest 7,504 flops (ck-6) | 10 chains, chain 8 7,057 and chain 9 256 flops after the ECO, longest 7,504 (ck-10) | 10 chains, chain 8 7,063 and chain 9 255 flops, longest 7,504 (ck-11) | met |
+| Four-state after reset | no unknown control output | known at 14,118 samples (top), 1,407 (slice) (ck-3) | known at 14,118 samples (top), 1,407 (slice) (ck-6) | known at 14,118 samples (top) (ck-10) | known at 14,118 samples (top), 1,407 (slice) (ck-11) | met |
+| Gate-level power cycle | no unknown top flop or port | 7,310 top registers known, 16 of 16 lookups miss after the sweep (ck-3) | 7,310 top registers known, 16 of 16 lookups miss (ck-6) | 7,317 top registers known, 16 of 16 lookups miss (ck-10) | 7,322 top registers known, 16 of 16 lookups miss (ck-11) | met |
+| UPF names against the final netlists | every name found | 170 commands (top), 12 (slice) (ck-3) | 170 commands (top), 12 (slice) (ck-6) | 170 commands (top) (ck-10) | 170 commands (top), 12 (slice) (ck-11) | met |
+| CI, `.ci/run` in a fresh clone | passes, about 20 minutes | 10 of 10 steps in 830 s at 8 threads (2d78bc0) | 10 of 10 steps in 1,317 s at 6 threads beside the release run, fresh clone of e6dad9b | 13 of 13 steps in 13.7 minutes (824 s) at 8 threads alone, fresh clone of ae41d8b with an empty HOME | 11 of 11 steps in 1,027 s at 8 threads beside a layout run, fresh clone of 0f223a9 (main's code) with an empty HOME | met |
 
 Figures that touch the SRAM macros rest on their typical-only timing view and
 their abstract power view, and are estimates. The project's own checks are
@@ -221,8 +225,9 @@ The items below stay open or were not judged, each with its reason.
   the router's credits (neither reachable by any test).
 - The slice is planned at 57% utilization, within the two points allowed,
   because 56% of its routed area would break the die goal.
-- The top carries 1,645 hold cells after routing, HB delay cells of any
-  name included (7,357 in release 1.0).
+- The top carries 1,645 hold cells after routing in release 1.1 and
+  1,543 in release 1.3 (44 on scan inputs), HB delay cells of any name
+  included (7,357 in release 1.0).
   Traced to their paths on the layout of tp-so5, most sit on paths from the
   slices into the response buffers, whose setup is the top's tightest, and
   on paths behind clock gates; see runs/tp-an1.rst and runs/tp-rt5.rst. The
@@ -231,7 +236,23 @@ The items below stay open or were not judged, each with its reason.
   crossings would replace them, but the chains hold no latch, and the
   equivalence and structure checks have not been tried with one.
 - The top's cell area lies 2.0 um2 under its goal of 4,800 um2 (tp-so8),
-  and the ECO top's 3.5 um2 under its 4,810 um2 (tp-so12).
+  the ECO top's 3.5 um2 under its 4,810 um2 (tp-so12), and release 1.3's
+  52.6 um2 under the same 4,810 um2 (tp-so15).
+- Release 1.3's top reads +17.9 ps of setup (+51.2 ps in release 1.1),
+  its worst path from rst_sf_n to the reset-gated `fab0_rsp_valid`, and
+  flat timing's setup is +8.6 ps in sf_off.
+- The first release 1.3 layout (tp-so13) showed two V0.M1.AUX.3 markers
+  where the router's M1 beside a via's enclosure widens M1 around a
+  cell's V0 (runs/tp-rt10.rst). The release layout's draw of 435 windows
+  found none, but the router setting that would keep such vias inside
+  their pins was not tried, and the other windows were not read.
+- The flow reads the port budgets' reference about 20 ps later than
+  sign-off at the fast corner on the release 1.3 layout, so the port
+  paths keep a margin of 31 ps in the flow; the cause of the gap was not
+  traced.
+- The snapshot check's hook reads RTL names and runs on the RTL alone.
+  With `pwr_sf_ack` high at power-on, which the handshake's rules exclude,
+  `pwr_sf_req` stays unknown in the four-state simulation.
 - The top's own logic is about 52% over the specification's estimate of
   16,000 cells (24,377 placed in release 1.1, 24,448 with the ECO), while
   the cluster is 1.6% under its 208,000 (204,753 and 204,824 placed); the
