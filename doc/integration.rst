@@ -499,9 +499,9 @@ Release 1.3 changes three behaviours at the ports, each given in
   node holds it, and a reset with the rail off switches it on at most once
   (interface, section 5). At power-on the acknowledge must be low, as the
   handshake's rules imply (section 3.4).
-* rst_sf_n clears the last snapshot once no command is in flight, and the
-  SNAP registers load the snapshot as the command's acknowledge arrives
-  (interface, section 6).
+* rst_sf_n clears the last snapshot while clk_sf sees no command request,
+  and the SNAP registers load the snapshot as the command's acknowledge
+  arrives (interface, section 6).
 
 The top's views are those of the new layout: GDS, netlists, SPEF, Liberty
 views and delivered constraints. Its LEF keeps release 1.1's outline and

@@ -464,10 +464,11 @@ STATUS.busy falls when the copy is complete. The SNAP registers are held in
 hclk and are loaded as any command completes, so between commands they
 keep the last snapshot, and hresetn clears them to zero. hresetn does not
 clear the last snapshot, which is held in clk_sf, so the next command loads
-it again. rst_sf_n clears the last snapshot once no command is in flight: a
-command in flight when it is asserted loads the snapshot from before the
-reset, and a later command other than SNAPSHOT loads zero. The counters are 32 bits and wrap. The parity log is cleared by
-the snapshot that reads it.
+it again. rst_sf_n clears the last snapshot while clk_sf sees no command
+request, so a command in flight when it is asserted loads the snapshot
+from before the reset or zero, and a later command other than SNAPSHOT
+loads zero. The counters are 32 bits and wrap. The parity log is cleared
+by the snapshot that reads it.
 
 BROADCAST_ON and BROADCAST_OFF (release 1.2) complete through the same
 handshake as the other commands, so they set STATUS.busy and load the SNAP

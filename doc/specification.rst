@@ -616,9 +616,9 @@ rst_sf_n    clk_sf    16 clk_sf       Resets every clk_sf register of the top. T
                                       that was on is switched off and on once, the
                                       slices are reset and swept, and the filter starts
                                       empty. Counters and the parity log clear, and
-                                      the last snapshot clears once no command is in
-                                      flight (section 5.3). hclk must run during the
-                                      reset. The broadcast mode bit is
+                                      the last snapshot clears while clk_sf sees no
+                                      command request (section 5.3). hclk must run
+                                      during the reset. The broadcast mode bit is
                                       kept, and the flag follows it again within 3
                                       cycles of the release (release 1.2)
 hresetn     hclk      4 hclk cycles   Resets the AHB-Lite registers and the hclk ends of
