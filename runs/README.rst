@@ -62,6 +62,12 @@ record still held release 1.2's top figures. sl-so11, tp-so15 and ck-11
 are release 1.3: one ``make signoff`` with the release bars in a clean
 clone of 8ca7226, which passed both sign-offs and every project check,
 with tp-rt13's DEF (record tp-so15.rst).
+tp-rt14 rebuilt release 1.3's top at 36b0f22, with release 1.3's cell
+counts and flow figures, and tp-rt15 routed the top's signals from M2 on
+the same sources as a trial; sl-so12, tp-so16 and ck-12 are their
+sign-offs and checks in a development build, in which the top's sign-off
+ran before the slice's, and the trial missed the project's flat hold by
+7.9 ps (record tp-rt14.rst).
 The hold figure of tp-so5 and tp-so6 is the shift mode's, the smallest;
 their functional hold reads +9.6 ps.
 
@@ -126,6 +132,10 @@ tp-so14  sf_top    6378033 sign-off     +17.9     0         +11.6     0        0
 sl-so10  sf_slice  197b645 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 sl-so11  sf_slice  8ca7226 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
 tp-so15  sf_top    8ca7226 sign-off     +17.9     0         +11.6     0        0            4,757.4 cells, taps left out
+tp-rt14  sf_top    36b0f22 final        +25.0     0         13.9      0        0            release 1.3's counts, flow's reading
+tp-rt15  sf_top    36b0f22 final        +4.7      0         7.3       0        0            signals from M2, flow's reading
+sl-so12  sf_slice  36b0f22 sign-off     +7.8      0         14.9      -        0            20,818 core, 57.1% used
+tp-so16  sf_top    36b0f22 sign-off     +22.1     0         +5.1      0        0            4,750.2 cells, taps left out
 ======== ========= ======= ============ ========= ========= ========= ======== ============ ==========================
 
 Draws of the DRC windows
@@ -154,6 +164,9 @@ ECO top   tp-so10 and tp-so12 (release 1.2, the     1,907 of 2,175       all pas
 sf_slice  sl-so8 (release 1.2) and 8 draws (27 to   125 of 234 (53.4%)   all pass
 1.2       34), union with the draws above not
           counted
+sf_top    the default draw and 6 draws (33 to 38)   1,354 of 2,175       all pass
+1.3       on tp-rt14's GDS, which has release 1.3's (62.3%)
+          cell counts and flat timing
 ========= ========================================= ==================== =========
 
 The release 1.1 and 1.2 slices have the release 1.0 slice's DEF, so the

@@ -208,8 +208,10 @@ The items below stay open or were not judged, each with its reason.
   slice, whose DEF is release 1.0's, sl-so8 and eight further draws (seeds
   27 to 34) read 125 of its 234 windows, all passing; the folders of the
   release 1.0 draws were not kept, so the union with their 159 windows
-  was not counted. The other
-  windows were not checked by the deck.
+  was not counted. On release 1.3's top, rebuilt as tp-rt14 with the
+  release's cell counts and flat timing, the default draw and draws with
+  seeds 33 to 38 read 1,354 of its 2,175 windows (62.3%), all passing
+  (runs/tp-rt14.rst). The other windows were not checked by the deck.
   The router's own check, which covers each whole die, found no violation
   at either level.
 - Equivalence of the placed slice with its RTL ended INCONCLUSIVE after the
@@ -242,10 +244,18 @@ The items below stay open or were not judged, each with its reason.
   its worst path from rst_sf_n to the reset-gated `fab0_rsp_valid`, and
   flat timing's setup is +8.6 ps in sf_off.
 - The first release 1.3 layout (tp-so13) showed two V0.M1.AUX.3 markers
-  where the router's M1 beside a via's enclosure widens M1 around a
-  cell's V0 (runs/tp-rt10.rst). The release layout's draw of 435 windows
-  found none, but the router setting that would keep such vias inside
-  their pins was not tried, and the other windows were not read.
+  where the router's M1 beside a via's enclosure widens M1 around a cell's
+  V0 (runs/tp-rt10.rst). The top's signals route on M1 to M7, and release
+  1.3's top, rebuilt as tp-rt14, holds 19,639 M1 wires of the router.
+  Seven draws on its GDS found no marker (see the DRC item above), and the
+  windows that they did not read may hold some. The router's setting that
+  keeps vias inside pins was not tried. Routing from M2, as the slice does
+  (tp-rt15), drew no M1 wire and passed every check of the top's sign-off
+  but levels, since the slice had not been signed off first in that build
+  (tp-so16), but missed the project's flat hold by 7.9 ps at
+  `fab3_req_data[58]`, since that tree's top registers arrive 17.8 ps
+  after the slices' at the fast corner; it was not adopted
+  (runs/tp-rt14.rst).
 - The flow reads the port budgets' reference about 20 ps later than
   sign-off at the fast corner on the release 1.3 layout, so the port
   paths keep a margin of 31 ps in the flow; the cause of the gap was not
